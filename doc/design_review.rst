@@ -1,0 +1,172 @@
+Genista-DDMP design review
+==========================
+
+Before the design work we worked concrete cases through the design plan
+against the requirements, in two rounds: area and pins against the
+floorplan, timing budgets across corners and boundaries, the clock and power
+plans, and the hazards of the design itself. Each row is a case that failed
+on the plan as it then stood, with its severity, the fix now in the plan and
+the interface specification, and the test or run that covers it. Rows R1 to
+R7 come from the first round and R8 to R13 from the second. Runs marked
+planned belong to the next stage of the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 32 lanes the lanes alone hold about 4,350 scan flip-flops
+       (0.28 mm²). With 24,000 cells the centre column of a
+       790 x 1,580 um partition is 67 to 76% full before clock tree and
+       repair, well above 62%.
+     - blocking
+     - The partition width follows the measured cell area at 62%, with the
+       height at twice the width. ``LANES`` is set after trial synthesis to
+       come nearest 24,000 cells per partition, and the outline is reported
+       against the 7 mm² estimate. Accumulators and dump registers are
+       17 bits, the worst case.
+     - Trial-synthesis record in ``runs/`` with cells and area by
+       ``LANES``. Utilization measured on the placed partition.
+   * - R2
+     - Two stacked 512x64 SRAMs turned by 90 degrees are 1,568.96 um tall,
+       which leaves 11 um of a 1,580 um partition for halos and margins.
+     - blocking
+     - Partition at least 800 x 1,600 um, leaving 15.52 um at each end of
+       the SRAM columns. Die edges of 20 um and channels of 30 um give a
+       minimum die of 3,330 x 2,081 um.
+     - Floorplan check in CI (macros inside the core with halos,
+       orientation, channel widths, aspect ratios).
+   * - R3
+     - With stagger steps of 2 ns typical (about 3.1 ns at slow), group 3
+       clocks at 10.5 to 10.9 ns at slow, after the falling edge of the
+       shift clock. Its ``scan_out`` misses the output budget and
+       ``scan_in`` fails hold. Switching ``scan_stagger`` 10 ns after the
+       last falling edge can catch a delayed clock high and add an edge.
+     - blocking
+     - Steps sized at slow (about 2.3 ns slow, 1.5 ns typical, 1 ns fast),
+       group 3 no later than about 8.5 ns with insertion, adjacent groups at
+       least 1 ns apart at fast. Chains of groups 1 to 3 start at a
+       negative-level lockup latch and end at a retiming flip-flop on the
+       undelayed clock. ``scan_en`` and ``scan_stagger`` change only with
+       ``clk`` low, at least 20 ns after its last falling edge.
+     - Stagger script for arrival times and group shares on the final
+       layout at each corner (planned). Sign-off timing in shift mode. Scan
+       shift simulation through every chain on the final netlist
+       (planned).
+   * - R4
+     - The 512x64 needs up to 1.05 ns of hold at slow on ``A_DIN`` and
+       ``A_BM`` (0.85 ns on ``A_ADDR``) against about 0.3 ns of launch
+       delay, so a clock lead of 0.3 to 0.5 ns fails by up to about 0.5 ns.
+       Delay cells on about 2,750 SRAM inputs exceed the 2% hold-buffer
+       limit.
+     - serious
+     - The SRAM clock pins lead the flip-flops around them by about 0.95 ns
+       at slow and 0.45 ns at fast, built into the clock tree.
+     - Sign-off hold at slow and fast in every mode. Hold-buffer area
+       script.
+   * - R5
+     - At 32 lanes, four reflections need 32 x 4,122 = 131,904 cycles of a
+       126,852-cycle interval. Passes cross the strobe, replay a buffer that
+       is being refilled and delay the calibration update.
+     - serious
+     - Reflections are admitted only while ``R P (N + 30) + T <= 31 N``.
+       Those left out are counted and flagged, and passes cut by a strobe
+       are abandoned and flagged.
+     - Testbench run ``admission``.
+   * - R6
+     - Reading out at each interval moves ``20 L`` words per pass through a
+       path of one word per cycle, so short epochs lose records even with
+       ``rdo_ready`` high. A long stall of ``rdo_ready`` could also hold the
+       product units past the calibration deadline and leave cells
+       uncleared.
+     - serious
+     - Map updates and the peak search never wait for readout. A record
+       that finds the record buffer full is dropped whole and counted. The
+       specification gives the minimum epoch.
+     - Testbench runs ``readout_stall`` (drop counts, maps intact,
+       calibration on time) and ``readout_random`` (no loss).
+   * - R7
+     - With toggle handshakes, a ring reset alone flips the request and the
+       core loads defaults. A core reset alone can miss the reload of the
+       configuration.
+     - serious
+     - Four-phase handshakes whose ends reset to idle, a synchronized
+       ring-in-reset flag that blocks new transfers, and a reload request
+       from the core after its reset.
+     - Testbench runs ``resets`` and ``ring``: each reset alone, in
+       mid-traffic and in each phase of a transfer, with an access in the
+       first cycle after it ends.
+   * - R8
+     - Three reflections at 32 lanes with a period of ten intervals. A
+       strobe after 1,000 samples in the first interval of a period leaves
+       17 of 24 passes abandoned. Their cells are neither read out nor
+       cleared, later updates add to the old sums, and the next record
+       mixes two periods. A reflection left out of that interval fails the
+       same way.
+     - serious
+     - Valid and updated bits per reflection and pass decide the first
+       update and the readout, not the interval in the period. The bits
+       change only when a pass completes.
+     - Testbench runs ``admission`` and ``mixed``.
+   * - R9
+     - The gain loop measured the peak ahead of the channel-B gain. With
+       ``|A|^2 = 4``, ``|B|^2 = 1`` and ``k = 4`` its error stays at 0.6
+       whatever the gain, so the gain passes the correct value of 2 after 27
+       intervals and runs on to saturation. A model written from the same
+       text agrees with the RTL.
+     - serious
+     - The peak search and both loops use products formed after the
+       channel-B gain and before the shift.
+     - Testbench run ``calibration``, in which the gain settles from a known
+       imbalance.
+   * - R10
+     - Configuration is one segment, so changing the Doppler of reflection 1
+       also rewrites the start phase of reflection 0. Taking it at the
+       boundary puts an E1 reflection 2 ms off in its code, and ignoring it
+       means a new start phase can never be loaded.
+     - serious
+     - A load bit per reflection (``load_phase``). The start phase is taken
+       only with that bit set or at the reload after a core reset, and
+       otherwise the phase keeps stepping.
+     - Testbench run ``mixed``.
+   * - R11
+     - ``ring_rst_n`` falls after the core has seen a configuration request
+       but before it takes the data. The update registers return to their
+       defaults at once while the ring-in-reset flag is still in its
+       synchronizer, so the core takes defaults or a mix of old and default
+       bits.
+     - serious
+     - The data crosses from holding registers without reset, loaded only
+       while the handshake is idle, with the request raised one cycle
+       later. The core takes the complete held value or nothing.
+     - Testbench run ``resets``, with a ring reset in each phase of a
+       transfer.
+   * - R12
+     - At 32 lanes with ``rdo_ready`` high, a product unit that takes a lane
+       every 8 cycles makes 640 words in 256 cycles, against the 256 that
+       the arbiter can move, so records are dropped in every first-update
+       pass. The ``20 L`` minimum epoch covered only readout at each
+       interval.
+     - serious
+     - The product unit starts one lane every 20 cycles, so the four
+       partitions make at most one word per cycle. ``T = 20 L + 128``
+       includes that time, and the ``20 L`` minimum epoch applies to every
+       period length.
+     - Testbench runs ``workload`` (no record lost with ``rdo_ready`` high)
+       and ``readout_random``.
+   * - R13
+     - A core reset that ends 1,000 samples into a millisecond makes the
+       remaining 3,092 samples look like an epoch. They are processed with
+       a replica phase meant for sample 0, so every delay is 1,000 quarter
+       chips off, and the result opens a period and can steer the
+       calibration.
+     - minor
+     - After a core reset the samples are ignored until the first strobe.
+       The first interval, the period count and the phase stepping start at
+       the second strobe.
+     - Testbench run ``resets``, with a core reset that ends in mid-epoch.

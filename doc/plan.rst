@@ -1,0 +1,927 @@
+Genista-DDMP design plan
+========================
+
+Genista-DDMP turns two orthogonally polarized GNSS reflection channels into
+delay-Doppler maps of the four Stokes products. It is built in IHP SG13G2 at
+126.852 MHz as one top level (``ddmp_top``) holding four identical hardened
+partitions (``ddmp_part``, instances ``u_part0`` to ``u_part3``). Ports, ring
+registers, records and processing rules are given in the interface
+specification, to which this plan refers by section.
+
+What the design does
+--------------------
+
+The front end delivers 2-bit I/Q samples of channels A and B at 4.092 MS/s,
+with a strobe on the first sample of each millisecond. We process each
+millisecond of samples (an epoch) during the next one.
+
+- The top writes the current epoch into one of two sample buffers while it
+  replays the previous epoch from the other.
+- For each enabled reflection the top generates one replica code (GPS C/A, or
+  a Galileo E1 memory code from the code store) and streams samples and code
+  in lockstep to the four partitions, once per pass.
+- Each partition owns four of the 16 Doppler bins over 64 quarter-chip
+  delays. It wipes off the carrier, integrates both channels coherently in
+  its lanes and adds ``|A|^2``, ``|B|^2``, ``Re(AB*)`` and ``Im(AB*)`` into
+  32-bit maps held in four SRAMs.
+- The first update of a map cell in an incoherent period reads the old sums
+  out as a record. Records pass through a FIFO at the top to the readout port
+  on the east edge.
+- A calibration loop at the top measures the channel-B phase and gain error
+  on the peak cell and corrects channel B from the next interval on.
+- A register ring on its own clock carries configuration, E1 codes, status
+  and BIST control.
+- All flip-flops are on 20 scan chains with a staggered shift clock, and all
+  20 SRAMs are covered by memory BIST.
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Core clock
+     - 126.852 MHz (7.883 ns), 31 cycles per sample
+   * - Epoch
+     - 4,092 samples nominal, 1 to 4,096 accepted
+   * - Reflections
+     - Up to four per interval
+   * - Cells per reflection
+     - 16 Doppler bins by 64 quarter-chip delays
+   * - Lanes per partition (``LANES``)
+     - 32 planned, 10 to 40 accepted
+   * - SRAMs
+     - 20, four at the top and four in each partition
+   * - Size
+     - About 118,000 cells, 24,000 per partition and 22,000 at the top
+       (estimate)
+
+Processing and cycle budget
+---------------------------
+
+Interval and passes
+~~~~~~~~~~~~~~~~~~~
+
+The core clock is 31 times the sample rate (126.852 / 4.092 = 31), so an
+epoch of ``N`` samples arrives in ``31 N`` cycles. That is the length of the
+interval in which we must process the previous epoch, 126,852 cycles at the
+nominal ``N = 4,092``.
+
+- A partition holds 256 cells per reflection and computes ``L`` of them per
+  pass, so a reflection needs ``P = ceil(256 / L)`` passes (8 at ``L = 32``).
+- A pass streams the ``N`` buffered samples at one per cycle and is followed
+  by 16 idle cycles. In that gap the lanes move their sums to the dump
+  registers, the code delay lines swap, and the fields of the next pass
+  settle.
+- Passes run back to back, so pass ``j`` of an interval starts
+  ``256 + j (N + 16)`` cycles after the strobe.
+
+The first 256 cycles after a strobe are the start-up of the interval. They
+also give the previous interval time to finish its last products and its
+calibration update, which must be ready when the first pass starts.
+
+.. list-table:: Start-up of an interval (planned, cycles)
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - Cycles
+   * - Apply the pending configuration, step the code phases, record the
+       misses and advance the periods
+     - 4
+   * - Admission, comparing ``N`` with one threshold per reflection count,
+       fixed by ``LANES``
+     - 2
+   * - Seek the code phase of the first pass (C/A in jumps of 64, 8 and 1
+       chips)
+     - up to 29
+   * - Send the 63 replica bits that precede the pass
+     - 63
+   * - Pass fields stable before ``pass_start``
+     - 8
+   * - Replica alignment and distribution register stages
+     - 7
+   * - Total, against 256 (estimate)
+     - 113
+
+Product rate
+~~~~~~~~~~~~
+
+The product unit starts one lane every 20 cycles. The rate is set by the
+readout path, not by the multiplier. Four partitions that each make a
+five-word record every 20 cycles give 4 x 5 / 20 = 1 word per cycle, which
+is what the arbiter moves into the FIFO. The record buffer of two records
+then only covers the wait for the round-robin turn, and with ``rdo_ready``
+high no record is lost.
+
+- The products of a pass take ``20 L`` cycles (640 at ``L = 32``) and run
+  during the next pass.
+- They must be done before the next ``pass_end``, ``N + 16`` cycles later.
+  This is the reason for the minimum epoch ``N >= 20 L``, which leaves the
+  product pipeline up to 36 cycles of latency.
+- The limit holds for any period length, because the first interval of a
+  period reads out all its cells.
+
+Admission
+~~~~~~~~~
+
+The admission rule of the interface specification (section Intervals and
+admission) charges each pass ``N + 30`` cycles and adds
+``T = 20 L + 128``. It follows from the timeline of an interval:
+
+- A pass takes ``N + 16`` cycles. The 14 cycles per pass charged above that
+  and the 128 cycles in ``T`` are the margin for the start-up and the tail,
+  checked below.
+- ``20 L`` in ``T`` is the product time of the last pass. The rest of the
+  tail (product latency, the 13-word peak link, the peak compare, CORDIC and
+  divider) is about 50 cycles (estimate), called ``X`` below.
+- With the rule met, the last pass ends
+  ``256 + R P (N + 16) - 16 <= 31 N + 112 - 14 R P - 20 L`` cycles after the
+  strobe. Because ``R P >= 7`` and ``L >= 10``, that is at least 186 cycles
+  before the next strobe.
+- The tail ends by ``31 N + 112 - 14 R P + X``. This is before the first
+  pass of the next interval, at ``31 N + 256``, whenever
+  ``X <= 144 + 14 R P``. The tightest case (``R P = 7``) allows 242 cycles.
+
+.. list-table:: Interval at L = 32, N = 4,092, three reflections
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Cycles
+   * - Start-up
+     - 256
+   * - 24 passes of 4,108 cycles, less the gap after the last
+     - 98,576
+   * - End of the last pass
+     - 98,832
+   * - Products of the last pass
+     - 640
+   * - Product latency, peak link and calibration (estimate)
+     - about 50
+   * - End of the tail
+     - about 99,522
+   * - Admission charge ``R P (N + 30) + T``
+     - 99,696
+   * - Charge with a fourth reflection
+     - 132,672
+   * - Interval
+     - 126,852
+
+.. list-table:: Reflections per interval at N = 4,092
+   :header-rows: 1
+
+   * - LANES
+     - P
+     - Reflections
+     - Largest charge in the range
+   * - 10 to 17
+     - 26 to 16
+     - 1
+     - 107,500 at L = 10
+   * - 18 to 25
+     - 15 to 11
+     - 2
+     - 124,148 at L = 18
+   * - 26 to 36
+     - 10 to 8
+     - 3
+     - 124,348 at L = 28
+   * - 37 to 40
+     - 7
+     - 4
+     - 116,344 at L = 40
+
+The table below gives the smallest epoch at which ``R`` reflections are
+admitted, the larger of ``20 L`` and the admission limit.
+
+.. list-table:: Minimum epoch N by LANES and reflections admitted
+   :header-rows: 1
+
+   * - LANES
+     - P
+     - T
+     - R = 1
+     - R = 2
+     - R = 3
+     - R = 4
+   * - 10
+     - 26
+     - 328
+     - 222
+     - never
+     - never
+     - never
+   * - 18
+     - 15
+     - 488
+     - 360
+     - 1,388
+     - never
+     - never
+   * - 26
+     - 10
+     - 648
+     - 520
+     - 520
+     - 1,548
+     - never
+   * - 32
+     - 8
+     - 768
+     - 640
+     - 640
+     - 640
+     - never
+   * - 37
+     - 7
+     - 868
+     - 740
+     - 740
+     - 740
+     - 740
+   * - 40
+     - 7
+     - 928
+     - 800
+     - 800
+     - 800
+     - 800
+
+Testbench runs that read out at each interval use epochs of at least 1,024
+samples, which is above ``20 L`` for all accepted values of ``LANES``.
+
+Units and pipeline
+------------------
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Unit
+     - Function
+     - Notes
+   * - Sample capture
+     - Registers the sample port at the west edge, finds strobes, counts
+       ``N`` and overflows, packs eight samples into a 64-bit word
+     - Discards samples until the first strobe after a core reset
+   * - Sample buffers
+     - Two 512x64 SRAMs in ping-pong, swapped at each strobe
+     - One is written once every 248 cycles while the other is read
+   * - Buffer reader
+     - Reads the closed epoch one word every eight cycles during a pass and
+       unpacks one sample per cycle
+     - Reads one word ahead, because a read takes two cycles through the
+       wrapper
+   * - Replica generators
+     - Two identical generators that alternate passes. One streams the
+       current pass at quarter chip ``phi + n``, while the other seeks
+       ``phi - 63`` of the next pass, sends the 63 preceding bits on
+       ``str_pre`` and then streams that pass.
+     - C/A from G1 and G2 registers. A C/A seek restarts from the first
+       chip and jumps 64, 8 and 1 chips per cycle, at most 29 cycles. E1
+       from code-store words with the BOC(1,1) subcarrier.
+   * - E1 reader and code store
+     - 256x64 SRAM holding four codes of 64 words, one access per cycle
+     - A word serves 256 cycles of streaming. Generator reads go first and a
+       ring write waits at most two cycles.
+   * - Scheduler
+     - Applies configuration and phase steps at each interval, admits
+       reflections, issues passes, abandons passes cut by a strobe
+     - Keeps per reflection and pass the valid and updated bits, the
+       intervals integrated and the miss flags (32 entries at ``L = 32``)
+   * - Distribution
+     - Stream and pass fields to the four partitions
+     - The same number of register stages to each partition, with one
+       register row in the logic band above each
+   * - Calibration loop
+     - Collects the four peak messages, picks the peak, updates ``phase_B``
+       and ``g``
+     - 40-bit CORDIC of 16 iterations and a restoring divider of 15
+       quotient bits, run side by side
+   * - Readout arbiter
+     - Round robin over the partitions, one whole record per grant
+     - Grants only when the FIFO has room for five words
+   * - Readout FIFO
+     - Two-port 256x32 SRAM, port A writes and port B reads
+     - Read one word ahead
+   * - Output stage
+     - ``rdo_data`` and ``rdo_valid`` from registers at the east edge,
+       ``rdo_ready`` registered, two-entry buffer
+     - Ready only selects between registers
+   * - Ring
+     - SIBs and segments for configuration, E1 loading, status and BIST
+     - Four-phase handshakes to the core from holding registers
+   * - BIST engines
+     - March C- on the four top SRAMs, one engine per geometry, and the
+       start of the partition engines
+     - Controlled from the BIST segment
+   * - Clocks and resets
+     - Stagger muxes and delay chains, ring clock muxes, clock gates, reset
+       synchronizers
+     -
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Unit
+     - Function
+     - Notes
+   * - Ingress
+     - Registers all inputs at the north edge
+     -
+   * - NCOs
+     - Two, for the lower and upper bin of the pass, each wiping off both
+       channels
+     - 24-bit phase ``n f``, channel B offset by ``256 phase_B``, 16-entry
+       cos and sin table
+   * - Code delay lines
+     - Two lines of 64 stages. One shifts ``str_code`` for the current pass
+       while the other fills from ``str_pre``. They swap at ``pass_start``.
+     - A rotator by ``p L mod 64``, fixed for the pass, gives lane ``k`` its
+       tap
+   * - Lanes
+     - ``L`` lanes, each with four 17-bit accumulators (AI, AQ, BI, BQ) and
+       four 17-bit dump registers
+     - The add is a one-cycle loop. At ``pass_end`` the sums move to the
+       dump registers and the accumulators clear.
+   * - Product unit
+     - One lane every 20 cycles from the dump registers: channel-B gain,
+       the four products, peak search, shift
+     - One 19 x 19 signed multiplier with registered operands and two
+       pipeline stages, used ten times per lane
+   * - Map update
+     - Read-modify-write of the word pair of a cell in SRAMs ``2(r/2)`` and
+       ``2(r/2)+1`` at address ``{r[0], bin[1:0], delay[5:0]}``
+     - Saturating add, or a plain write on a first update. One read and one
+       write per SRAM in each 20-cycle slot.
+   * - Record buffer
+     - Two records, filled with the old words and header of a first update
+       with readout
+     - A record that finds it full is dropped whole and counted
+   * - Peak link
+     - Sends the 13-word peak message once the products of the last pass
+       are done
+     -
+   * - Ring segment
+     - ``sib_part`` and the partition status, through a handshake
+     -
+   * - BIST engine
+     - March C- on the four map SRAMs
+     - Started by ``bist_start``, reports on ``bist_done`` and ``bist_fail``
+   * - Clocks and resets
+     - Ring clock mux, clock gates, reset synchronizers
+     -
+
+Widths follow the worst case and no more, because at 32 lanes the lanes are
+most of the partition:
+
+- A coherent sum lies within +/-61,440 (4,096 samples of at most 15), which
+  fits 17 bits. A lane has 8 x 17 = 136 flip-flops, 4,352 at ``L = 32``, or
+  about 0.28 mm² of scan flip-flops at 63.5 um² each.
+- ``BI'`` and ``BQ'`` reach 61,440 x 65,535 / 16,384, about 245,800, so the
+  multiplier takes 19-bit signed operands. The ten products per lane are
+  ``BI g``, ``BQ g`` and the eight terms of ``PA``, ``PB``, ``RE`` and
+  ``IM``.
+- ``PB`` needs 37 bits and ``PA`` 33, which the 48-bit fields of the peak
+  link hold with room.
+
+The planned pipelines, in register stages:
+
+- Stream: buffer read through the wrapper (2), unpack (1), distribution
+  source row (1), logic band row above the partition (1), partition ingress
+  (1), NCO wipe-off (1), lane add (1).
+- Products: dump register select (1), multiplier (3), product sum and shift
+  (2), map read through the wrapper (2), saturating add (1), write (1).
+- Calibration: peak link (13 words), compare over the partitions (2), CORDIC
+  and divider (about 17), loop update (2).
+
+Memories and wrappers
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 8 10 16 18
+
+   * - Memory
+     - Macro
+     - Count
+     - Level
+     - Size (um)
+     - Placement
+   * - Sample buffers
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - top
+     - 784.48 x 191.34
+     - North row, R0, pins south
+   * - E1 code store
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1
+     - top
+     - 784.48 x 118.78
+     - North row, R0, pins south
+   * - Readout FIFO
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 1
+     - top
+     - 702.83 x 136.97
+     - North row, R0, pins south
+   * - Stokes maps
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4 per partition
+     - partition
+     - 191.34 x 784.48 after rotation
+     - Two columns, R90 on the west and R270 on the east, pins facing the
+       centre
+
+Each SRAM sits behind a wrapper:
+
+- Read data is captured in registers placed at the macro pins, with no logic
+  between the macro and the register.
+- ``A_CLK`` and ``A_BIST_CLK`` (and ``B_CLK`` and ``B_BIST_CLK`` of the FIFO)
+  come from one gated clock, so the timing arcs from ``A_CLK`` also cover
+  BIST accesses.
+- ``A_DLY`` and ``B_DLY`` are tied to 1. Unused inputs of the FIFO (port B
+  data and mask) are tied off.
+- The BIST ports are driven by the BIST engine and selected with
+  ``A_BIST_EN``.
+
+At the slow corner the 512x64 read takes 6.3 to 6.6 ns of the 7.883 ns
+period, and the 256x64 and 256x32 reads take 5.0 to 5.4 ns. At the fast
+corner the shortest read is 1.85 ns.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The SRAM inputs need far more hold than a flip-flop, and at the slow corner
+as much as at the fast one. Figures from the kit's SRAM models (512x64, clock
+slew 0.01 to 0.19 ns at the macro):
+
+.. list-table:: SRAM input hold (ns)
+   :header-rows: 1
+
+   * - Inputs
+     - Slow
+     - Fast
+   * - ``A_DIN``, ``A_BM``
+     - 1.05 to 1.11
+     - 0.41 to 0.43
+   * - ``A_ADDR``
+     - 0.85 to 1.02
+     - 0.34 to 0.43
+   * - ``A_WEN``, ``A_REN``, ``A_MEN``
+     - 0.38 to 0.57
+     - 0.18 to 0.28
+
+The shortest launch, a scan flip-flop with a light load, is about 0.27 ns at
+slow and 0.12 ns at fast. With the 50 ps hold uncertainty the inputs miss
+hold by up to about 0.89 ns at slow and 0.36 ns at fast when the clocks are
+balanced.
+
+Delay cells cannot close that within the budget. There are about 2,750
+switching SRAM inputs in functional use (16 maps and two sample buffers at 140
+each, 139 on the code store, 86 on the FIFO) and as many BIST inputs again.
+One ``sg13g2_dlygate4sd3_1`` gives about 0.71 ns at slow for 16.3 um², so
+with one or two cells per input the functional inputs alone would take
+45,000 to 90,000 um². The 2% hold-buffer limit is about 42,000 um² (118,000
+cells at about 18 um² each, estimate).
+
+We therefore clock the SRAMs early:
+
+- The SRAM clock gates are fed from a branch near the root of the tree, so
+  the SRAM clock pins lead the flip-flops around them by about 0.95 ns at
+  slow. The lead is built from buffer delay, which scales with the corner,
+  and comes to about 0.45 ns at fast.
+- Hold into the SRAM then has 0.06 to 0.12 ns of margin at slow and about
+  0.1 ns at fast, before wire delay.
+- Setup into the SRAM loses the lead. The enables need up to 0.85 ns of
+  setup at slow, which leaves 7.883 - 0.23 - 0.95 - 0.85 = 5.85 ns for the
+  launch and its logic.
+- The read path gains the lead. A 6.6 ns read captured at the pins leaves
+  about 1.9 ns at slow instead of about 0.95 ns.
+- Hold on the read data is safe, because the shortest read (1.85 ns at
+  fast) is far longer than the lead.
+
+Clocks and modes
+----------------
+
+``clk`` runs the core and ``ring_clk`` runs the ring. The two are
+asynchronous. Every multi-bit value crosses between them through the
+four-phase handshakes of the interface specification (section Handshakes
+between ring and core), and single-bit controls through two-stage
+synchronizers. In shift mode each stagger group has a generated clock of its
+own, defined at the output of its stagger mux.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``clk`` period
+     - ``test_mode``
+     - ``scan_en``
+     - ``scan_stagger``
+     - Held by case analysis
+   * - ``func`` (main)
+     - 7.883 ns
+     - 0
+     - 0
+     - 0
+     - The three test pins
+   * - ``bist``
+     - 7.883 ns
+     - 0
+     - 0
+     - 0
+     - The three test pins, and the BIST enable register output at 1
+   * - ``capture``
+     - 20 ns
+     - 1
+     - free, timed
+     - 0
+     - ``test_mode`` and ``scan_stagger``
+   * - ``shift``
+     - 20 ns
+     - 1
+     - 1
+     - 1
+     - All three
+
+- Ring clock muxes select ``clk`` while ``test_mode`` is high, at the top and
+  in each partition, so that all flip-flops are scanned from ``clk``. At the
+  top the mux takes the clock of group 1, so the ring segments of the top
+  (about 1,700 flip-flops, estimate) join group 1. The ring logic is
+  therefore placed above partition 1, near the ring pins, and the share of
+  group 1 is the one to watch (see the scan plan).
+- Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with their test
+  enable on ``scan_en``. Among others they gate the lanes, the dump
+  registers, the record buffer, the configuration and status registers, and
+  the clock of each SRAM.
+- Muxes, gates and delay cells on clock paths are instantiated through
+  wrappers, so the layout scripts can find them by query.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+     - Left inside
+   * - Sample, west
+     - Input 3.5 ns (45%)
+     - 4.38 ns to the input register at the edge
+   * - Readout, east
+     - Output and ``rdo_ready`` input 5.1 ns (65%)
+     - 2.78 ns from the edge registers to the pins, and from the pin to the
+       ready register
+   * - Ring, north
+     - 50% of 50 ns
+     - 25 ns
+   * - Test, north
+     - 50% of 20 ns
+     - 10 ns, on the undelayed shift clock
+
+The readout port is the tight one. The output stage drives data and valid
+from registers at the east edge and registers ready, so neither the FIFO nor
+the arbiter is on a port path.
+
+Resets
+------
+
+The behaviour of each reset at the ports is given in the interface
+specification (section Resets). Inside, both resets are asserted
+asynchronously and released through a two-stage synchronizer in each level
+and domain. In test mode the synchronizers are bypassed, so that the reset
+pins are controlled directly from the tester.
+
+- ``rst_n`` alone clears processing, the map bookkeeping, the FIFO, the
+  readout, the calibration and the core ends of the handshakes. The ring
+  keeps its registers. After release the core discards samples until the
+  first strobe, runs with all reflections disabled and requests a reload of
+  the whole configuration from the update registers of the ring.
+- ``ring_rst_n`` alone returns the ring registers to their defaults and the
+  ring ends of the handshakes to idle. The holding registers have no reset,
+  so a transfer in flight delivers the complete held value or nothing. A
+  synchronized ring-in-reset flag stops the core from starting a transfer,
+  and processing goes on with the configuration it last took over.
+- ``bist_run`` holds processing in reset in the same way as ``rst_n``, and
+  its release acts as a core reset, reload included.
+
+The minimum lengths come from the synchronizers and the handshakes:
+
+- ``rst_n`` must stay low for 8 ``clk`` cycles (63 ns). The assertion clears
+  all flip-flops with a reset at once. The length is set by the ring ends of
+  the status and reload handshakes, which see the request and acknowledge of
+  the core through two-stage synchronizers on ``ring_clk``. A low level
+  longer than one ``ring_clk`` period (50 ns) plus the sampling window of the
+  first stage is always sampled, so the ring end sees the core end return to
+  idle and cannot mistake a new reload request for an old one. The 63 ns
+  leave 13 ns of margin.
+- ``ring_rst_n`` must stay low for 4 ``ring_clk`` cycles (200 ns). The ring
+  end drops its request at once. The core sees that through its two-stage
+  synchronizer within three ``clk`` cycles (24 ns) and drops its
+  acknowledge, well inside one ``ring_clk`` cycle. The acknowledge
+  synchronizer of the ring end needs two more ``ring_clk`` cycles to show it
+  low, and one more cycle allows for an assertion at any point of a
+  ``ring_clk`` cycle. Both ends are then idle when the ring leaves reset.
+- With both resets together the longer of the two applies.
+
+Floorplan
+---------
+
+Utilization here is standard-cell area over the core area left after the
+macros and their halos. We plan halos of 10 um around each SRAM and keep
+30 um between a partition and anything placed at the top.
+
+Partition
+~~~~~~~~~
+
+The partition is twice as tall as it is wide, with its SRAMs in two columns
+along the west and east edges and the logic in the centre column.
+
+- Height: two 512x64 SRAMs stacked after a 90-degree rotation are
+  2 x 784.48 = 1,568.96 um tall. A height of 1,600 um leaves 15.52 um at
+  each end for the halo and the boundary, so the partition is at least
+  800 x 1,600 um.
+- Width: the SRAM columns take 2 x (191.34 + 10) = 402.68 um. The centre
+  column takes the rest, and its width follows the measured cell area at 62%
+  utilization. At 800 x 1,600 um the centre column is 397.32 x 1,600 um and
+  holds 0.394 mm² of cells at 62%.
+- Metal1 to Metal4 are closed over the SRAM columns. The centre column holds,
+  from north to south, the ingress registers, the NCOs and code delay lines,
+  the lanes and the product unit. The map update logic runs along the SRAM
+  pin edges.
+- SRAMs 0 and 1 sit in the north halves of the west and east columns and
+  SRAMs 2 and 3 in the south halves, so the two SRAMs of a pair face each
+  other across the centre.
+- Pins are on the north edge, over the centre column. The stream enters there
+  and no bus crosses an SRAM.
+
+The partition width is to be set from trial synthesis. With the estimated
+0.41 to 0.47 mm² of cells per partition (24,000 cells at 17 to 19.5 um²
+each), the width comes to about 813 to 848 um (estimate).
+
+.. list-table:: Partition and die by cell area per partition (estimate)
+   :header-rows: 1
+
+   * - Cell area (mm²)
+     - Partition (um)
+     - Die (um)
+     - Die area (mm²)
+   * - 0.394 or less
+     - 800 x 1,600
+     - 3,330 x 2,081
+     - 6.93
+   * - 0.413
+     - 813 x 1,625
+     - 3,380 x 2,113
+     - 7.14
+   * - 0.440
+     - 830 x 1,660
+     - 3,451 x 2,157
+     - 7.44
+   * - 0.468
+     - 848 x 1,696
+     - 3,521 x 2,201
+     - 7.75
+
+Die
+~~~
+
+The four partitions sit side by side along the south edge, and the top
+takes the band above them.
+
+- Width: 4 W + 3 x 30 + 2 x 20 = 4 W + 130 um, for partitions of width W,
+  channels of 30 um (at most 40 allowed) and edges of 20 um. At W = 800 the
+  die is 3,330 um wide.
+- Height: the outline is 1.6:1, so 3,330 / 1.6 = 2,081 um.
+- The stack from south to north needs 20 (edge) + 1,600 (partition) + 30 +
+  200 (logic band) + 10 (halo) + 191.34 (SRAM row) + 20 (edge) = 2,071.34 um,
+  which leaves 9.66 um. The logic band therefore ends up 209.66 um tall.
+- The minimum die is 3,330 x 2,081 um (6.93 mm²). The die is to be set from
+  trial synthesis together with the partition width. The height at 1.6:1
+  grows faster than the stack, so a wider partition only makes the band
+  taller.
+- Channels between partitions carry routing and the TopMetal1 straps of the
+  top grid, and no logic.
+
+The four SRAMs of the top form a row along the north edge, 20 um from the west,
+north and east edges, with pins facing south. At the minimum die the three
+gaps between them are (3,290 - 3,056.27) / 3 = 77.91 um wide.
+
+.. list-table:: North SRAM row at the minimum die
+   :header-rows: 1
+
+   * - SRAM
+     - Size (um)
+     - x (um)
+   * - Sample buffer 0
+     - 784.48 x 191.34
+     - 20.00 to 804.48
+   * - Sample buffer 1
+     - 784.48 x 191.34
+     - 882.39 to 1,666.87
+   * - E1 code store
+     - 784.48 x 118.78
+     - 1,744.78 to 2,529.26
+   * - Readout FIFO
+     - 702.83 x 136.97
+     - 2,607.17 to 3,310.00
+
+The logic band below the row spans the die. The sample logic is at its west
+end and the readout at its east end, below the FIFO. The distribution
+registers for each partition sit above that partition. Under the code store
+and the FIFO the band gains 73 um and 54 um, where the E1 reader and the
+readout logic go. The band alone is about 0.69 mm², so the estimated
+0.40 mm² of top cells (22,000 at about 18 um²) sit near 57%.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Pins
+     - Placement
+   * - Sample
+     - west
+     - 10
+     - In the height of the logic band, next to the sample capture
+   * - Readout
+     - east
+     - 34
+     - In the height of the logic band, next to the output stage
+   * - Core clock and reset, ring, test controls
+     - north
+     - 13
+     - Gap between sample buffer 1 and the code store, near the middle of
+       the die
+   * - Scan, groups 0 and 1
+     - north
+     - 20
+     - Gap between the two sample buffers
+   * - Scan, groups 2 and 3
+     - north
+     - 20
+     - Gap between the code store and the FIFO
+   * - Supply
+     - north and south
+     - 6 per rail
+     - TopMetal2, see the power plan
+   * - Partition
+     - north edge of the partition
+     - 196
+     - Over the centre column, about one pin every 2 um
+
+Power
+-----
+
+Grids:
+
+- Partition: Metal1 rails along the rows, Metal5 straps and TopMetal1
+  straps. The TopMetal1 straps are the supply pins of the partition. The
+  rotation turns the Metal4 supply stripes of the map SRAMs east-west, so the
+  TopMetal1 straps cross them and reach them through stacked vias.
+- Top: TopMetal1 straps in the top band and in the channels, and TopMetal2
+  straps running east-west across the whole die. Where a TopMetal2 strap
+  crosses a partition it lands on the TopMetal1 pins of that partition. The
+  north SRAMs are reached through stacked vias from the top grid.
+- TopMetal2 is used at the top only, and signals stay on Metal1 to Metal5.
+
+Taps:
+
+- Each rail has six taps on TopMetal2, three on the north edge and three on
+  the south edge, at about 1/6, 1/2 and 5/6 of the width (555, 1,665 and
+  2,775 um at the minimum die). VDD and VSS taps sit in pairs.
+- No point of the die is more than about 1.2 mm from a tap.
+
+TopMetal2 spacing (the kit's TM2.bR):
+
+- Two TopMetal2 lines need 5 um between them where one is wider than 5 um
+  and they run side by side for more than 50 um. Straps, taps and any ring
+  are included.
+- Our TopMetal2 straps are wider than 5 um and run the width of the die, so
+  each TopMetal2 neighbour, VDD to VSS included, is kept at least 5 um away.
+- The technology LEF carries the width rule but not the 50 um run length, so
+  we measure the spacing on the final layout ourselves.
+
+IR drop split:
+
+- The limit is a 2% static drop per rail at 1.25 times the larger of two
+  loads, the sustained three-reflection workload and shift with random fill.
+- For a given grid the drop scales with the current, and the drops of the
+  two levels add.
+- At the power of the larger load we hold 1.0% at the top and 0.6% in the
+  partition, 1.6% in all. At 1.25 times that load the sum is
+  1.25 x 1.6% = 2.0%.
+- At 1.2 V this is 12 mV + 7.2 mV = 19.2 mV, and 1.25 x 19.2 mV = 24 mV.
+- The top takes the larger share because its grid brings the current of all
+  four partitions from six taps per rail.
+- The workload run of the testbench gives the activity for the workload
+  power. Each mode is signed off at its own load.
+
+Scan and stagger
+----------------
+
+Chains
+~~~~~~
+
+- 20 chains: four in each partition and four at the top, one top chain per
+  stagger group. ``scan_in`` and ``scan_out`` are ports of both levels, tied
+  off in RTL and stitched after synthesis.
+- Group ``k`` is partition ``k`` plus the top flip-flops placed in the band
+  above it, five chains in all.
+- No chain leaves its group except through the lockup latch and retiming
+  flip-flop described below.
+
+.. list-table:: Flip-flops by group at LANES = 32 (estimate)
+   :header-rows: 1
+
+   * - Item
+     - Flip-flops
+   * - Partition (lanes 4,352, the rest about 2,250)
+     - about 6,600
+   * - Top, all groups
+     - about 5,300
+   * - Design
+     - about 31,700
+   * - One group (partition and a quarter of the top)
+     - about 7,900, 25%
+   * - Group 1 with all of the ring at the top
+     - about 8,700, 27%
+   * - 30% limit for one group
+     - about 9,500
+   * - Longest chain
+     - about 1,650, 33 us of shift per load at 50 MHz
+
+Stagger
+~~~~~~~
+
+The package and the tester supply cannot take all flip-flop edges at once,
+so in shift the clock reaches the four groups at staggered times.
+
+- Group 0 takes ``clk`` itself. At the top, the clock of group ``k`` (1 to 3)
+  passes a mux that selects, while ``scan_stagger`` is high, the tap after
+  ``k`` steps of one delay chain.
+- A step is four ``sg13g2_dlygate4sd3_1`` cells. With the light load of the
+  next cell each gives about 0.55 to 0.6 ns at slow, so a step is about
+  2.3 ns at slow, 1.5 ns typical and 1 ns at fast. Delay cells are about 1.5
+  times slower at slow than typical, so the steps are sized at slow.
+- Group 3 then clocks 3 x 2.3 = 6.9 ns after the shift clock at slow, plus
+  its insertion delay. Its edge must land no later than about 8.5 ns, which
+  leaves about 1.6 ns for the insertion.
+- Adjacent groups stay at least 1 ns apart at fast, so their current peaks
+  do not overlap.
+- No group may clock more than 30% of the flip-flops. The share is measured
+  on the final netlist, and top flip-flops move between regions if a group
+  is over.
+
+Crossing between groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The chains of groups 1 to 3 start at a negative-level lockup latch and end
+  at a retiming flip-flop, both on the undelayed shift clock and placed at
+  the top next to the scan pins. The scan ports are therefore timed on the
+  undelayed clock.
+- The latch closes at the rising edge and opens again at the falling edge,
+  10 ns later. The first flip-flop of a group must capture before that, which
+  is why group 3 must land by about 8.5 ns at slow, leaving 1.5 ns.
+- The retiming flip-flop captures the last bit of a group at the next rising
+  edge, so the chain ends on the undelayed clock whatever the group delay.
+- The kit's scan flip-flops time ``D`` whatever ``SCE`` is. In shift mode the
+  functional paths between groups are therefore set false, because ``SCE``
+  selects the scan input and ``D`` is not captured.
+
+``scan_en`` and ``scan_stagger`` change only while ``clk`` is held low, at
+least one shift period (20 ns) after its last falling edge. A delayed group
+clock falls at most about 8.5 ns after ``clk`` falls, so by then each group
+clock has been low for more than 11 ns. The stagger mux can then switch
+without cutting a pulse or adding an edge, and ``scan_en`` has settled
+before the next edge.
+
+Memory BIST
+-----------
+
+- Each partition has one engine for its four map SRAMs. The top has one
+  engine per SRAM geometry: the two sample buffers together, the code store,
+  and the FIFO. All engines run at speed on ``clk`` through the BIST ports of
+  the SRAMs.
+- The algorithm is March C- (10 operations per word). An engine tests its
+  SRAMs in parallel, so a run lasts about 10 x 512 = 5,120 cycles plus a few
+  for start and drain, about 41 us (estimate).
+- All 20 SRAMs are then active in each cycle. The ``bist`` mode therefore
+  has its own static IR load, which is checked against the same limit as the
+  other modes.
+- The ``bist_run`` bit of the BIST segment (interface specification, section
+  BIST segment) starts the top engines, and the top starts the partition
+  engines on ``bist_start``. The partitions answer on ``bist_done`` and
+  ``bist_fail[3:0]``.
+- Results come back to the ring through the status handshakes: done for each
+  group, pass or fail for each of the 20 SRAMs, and in each partition the
+  address and SRAM of the first failure.
+- The BIST must pass in simulation on the final netlist.
