@@ -1,0 +1,47 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STRAP PITCH
+# Turned by 90 degrees, the SRAMs' Metal4 supply stripes run east to west,
+# along Metal5, so TopMetal1 straps cross them and drop onto them through
+# Metal5. VDD! stripes cover only the 38.8 um next to the pin edge, so the
+# pitch and offset put a VDD strap on the middle of that zone in both columns.
+set strap_width 4.0
+set strap_spacing 6.0
+set zone_middle 19.4
+set block [ord::get_db_block]
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set middle [ord::dbu_to_microns [[$block getCoreArea] xCenter]]
+set zones {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[ord::dbu_to_microns [$box xMax]] < $middle} {
+    lappend zones [expr {[ord::dbu_to_microns [$box xMax]] - $zone_middle}]
+  } else {
+    lappend zones [expr {[ord::dbu_to_microns [$box xMin]] + $zone_middle}]
+  }
+}
+set west_zone [tcl::mathfunc::min {*}$zones]
+set east_zone [tcl::mathfunc::max {*}$zones]
+set pitch [expr {round(($east_zone - $west_zone) / round(($east_zone - $west_zone) / 60.0) * 100) / 100.0}]
+set offset [expr {round(fmod($west_zone - $core_left - $strap_width / 2, $pitch) * 100) / 100.0}]
+
+# CORE GRID
+# TopMetal1 straps carry the supply pins that the top reaches from TopMetal2.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM GRID
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -voltage_domains CORE
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
