@@ -1,0 +1,645 @@
+`timescale 1ns / 1ps
+
+module ddmp_tb;
+
+  // SIZES AND LIMITS
+  localparam int SampleDepth = 1 << 20;
+  localparam int ControlDepth = 1 << 16;
+  localparam int RecordDepth = 1 << 16;
+  localparam int ScanDepth = 1 << 14;
+  localparam int HardCap = 20_000_000;     // clk cycles, whatever limits.hex says
+  localparam int ErrorLimit = 30;
+  localparam int QuietCycles = 2000;
+  localparam int ReportLimit = 8;          // missing records printed one by one
+
+  // The ring clock starts off the clk grid to keep the two clocks from starting edge on edge.
+  localparam real RingHalf = 25.0;
+  localparam real RingPhase = 17.3;
+
+  // Fill values mark the end of each file, since two-state runs leave no X in unread entries.
+  localparam logic [11:0] SampleFill = 12'h800;
+  localparam logic [63:0] ControlFill = 64'hFF00_0000_0000_0000;
+  localparam logic [167:0] RecordFill = {1'b1, 167'b0};
+
+  // OPCODES
+  localparam logic [7:0] OpStart = 8'h01;
+  localparam logic [7:0] OpWaitSlot = 8'h02;
+  localparam logic [7:0] OpWaitCycles = 8'h03;
+  localparam logic [7:0] OpWaitRing = 8'h04;
+  localparam logic [7:0] OpRingCapture = 8'h10;
+  localparam logic [7:0] OpRingShift = 8'h11;
+  localparam logic [7:0] OpRingUpdate = 8'h12;
+  localparam logic [7:0] OpRingCheck = 8'h13;
+  localparam logic [7:0] OpReady = 8'h20;
+  localparam logic [7:0] OpDrops = 8'h21;
+  localparam logic [7:0] OpReset = 8'h30;
+  localparam logic [7:0] OpResetAsync = 8'h31;
+  localparam logic [7:0] OpFigure = 8'h40;
+  localparam logic [7:0] OpEnd = 8'h7F;
+
+  // DUT PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic smp_valid = 1'b0;
+  logic smp_epoch = 1'b0;
+  logic [1:0] smp_a_i = '0;
+  logic [1:0] smp_a_q = '0;
+  logic [1:0] smp_b_i = '0;
+  logic [1:0] smp_b_q = '0;
+  logic [31:0] rdo_data;
+  logic rdo_valid;
+  logic rdo_ready = 1'b0;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b1;
+  logic ring_sel = 1'b0;
+  logic ring_ce = 1'b0;
+  logic ring_se = 1'b0;
+  logic ring_ue = 1'b0;
+  logic ring_si = 1'b0;
+  logic ring_so;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_stagger = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  ddmp_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .smp_valid    (smp_valid),
+    .smp_epoch    (smp_epoch),
+    .smp_a_i      (smp_a_i),
+    .smp_a_q      (smp_a_q),
+    .smp_b_i      (smp_b_i),
+    .smp_b_q      (smp_b_q),
+    .rdo_data     (rdo_data),
+    .rdo_valid    (rdo_valid),
+    .rdo_ready    (rdo_ready),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .ring_sel     (ring_sel),
+    .ring_ce      (ring_ce),
+    .ring_se      (ring_se),
+    .ring_ue      (ring_ue),
+    .ring_si      (ring_si),
+    .ring_so      (ring_so),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_stagger (scan_stagger),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // CASE FILES
+  string test_name = "";
+  logic [11:0] sample_mem [SampleDepth];
+  logic [63:0] control_mem [ControlDepth];
+  logic [167:0] record_mem [RecordDepth];
+  logic [63:0] limit_mem [1];
+
+  int record_count = 0;
+  int part_list [4][RecordDepth];          // record indices of each partition, in file order
+  int part_length [4] = '{0, 0, 0, 0};
+  int part_next [4] = '{0, 0, 0, 0};       // first entry not yet matched or passed over
+  bit record_matched [RecordDepth];
+  bit record_settled [RecordDepth];        // already reported as wrong or missing
+
+  // RUN STATE
+  real period_ns = 7.883;
+  longint period_ps = 7883;
+  longint high_ps = 3941;
+  longint low_ps = 3942;
+  bit setup_done = 1'b0;
+  bit boot_done = 1'b0;
+  bit core_checks = 1'b0;
+  bit ring_checks = 1'b0;
+  bit finished = 1'b0;
+  int cycle = 0;
+  int watchdog = HardCap;
+  int errors = 0;
+
+  bit sample_started = 1'b0;
+  bit sample_done = 1'b0;
+  int slots_driven = 0;
+
+  logic [7:0] ready_mode = 8'd0;
+  logic [7:0] ready_percent = 8'd100;
+  logic [7:0] ready_mode_q = 8'd0;
+  logic [7:0] ready_percent_q = 8'd100;
+  int drops_mode = 0;
+  bit figure_asked = 1'b0;
+  longint figure_value = 0;
+
+  logic scan_result [ScanDepth];
+  int scan_length = 0;
+  int ring_checks_done = 0;
+
+  bit word_armed = 1'b0;
+  bit hold_armed = 1'b0;
+  logic [31:0] held_data = '0;
+  logic [31:0] record_words [5];
+  int word_index = 0;
+  int words_received = 0;
+  int records_received = 0;
+  int records_matched = 0;
+  int records_ignored = 0;
+  int records_cut = 0;
+  int last_word_cycle = 0;
+  int reset_low_cycles = 0;
+
+  // REPORTING
+  function automatic void report_error(input string text);
+    errors++;
+    if (finished) return;
+    if (errors <= ErrorLimit)
+      $display("ERROR at %0t ps, cycle %0d: %s", $realtime, cycle, text);
+    if (errors == ErrorLimit && !finished) begin
+      $display("ERROR limit of %0d reached, run stopped", ErrorLimit);
+      finish_run(1'b0);
+    end
+  endfunction
+
+  function automatic string record_text(input logic [159:0] record);
+    return $sformatf("%h %h %h %h %h", record[159:128], record[127:96], record[95:64], record[63:32], record[31:0]);
+  endfunction
+
+  function automatic void finish_run(input bit complete);
+    int missing;
+    int all_matched;
+    int index;
+    if (finished) return;
+    finished = 1'b1;
+
+    // missing records
+    missing = 0;
+    all_matched = 1;
+    if (complete) begin
+      for (int part = 0; part < 4; part++)
+        for (int k = 0; k < part_length[part]; k++) begin
+          index = part_list[part][k];
+          if (!record_matched[index]) begin
+            all_matched = 0;
+            if (!record_settled[index] && !record_mem[index][160]) begin
+              missing++;
+              if (missing <= ReportLimit)
+                $display("ERROR missing record %0d: %s", index, record_text(record_mem[index][159:0]));
+            end
+          end
+        end
+      if (missing > ReportLimit)
+        $display("ERROR %0d more records missing", missing - ReportLimit);
+      errors += missing;
+      if (rdo_valid === 1'b1)
+        $display("NOTE a readout word was still offered at the end");
+    end
+
+    // summary
+    $display("SUMMARY test %s: %0d cycles, %0d slots, %0d words, %0d records received, %0d matched,",
+             test_name, cycle, slots_driven, words_received, records_received, records_matched,
+             " %0d ignored, %0d cut by reset, %0d expected, %0d ring checks, %0d errors",
+             records_ignored, records_cut, record_count, ring_checks_done, errors);
+    if (complete) begin
+      if (figure_asked)
+        $display("FIGURE reflections %0d", (errors == 0 && all_matched != 0) ? figure_value : 0);
+      $display("FIGURE cycles %0d", cycle);
+    end
+    if (complete && errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "run %s failed", test_name);
+    end
+  endfunction
+
+  // SETUP
+  function automatic bit file_present(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic string load_case();
+    string folder;
+    int part;
+
+    if (!$value$plusargs("test=%s", test_name)) return "no +test=NAME given";
+    if ($value$plusargs("period_ns=%f", period_ns) && (period_ns < 1.0 || period_ns > 1000.0))
+      return $sformatf("+period_ns=%f is out of range", period_ns);
+    period_ps = longint'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
+
+    folder = {"tests/cases/", test_name, "/"};
+    foreach (sample_mem[i]) sample_mem[i] = SampleFill;
+    foreach (control_mem[i]) control_mem[i] = ControlFill;
+    foreach (record_mem[i]) record_mem[i] = RecordFill;
+    limit_mem[0] = '0;
+    if (!file_present({folder, "samples.hex"}) || !file_present({folder, "control.hex"})
+        || !file_present({folder, "records.hex"}) || !file_present({folder, "limits.hex"}))
+      return {folder, " lacks one of samples.hex, control.hex, records.hex, limits.hex"};
+    $readmemh({folder, "samples.hex"}, sample_mem);
+    $readmemh({folder, "control.hex"}, control_mem);
+    $readmemh({folder, "records.hex"}, record_mem);
+    $readmemh({folder, "limits.hex"}, limit_mem);
+
+    // watchdog
+    if ($isunknown(limit_mem[0]) || limit_mem[0] == 0) return "limits.hex holds no watchdog";
+    if (limit_mem[0] > 64'(HardCap))
+      $display("NOTE limits.hex asks for %0d cycles, capped at %0d", limit_mem[0], HardCap);
+    else
+      watchdog = int'(limit_mem[0]);
+
+    // expected records by partition
+    while (record_count < RecordDepth && record_mem[record_count][167:161] === 7'd0
+           && !$isunknown(record_mem[record_count][160:0])) begin
+      part = int'(record_mem[record_count][157:156]);
+      part_list[part][part_length[part]] = record_count;
+      part_length[part]++;
+      record_matched[record_count] = 1'b0;
+      record_settled[record_count] = 1'b0;
+      record_count++;
+    end
+    if (record_count < RecordDepth && record_mem[record_count] !== RecordFill)
+      return $sformatf("records.hex entry %0d is malformed", record_count);
+    return "";
+  endfunction
+
+  initial begin : setup
+    string problem;
+    problem = load_case();
+    if (problem != "") begin
+      $display("ERROR %s", problem);
+      $display("BENCH FAIL");
+      $fatal(1, "run %s not started", test_name);
+    end else begin
+      $display("Run %s: %0d records listed, watchdog %0d cycles, clk %0.3f ns",
+               test_name, record_count, watchdog, period_ns);
+      setup_done = 1'b1;
+    end
+  end
+
+  // CLOCKS
+  initial begin : core_clock
+    wait (setup_done);
+    forever begin
+      #(low_ps / 1000.0) clk = 1'b1;
+      #(high_ps / 1000.0) clk = 1'b0;
+    end
+  end
+
+  initial begin : ring_clock
+    wait (setup_done);
+    #(RingPhase);
+    forever begin
+      ring_clk = 1'b1;
+      #(RingHalf) ring_clk = 1'b0;
+      #(RingHalf);
+    end
+  end
+
+  // POWER-ON RESET
+  initial begin : power_on
+    wait (setup_done);
+    #1 rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_checks = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_checks = 1'b1;
+
+    // ring operations at the first two ring_clk edges after release are ignored
+    repeat (2) @(negedge ring_clk);
+    @(negedge clk);
+    boot_done = 1'b1;
+  end
+
+  // WATCHDOG AND CYCLE COUNT
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle >= watchdog && !finished) begin
+      $display("ERROR watchdog: no END after %0d cycles", cycle);
+      errors++;
+      finish_run(1'b0);
+    end
+  end
+
+  // SAMPLE THREAD
+  // Inputs of the clk domain change at falling edges to keep them clear of the sampling edge.
+  initial begin : sample_thread
+    logic [11:0] slot_word;
+    wait (sample_started);
+    forever begin
+      slot_word = sample_mem[slots_driven];
+      if ($isunknown(slot_word) || slot_word[11]) begin
+        report_error("samples.hex ends without a last-slot flag");
+        break;
+      end
+      smp_valid = !slot_word[9];
+      smp_epoch = slot_word[8] && !slot_word[9];
+      {smp_a_i, smp_a_q, smp_b_i, smp_b_q} = slot_word[7:0];
+      slots_driven++;
+      @(negedge clk);
+      smp_valid = 1'b0;
+      smp_epoch = 1'b0;
+      if (slot_word[10] || slots_driven == SampleDepth) break;
+      repeat (30) @(negedge clk);
+    end
+    sample_done = 1'b1;
+  end
+
+  // READOUT RECEIVER
+  // The receiver takes the ready mode from the last rising edge, because the control thread
+  // also acts at falling edges.
+  always @(posedge clk) begin
+    ready_mode_q <= ready_mode;
+    ready_percent_q <= ready_percent;
+  end
+
+  always @(negedge clk) begin : receiver_offer
+    logic ready;
+    if (core_checks && rst_n) begin
+      if ($isunknown(rdo_valid))
+        report_error("rdo_valid is X");
+      if (hold_armed)
+        assert (rdo_valid === 1'b1 && rdo_data === held_data)
+        else report_error($sformatf("readout word %h not held while rdo_ready was low: now %h, rdo_valid %b",
+                                    held_data, rdo_data, rdo_valid));
+    end
+    case (ready_mode_q)
+      8'd0: ready = 1'b1;
+      8'd1: ready = $urandom_range(99) < ready_percent_q;
+      default: ready = 1'b0;
+    endcase
+    rdo_ready = ready;
+    word_armed = rst_n && rdo_valid === 1'b1 && ready;
+    hold_armed = rst_n && rdo_valid === 1'b1 && !ready;
+    held_data = rdo_data;
+  end
+
+  // framing restarts with every core reset
+  always @(negedge rst_n) begin
+    if (word_index != 0) records_cut++;
+    word_index = 0;
+    word_armed = 1'b0;
+    hold_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin : receiver_take
+    if (!rst_n) begin
+      word_armed = 1'b0;
+      hold_armed = 1'b0;
+      reset_low_cycles++;
+      if (core_checks && reset_low_cycles >= 2 && rdo_valid !== 1'b0)
+        report_error("rdo_valid is not low during a core reset");
+    end else begin
+      reset_low_cycles = 0;
+      if (word_armed) begin
+        record_words[word_index] = held_data;
+        words_received++;
+        last_word_cycle = cycle;
+        if (word_index == 4) begin
+          word_index = 0;
+          take_record({record_words[0], record_words[1], record_words[2], record_words[3], record_words[4]});
+        end else begin
+          word_index++;
+        end
+      end
+    end
+  end
+
+  // RECORD MATCHING
+  // A record is sought among the entries of its partition from the last match on.
+  function automatic void take_record(input logic [159:0] record);
+    int part;
+    int hit;
+    int required;
+    int same_cell;
+    int index;
+    logic [167:0] expected;
+
+    records_received++;
+    part = int'(record[157:156]);
+    hit = -1;
+    required = -1;
+    same_cell = -1;
+    for (int k = part_next[part]; k < part_length[part]; k++) begin
+      expected = record_mem[part_list[part][k]];
+      if (expected[159:0] === record) begin
+        hit = k;
+        break;
+      end
+      if (required < 0 && same_cell < 0 && expected[159:128] === record[159:128]) same_cell = k;
+      if (required < 0 && !expected[160]) required = k;
+    end
+
+    if (hit >= 0 && required < 0) begin
+      record_matched[part_list[part][hit]] = 1'b1;
+      records_matched++;
+      part_next[part] = hit + 1;
+    end else if (drops_mode == 2) begin
+      records_ignored++;
+    end else if (hit >= 0) begin
+      // required records passed over
+      for (int k = part_next[part]; k < hit; k++) begin
+        index = part_list[part][k];
+        if (!record_mem[index][160]) begin
+          record_settled[index] = 1'b1;
+          report_error($sformatf("record %0d missing before record %0d: %s", index, part_list[part][hit],
+                                 record_text(record_mem[index][159:0])));
+        end
+      end
+      record_matched[part_list[part][hit]] = 1'b1;
+      records_matched++;
+      part_next[part] = hit + 1;
+    end else if (same_cell >= 0) begin
+      index = part_list[part][same_cell];
+      record_settled[index] = 1'b1;
+      part_next[part] = same_cell + 1;
+      report_error($sformatf("record %0d wrong: got %s, expected %s", index, record_text(record),
+                             record_text(record_mem[index][159:0])));
+    end else begin
+      report_error($sformatf("unexpected record of partition %0d: %s", part, record_text(record)));
+    end
+  endfunction
+
+  // RING
+  always @(negedge ring_clk) begin
+    if (ring_checks && ring_rst_n && $isunknown(ring_so))
+      report_error("ring_so is X");
+  end
+
+  task automatic ring_operation(input bit capture, input bit update);
+    @(negedge ring_clk);
+    ring_sel = 1'b1;
+    ring_ce = capture;
+    ring_ue = update;
+    @(negedge ring_clk);
+    ring_sel = 1'b0;
+    ring_ce = 1'b0;
+    ring_ue = 1'b0;
+    @(negedge clk);
+  endtask
+
+  task automatic ring_shift(input int length, input int first_word);
+    logic [63:0] data;
+    data = '0;
+    for (int i = 0; i < length; i++) begin
+      if (i % 64 == 0) data = control_mem[first_word + i / 64];
+      @(negedge ring_clk);
+      scan_result[i] = ring_so;
+      ring_si = data[i % 64];
+      ring_sel = 1'b1;
+      ring_se = 1'b1;
+    end
+    @(negedge ring_clk);
+    ring_sel = 1'b0;
+    ring_se = 1'b0;
+    ring_si = 1'b0;
+    scan_length = length;
+    @(negedge clk);
+  endtask
+
+  task automatic ring_check(input int length, input int first_word);
+    int words;
+    int wrong;
+    int first_wrong;
+    logic [63:0] expected;
+    logic [63:0] mask;
+    words = (length + 63) / 64;
+    wrong = 0;
+    first_wrong = -1;
+    ring_checks_done++;
+    if (length > scan_length) begin
+      report_error($sformatf("RING_CHECK of %0d bits after a shift of %0d", length, scan_length));
+      return;
+    end
+    for (int i = 0; i < length; i++) begin
+      expected = control_mem[first_word + i / 64];
+      mask = control_mem[first_word + words + i / 64];
+      if (mask[i % 64] && scan_result[i] !== expected[i % 64]) begin
+        wrong++;
+        if (first_wrong < 0) first_wrong = i;
+      end
+    end
+    if (wrong != 0)
+      report_error($sformatf("ring check %0d: %0d of %0d bits wrong, first at bit %0d (read %b)",
+                             ring_checks_done, wrong, length, first_wrong, scan_result[first_wrong]));
+  endtask
+
+  // RESETS
+  // An asynchronous reset is asserted a quarter nanosecond late to keep a delay of 0 off the clk edge.
+  task automatic apply_reset(input logic [1:0] which, input int length, input bit async, input int delay_ns);
+    bit on_clk;
+    on_clk = (which == 2'd1);
+    if (async) #(delay_ns + 0.25);
+    else if (on_clk) @(negedge clk);
+    else @(negedge ring_clk);
+    if (which[0]) rst_n = 1'b0;
+    if (which[1]) ring_rst_n = 1'b0;
+    if (on_clk) repeat (length) @(negedge clk);
+    else repeat (length) @(negedge ring_clk);
+    if (which[0]) rst_n = 1'b1;
+    if (which[1]) ring_rst_n = 1'b1;
+    if (!on_clk) @(negedge clk);
+  endtask
+
+  // CONTROL THREAD
+  initial begin : control_thread
+    int pc;
+    logic [63:0] command;
+    logic [55:0] argument;
+    int quiet_from;
+    int length;
+
+    wait (boot_done);
+    pc = 0;
+    while (!finished) begin
+      command = control_mem[pc];
+      argument = command[55:0];
+      pc++;
+      if ($isunknown(command)) begin
+        report_error($sformatf("control word %0d is unreadable", pc - 1));
+        finish_run(1'b0);
+        break;
+      end
+
+      case (command[63:56])
+        OpStart: sample_started = 1'b1;
+
+        OpWaitSlot: begin
+          if (!sample_started) report_error("WAIT_SLOT before START");
+          wait (slots_driven > argument || sample_done);
+          if (slots_driven <= argument)
+            report_error($sformatf("WAIT_SLOT %0d after the last slot, %0d", argument, slots_driven - 1));
+        end
+
+        OpWaitCycles: repeat (argument) @(negedge clk);
+
+        OpWaitRing: begin
+          repeat (argument) @(posedge ring_clk);
+          @(negedge clk);
+        end
+
+        OpRingCapture: ring_operation(1'b1, 1'b0);
+
+        OpRingUpdate: ring_operation(1'b0, 1'b1);
+
+        OpRingShift, OpRingCheck: begin
+          length = int'(argument);
+          if (argument == 0 || argument > ScanDepth) begin
+            report_error($sformatf("ring length %0d out of range", argument));
+            finish_run(1'b0);
+          end else if (command[63:56] == OpRingShift) begin
+            ring_shift(length, pc);
+            pc += (length + 63) / 64;
+          end else begin
+            ring_check(length, pc);
+            pc += 2 * ((length + 63) / 64);
+          end
+        end
+
+        OpReady: begin
+          if (argument[7:0] > 2 || argument[15:8] > 100)
+            report_error($sformatf("READY argument %h out of range", argument));
+          ready_mode = argument[7:0];
+          ready_percent = argument[15:8];
+        end
+
+        OpDrops: begin
+          if (argument > 2) report_error($sformatf("DROPS argument %0d out of range", argument));
+          drops_mode = int'(argument[1:0]);
+        end
+
+        OpReset, OpResetAsync: begin
+          if (argument[1:0] == 2'd0) report_error("RESET names no reset");
+          apply_reset(argument[1:0], int'(argument[31:8]), command[63:56] == OpResetAsync, int'(argument[11:8]));
+        end
+
+        OpFigure: begin
+          figure_asked = 1'b1;
+          figure_value = longint'(argument);
+        end
+
+        OpEnd: begin
+          if (sample_started) wait (sample_done);
+          quiet_from = cycle;
+          while (cycle - (last_word_cycle > quiet_from ? last_word_cycle : quiet_from) < QuietCycles)
+            @(negedge clk);
+          finish_run(1'b1);
+        end
+
+        default: begin
+          if (command == ControlFill) report_error("control.hex ends without END");
+          else report_error($sformatf("unknown control word %0d: %h", pc - 1, command));
+          finish_run(1'b0);
+        end
+      endcase
+    end
+  end
+
+endmodule
