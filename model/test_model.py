@@ -1,0 +1,125 @@
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ddmp_model as model  # noqa: E402
+from ring import Configuration, Ring, SIB_ORDER  # noqa: E402
+
+
+def test_prn1_first_chips():
+    assert model.first_chips_octal(model.prn_chips(1)) == model.PRN1_FIRST_CHIPS == 0o1440
+
+
+def test_ca_code_is_balanced_gold_code():
+    chips = model.prn_chips(1)
+    assert len(chips) == 1023
+    assert int(chips.sum()) == 512
+
+
+def test_cordic_angles():
+    exact = {0: 0, 90: 16384, 180: 32768, -90: 49152}
+    for degrees in (0, 10, 30, 45, 90, 135, 180, -90, -170):
+        radians = math.radians(degrees)
+        angle = model.cordic_angle(int(1e9 * math.cos(radians)), int(1e9 * math.sin(radians)))
+        ideal = (degrees % 360) / 360 * 65536
+        assert abs(angle - ideal) <= 4, (degrees, angle)
+        if degrees in exact:
+            assert angle == exact[degrees]
+
+
+def test_admission_lanes_32():
+    lanes = 32
+    assert model.passes_per_reflection(lanes) == 8
+    assert model.interval_overhead(lanes) == 768
+    assert model.admit(640, [0, 1, 2, 3], lanes) == [0, 1, 2]
+    assert model.admit(4092, [0, 1, 2, 3], lanes) == [0, 1, 2]
+    assert model.admit(639, [0], lanes) == []
+    assert 3 * 8 * (4092 + 30) == 98928
+    assert 98928 + 768 <= 31 * 4092 == 126852
+    assert model.admit(640, [1, 3], lanes) == [1, 3]
+
+
+def _single_cell(gain, phase_b):
+    # four samples at zero Doppler: carrier index 0 (4, 1), replica -1 -1 +1 +1
+    a = [(1, 3), (-3, 1), (1, -1), (3, 3)]
+    b = [(-1, -3), (3, 3), (-3, 1), (1, -1)]
+    samples = tuple(np.array(values, dtype=np.int64) for values in
+                    ([x[0] for x in a], [x[1] for x in a], [x[0] for x in b], [x[1] for x in b]))
+    sums = model.correlate(samples, 6, model.ca_replica(2, 6), 0, 0, phase_b)
+    return sums[2, 0], model.products(sums[2:3, 0:1], gain)
+
+
+def test_single_cell_correlation():
+    cell, (power_a, power_b, real, imag) = _single_cell(16384, 0)
+    assert list(cell) == [22, -14, -16, 4]
+    assert (power_a[0, 0], power_b[0, 0], real[0, 0], imag[0, 0]) == (680, 272, -408, 136)
+
+    cell, (power_a, power_b, real, imag) = _single_cell(20000, 0)
+    assert (power_a[0, 0], power_b[0, 0], real[0, 0], imag[0, 0]) == (680, 416, -496, 192)
+
+    # channel B phase offset 0x1000 moves B to carrier index 1 (3, 2)
+    cell, _ = _single_cell(16384, 0x1000)
+    assert list(cell) == [22, -14, -12, 8]
+
+
+def test_lane_sums_match_direct_evaluation():
+    random = np.random.RandomState(7)
+    count = 100
+    codes = random.randint(0, 256, size=count)
+    samples = model.decode_samples(codes)
+    phi, freq, spacing, phase_b = 4000, 0x9ABCDE, 0xF123, 0xBEEF
+    replica = model.ca_replica(*model.G2_TAPS[12])
+    sums = model.correlate(samples, phi, replica, freq, spacing, phase_b)
+    for global_bin, delay in ((0, 0), (5, 17), (11, 63), (15, 40)):
+        f = (freq + (global_bin - 8) * (spacing - 65536)) % 2**24
+        expected = [0, 0, 0, 0]
+        for n in range(count):
+            theta = (n * f) % 2**24
+            k_a = theta >> 20
+            k_b = ((theta + 256 * phase_b) % 2**24) >> 20
+            code = int(replica[(phi + n - delay) % 4092])
+            a_i, a_q, b_i, b_q = (int(channel[n]) for channel in samples)
+            for index, (i, q, k) in enumerate(((a_i, a_q, k_a), (b_i, b_q, k_b))):
+                cos, sin = int(model.COSINE[k]), int(model.SINE[k])
+                expected[2 * index] += (i * cos + q * sin) * code
+                expected[2 * index + 1] += (q * cos - i * sin) * code
+        cell = 64 * (global_bin % 4) + delay
+        assert list(sums[global_bin // 4, cell]) == expected
+
+
+def test_saturation():
+    words = np.array([[5_000_000_000, -3, 3_000_000_000, -3_000_000_000]], dtype=np.int64)
+    assert list(model.saturate(words)[0]) == [2**32 - 1, 0, 2**31 - 1, -2**31]
+
+
+def test_gain_error_truncates_toward_zero():
+    assert model.gain_error(3, 1) == 8192
+    assert model.gain_error(1, 2) == -5461
+    assert model.gain_error(2, 1) == 5461
+
+
+def test_ring_closed_length_and_config_reset():
+    ring = Ring()
+    assert ring.length() == len(SIB_ORDER) == 8
+    config = Configuration.from_int(Configuration().to_int())
+    assert config.period_length == 1 and config.initial_gain == 16384
+    ring.shift([0] * 7 + [1])  # sib_config is the cell farthest from ring_so
+    ring.update()
+    assert ring.is_open('config') and ring.length() == 8 + 414
+
+
+if __name__ == '__main__':
+    tests = [value for name, value in sorted(globals().items()) if name.startswith('test_')]
+    failed = 0
+    for test in tests:
+        try:
+            test()
+        except AssertionError as error:
+            failed += 1
+            print('FAIL %s %s' % (test.__name__, error))
+    print('%d passed, %d failed' % (len(tests) - failed, failed))
+    sys.exit(1 if failed else 0)
