@@ -382,8 +382,9 @@ If a peak exists, every admitted pass completed, and the calibration loop is
 enabled, the top updates, in this order of computation:
 
 - ``e``: the angle of ``RE + j IM`` in units of 2π/65,536, by the CORDIC
-  below. ``phase_B <- phase_B - (e >>> k_phase)`` (16 bits, modulo 2^16) if
-  the phase loop is enabled.
+  below, taken as a signed 16-bit value (-32,768 to 32,767).
+  ``phase_B <- phase_B - (e >>> k_phase)`` (16 bits, modulo 2^16) if the
+  phase loop is enabled.
 - ``d = trunc(16,384 (PA - PB) / (PA + PB))``, truncated toward zero.
   ``g <- clamp(g + (d >>> k_gain), 0, 65,535)`` if the gain loop is enabled.
 
@@ -394,12 +395,19 @@ z + a_i``, else ``x - (y >>> i), y + (x >>> i), z - a_i``, where ``a_i`` is
 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0. The
 angle ``e`` is ``z`` modulo 2^16.
 
-The new values are used from the first pass of the next interval. An update
-that is not ready when that pass starts is discarded and counted in
-``calibration_skips``, as is an interval with no peak or with abandoned
-passes. A configuration transfer with ``load_calibration`` set, and the reload
-after a core reset, set ``g`` and ``phase_B`` to ``initial_gain`` and
-``initial_phase``.
+The threshold, the loop exponents and the loop enables are those in force
+during the interval whose peak is measured. The new values are used from the
+first pass of the next interval. An update that is not ready when that pass
+starts is discarded.
+
+At each interval start except the first after a core reset, one skip is
+counted in ``calibration_skips`` if the ending interval gives no update: no
+reflection was admitted, passes were abandoned, no peak was above the
+threshold, or the update was not ready. The loop enables do not matter for
+this count. A configuration transfer with ``load_calibration`` set, and the
+reload after a core reset, set ``g`` and ``phase_B`` to ``initial_gain`` and
+``initial_phase``; an update of the same interval start is then dropped and
+no skip is counted.
 
 Readout interface
 -----------------
@@ -434,8 +442,8 @@ Segment insertion bits
 A segment insertion bit (SIB) has a shift cell and an update cell. While its
 update cell is 0 the SIB is closed, and its shift cell follows its scan input.
 While it is 1, its segment is inserted between its scan input and its shift
-cell. Capture loads a SIB's shift cell from its update cell. Ring reset closes
-every SIB.
+cell. Capture loads a SIB's shift cell from its update cell. Ring reset clears
+both cells, so every SIB is closed.
 
 The active path, from ``ring_si`` to ``ring_so``, is:
 
@@ -607,11 +615,16 @@ cycles old when captured.
    * - ``[63:56]``
      - ``calibration_skips``, saturating
    * - ``[79:64]``
-     - ``gain``, the channel-B gain in use
+     - ``gain``, the channel-B gain, from the interval start (or the later
+       cycle) at which an update or load is committed
    * - ``[95:80]``
-     - ``phase``, the channel-B phase offset in use
+     - ``phase``, the channel-B phase offset, committed as ``gain``
    * - ``[96]``
-     - ``peak_found`` in the last interval that ended
+     - ``peak_found``: the largest cell of the last evaluated interval was
+       above the threshold. Bits 96 to 108 are set when the partitions' peak
+       messages of an interval have been compared, and cleared when an
+       interval ends without them (abandoned passes or no admitted
+       reflection).
    * - ``[98:97]``
      - Peak reflection
    * - ``[102:99]``
@@ -623,7 +636,8 @@ cycles old when captured.
    * - ``[129:122]``
      - ``epoch_overflows``, saturating
    * - ``[130]``
-     - ``config_pending``: a configuration is taken over but not applied
+     - ``config_pending``: a configuration, or the reload after a core
+       reset, is taken over but not yet applied
    * - ``[131]``
      - ``config_wait``: the core waits for its reload after a reset
    * - ``[135:132]``
