@@ -1,0 +1,48 @@
+rtl/common/ddmp_clock_gate.v
+rtl/common/ddmp_bist_engine.v
+rtl/common/ddmp_clock_mux.v
+rtl/common/ddmp_delay_step.v
+rtl/common/ddmp_sync2.v
+rtl/common/ddmp_handshake_rx.v
+rtl/common/ddmp_handshake_tx.v
+rtl/common/ddmp_reset_sync.v
+rtl/common/ddmp_sib.v
+rtl/common/ddmp_sram_256x64.v
+rtl/common/ddmp_sram_2p_256x32.v
+rtl/common/ddmp_sram_512x64.v
+rtl/common/ddmp_status_snapshot.v
+rtl/part/ddmp_part_clocks.v
+rtl/part/ddmp_part_code.v
+rtl/part/ddmp_part_freq.v
+rtl/part/ddmp_part_lane.v
+rtl/part/ddmp_part_map.v
+rtl/part/ddmp_part_wipe.v
+rtl/part/ddmp_part_nco.v
+rtl/part/ddmp_part_peak.v
+rtl/part/ddmp_part_multiplier.v
+rtl/part/ddmp_part_product.v
+rtl/part/ddmp_part_records.v
+rtl/part/ddmp_part_ring.v
+rtl/part/ddmp_part.v
+rtl/top/ddmp_buffer_reader.v
+rtl/top/ddmp_capture.v
+rtl/top/ddmp_config_bank.v
+rtl/top/ddmp_replica_generator.v
+rtl/top/ddmp_replica.v
+rtl/top/ddmp_ring.v
+rtl/top/ddmp_sample_buffers.v
+rtl/top/ddmp_scheduler.v
+rtl/top/ddmp_stream_stage.v
+rtl/top/ddmp_stream.v
+rtl/top/ddmp_top_bist.v
+rtl/top/ddmp_top_cordic.v
+rtl/top/ddmp_top_divider.v
+rtl/top/ddmp_top_peak_input.v
+rtl/top/ddmp_top_calibration.v
+rtl/top/ddmp_top_clocks.v
+rtl/top/ddmp_top_readout_arbiter.v
+rtl/top/ddmp_top_readout_fifo.v
+rtl/top/ddmp_top_readout_input.v
+rtl/top/ddmp_top_readout.v
+rtl/top/ddmp_top_status.v
+rtl/top/ddmp_top.v
