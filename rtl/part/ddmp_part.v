@@ -1,6 +1,6 @@
 // Partition of the delay-Doppler map processor: four Doppler bins over 64 delays.
 module ddmp_part #(
-    parameter LANES = 32
+    parameter LANES = 28
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -13,14 +13,13 @@ module ddmp_config_bank (
 
     // VALUES TAKING EFFECT AT THIS INTERVAL START
     output [3:0]   next_enable,
-    output [3:0]   next_e1,
-    output [55:0]  next_step,
     output [3:0]   load_phase,
     output [55:0]  start_phase,
 
     // APPLIED VALUES, REFLECTION r AT SLICE r
     output [3:0]   enable,
     output [3:0]   e1,
+    output [55:0]  step,
     output [15:0]  tap_a,
     output [15:0]  tap_b,
     output [7:0]   e1_code,
@@ -179,13 +178,12 @@ module ddmp_config_bank (
 
     // OUTPUTS
     assign next_enable = pending_flag ? pending_enable : applied_enable;
-    assign next_e1     = pending_flag ? pending_e1 : applied_e1;
-    assign next_step   = pending_flag ? pending_step : applied_step;
     assign load_phase  = pending_flag ? load_bits[3:0] : 4'd0;
     assign start_phase = pending_start;
 
     assign enable         = applied_enable;
     assign e1             = applied_e1;
+    assign step           = applied_step;
     assign tap_a          = applied_tap_a;
     assign tap_b          = applied_tap_b;
     assign e1_code        = applied_e1_code;

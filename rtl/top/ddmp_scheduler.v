@@ -113,8 +113,7 @@ module ddmp_scheduler #(
 
     // CONFIGURATION
     wire [3:0]  next_enable;
-    wire [3:0]  next_e1;
-    wire [55:0] next_step;
+    wire [55:0] step;
     wire [3:0]  load_phase;
     wire [55:0] start_phase;
     wire [3:0]  enable;
@@ -137,8 +136,7 @@ module ddmp_scheduler #(
         .apply            (start),
         .pending          (config_pending),
         .next_enable      (next_enable),
-        .next_e1          (next_e1),
-        .next_step        (next_step),
+        .step             (step),
         .load_phase       (load_phase),
         .start_phase      (start_phase),
         .enable           (enable),
@@ -203,7 +201,9 @@ module ddmp_scheduler #(
     // PASS TIMELINE
     // The countdown reaches 0 at the start of the next pass, 256 cycles after the
     // interval start for the first one and N + 16 cycles after the previous start
-    // for the others, which puts pass j exactly 256 + j (N + 16) cycles after the strobe.
+    // for the others. Every strobe reaches the scheduler two cycles after the port,
+    // so a strobe seen in the cycle of a pass's last sample arrived at the port
+    // before 256 + j (N + 16) + N cycles had passed, and that pass is abandoned.
     reg [12:0] countdown;
     reg        next_pending;             // a pass of this interval is still to start
     reg [1:0]  next_refl;
@@ -214,7 +214,9 @@ module ddmp_scheduler #(
     reg [1:0]  current_refl;
     reg [4:0]  current_index;
     reg        current_close;
+    reg        seek_wait;                // the first seek waits for the stepped phase
     reg        seek_pending;
+    reg        seek_armed;
 
     wire countdown_zero = countdown == 13'd0;
     wire pass_begin     = ~start & next_pending & countdown_zero;
@@ -262,6 +264,7 @@ module ddmp_scheduler #(
             current_refl     <= 2'd0;
             current_index    <= 5'd0;
             current_close    <= 1'b0;
+            seek_wait        <= 1'b0;
             seek_pending     <= 1'b0;
             stream_generator <= 1'b0;
         end else if (start) begin
@@ -274,8 +277,10 @@ module ddmp_scheduler #(
             next_index      <= 5'd0;
             next_open       <= 1'b1;
             in_pass         <= 1'b0;
-            seek_pending    <= admit != 4'd0;
+            seek_wait       <= admit != 4'd0;
+            seek_pending    <= 1'b0;
         end else begin
+            seek_wait <= 1'b0;
             if (pass_begin) begin
                 countdown        <= gap_reload;
                 next_pending     <= ~next_close;
@@ -297,9 +302,7 @@ module ddmp_scheduler #(
                     in_pass      <= ~complete;
                     sample_index <= sample_index + 12'd1;
                 end
-                if (seek_pending) begin
-                    seek_pending <= 1'b0;
-                end
+                seek_pending <= seek_wait;
             end
             if (complete & (pass_begin ? next_close : current_close)) begin
                 passes_done <= 1'b1;
@@ -323,6 +326,7 @@ module ddmp_scheduler #(
             replay_end   <= 1'b0;
             code_run     <= 1'b0;
             pre_run      <= 1'b0;
+            seek_armed   <= 1'b0;
             seek         <= 1'b0;
         end else begin
             replay_valid <= issue;
@@ -330,7 +334,8 @@ module ddmp_scheduler #(
             replay_end   <= complete;
             code_run     <= issue;
             pre_run      <= pre_window;
-            seek         <= seek_pending & ~start;
+            seek_armed   <= seek_pending & ~start;
+            seek         <= seek_armed & ~start;
         end
     end
 
@@ -340,23 +345,36 @@ module ddmp_scheduler #(
     end
 
     // PHASES
+    // A load takes effect in the start cycle. A step follows one cycle later from
+    // the applied bank, which keeps the adder off the pending selection path.
     wire [55:0] phase;
+    reg  [3:0]  step_now;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_now <= 4'd0;
+        end else begin
+            step_now <= start ? ~load_phase : 4'd0;
+        end
+    end
 
     genvar r;
     generate
         for (r = 0; r < 4; r = r + 1) begin : g_phase
             reg  [13:0] value;
-            wire [13:0] length  = next_e1[r] ? 14'd16368 : 14'd4092;
-            wire [14:0] sum     = {1'b0, value} + {1'b0, next_step[14 * r +: 14]};
-            wire        wrap    = sum >= {1'b0, length};
-            wire [13:0] reduced = sum[13:0] - length;
-            wire [13:0] stepped = wrap ? reduced : sum[13:0];
+            // Both sums are formed side by side; the one past the length wins if positive.
+            wire [14:0] back    = e1[r] ? 15'h4010 : 15'h7004;   // minus the code length
+            wire [13:0] sum     = value + step[14 * r +: 14];
+            wire [14:0] reduced = {1'b0, value} + {1'b0, step[14 * r +: 14]} + back;
+            wire [13:0] stepped = reduced[14] ? sum : reduced[13:0];
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     value <= 14'd0;
-                end else if (start) begin
-                    value <= load_phase[r] ? start_phase[14 * r +: 14] : stepped;
+                end else if (start & load_phase[r]) begin
+                    value <= start_phase[14 * r +: 14];
+                end else if (step_now[r]) begin
+                    value <= stepped;
                 end
             end
 
@@ -365,27 +383,40 @@ module ddmp_scheduler #(
     endgenerate
 
     // SEEK COMMAND
-    // The next pass's generator starts 63 quarter chips early, for the preceding bits.
-    wire [13:0] seek_base   = phase[14 * next_refl +: 14];
-    wire        seek_is_e1  = e1[next_refl];
-    wire [14:0] seek_back   = {1'b0, seek_base} - 15'd63;
-    wire [13:0] seek_turn   = seek_base + (seek_is_e1 ? 14'd16305 : 14'd4029);
-    wire        seek_clock;
+    // The next pass's generator starts 63 quarter chips early, for the preceding
+    // bits. The reflection is selected in one cycle and the phase formed in the next.
+    reg [13:0] seek_base;
+    wire       select_clock;
+    wire       phase_clock;
 
-    ddmp_clock_gate u_seek_gate (
+    ddmp_clock_gate u_select_gate (
         .clk     (clk),
         .enable  (seek_pending),
         .scan_en (scan_en),
-        .gclk    (seek_clock)
+        .gclk    (select_clock)
     );
 
-    always @(posedge seek_clock) begin
+    always @(posedge select_clock) begin
         seek_generator <= ~stream_generator;
-        seek_phase     <= seek_back[14] ? seek_turn : seek_back[13:0];
-        seek_e1        <= seek_is_e1;
+        seek_base      <= phase[14 * next_refl +: 14];
+        seek_e1        <= e1[next_refl];
         seek_tap_a     <= tap_a[4 * next_refl +: 4];
         seek_tap_b     <= tap_b[4 * next_refl +: 4];
         seek_code      <= e1_code[2 * next_refl +: 2];
+    end
+
+    wire [14:0] seek_back = {1'b0, seek_base} - 15'd63;
+    wire [13:0] seek_turn = seek_base + (seek_e1 ? 14'd16305 : 14'd4029);
+
+    ddmp_clock_gate u_phase_gate (
+        .clk     (clk),
+        .enable  (seek_armed),
+        .scan_en (scan_en),
+        .gclk    (phase_clock)
+    );
+
+    always @(posedge phase_clock) begin
+        seek_phase <= seek_back[14] ? seek_turn : seek_back[13:0];
     end
 
     // PERIODS

@@ -35,7 +35,7 @@ module ddmp_top (
 );
 
     // Must equal the default of LANES in ddmp_part, which is instantiated without override.
-    localparam LANES = 32;
+    localparam LANES = 28;
 
     // CLOCKS AND RESETS
     wire [3:0] group_clk;
