@@ -29,7 +29,10 @@ foreach module [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACK
   lappend blackboxes -blackbox $module
 }
 read_rtl -top $design {*}$blackboxes {*}$::env(VERILOG_FILES)
-read_sdc $::env(SDC_FILE)
+
+# The SDC sources the sign-off helpers (at_mean_arrival), which lie outside
+# the folders that an SDC may read by default.
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Buffer trees with slack are left to the placer, which removes them at the
 # floorplan (REMOVE_ABC_BUFFERS) and builds its own. The stages guide the

@@ -12,7 +12,7 @@ SYNTH_RUN = run-yosys YOSYS_EXE=$(shell command -v $(SYNTH)) RUN_YOSYS_ARGS=tool
 
 # Simulation and equivalence
 SIM_RUN = $(SIM) sim
-EQUIV_RUN = $(EQUIV) --config
+EQUIV_RUN = tools/equivalence.sh
 
 # Presence of the installed tools; a missing one stops the build
 .PHONY: tools-check
@@ -20,3 +20,25 @@ tools-check:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) signoff openroad verilator yosys; do \
 	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# EQUIVALENCE
+# The placed netlist of each level, with its scan flops, against the RTL.
+# scan_en is held at 0 and the scan outputs are taken off both sides. The
+# top keeps ddmp_part as a black box, compared at its pins.
+EQUIV_VARIABLES = $(addprefix print-,DESIGN_NAME VERILOG_FILES SLOW_LIB_FILES SYNTH_BLACKBOXES)
+EQUIV_SETTINGS = HOLD=scan_en SCAN_OUTPUTS=scan_out THREADS=$(THREADS)
+
+.PHONY: equivalence equivalence-part equivalence-top
+equivalence: equivalence-part equivalence-top
+
+equivalence-part: part-netlist
+	mkdir -p $(PART_WORK)
+	$(PART_ORFS) $(EQUIV_VARIABLES) > $(PART_WORK)/equivalence.settings
+	SETTINGS=$(PART_WORK)/equivalence.settings NETLIST=$(PART_RESULTS)/3_place.v STAGES=$(PART_WORK)/synth/stages \
+	  CLOCKS="$(call design_clocks,$(PART_JSON))" FOLDER=$(PART_WORK)/equivalence $(EQUIV_SETTINGS) $(EQUIV_RUN)
+
+equivalence-top: top-netlist
+	mkdir -p $(TOP_WORK)
+	$(TOP_ORFS) $(EQUIV_VARIABLES) > $(TOP_WORK)/equivalence.settings
+	SETTINGS=$(TOP_WORK)/equivalence.settings NETLIST=$(TOP_RESULTS)/3_place.v STAGES=$(TOP_WORK)/synth/stages \
+	  CLOCKS="$(call design_clocks,$(TOP_JSON))" FOLDER=$(TOP_WORK)/equivalence $(EQUIV_SETTINGS) $(EQUIV_RUN)
