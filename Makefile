@@ -10,7 +10,7 @@ include flow/flow.mk
 SIGNOFF = signoff
 CHECK_OUT = $(BUILD_DIR)/checks
 
-.PHONY: all model test-model bench mutants early check-floorplan equivalence ci signoff clean
+.PHONY: all model test-model check-cases bench mutants early check-floorplan check-floorplan-selftest check-slack equivalence ci clean
 
 all: part-place top-place
 
@@ -19,7 +19,13 @@ model:
 	$(PYTHON) model/cases.py --out tests/cases
 
 test-model:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# The committed cases must be what the model writes now.
+check-cases:
+	rm -rf $(CHECK_OUT)/cases
+	$(PYTHON) model/cases.py --out $(CHECK_OUT)/cases
+	diff -r -q tests/cases $(CHECK_OUT)/cases --exclude README.rst
 
 # TESTBENCH ON RTL
 bench:
@@ -34,5 +40,47 @@ early: $(PART_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
 	$(SIGNOFF) run signoff/ddmp_part.toml --early $(PART_RESULTS)/3_place.def -j $(THREADS) --out $(CHECK_OUT)/early_part
 	$(SIGNOFF) run signoff/ddmp_top.toml --early $(TOP_RESULTS)/3_place.def -j $(THREADS) --out $(CHECK_OUT)/early_top
 
+# FLOORPLAN CHECK
+# The placed levels and their flow variables against the floorplan and scan
+# targets. The self-test shows the check failing on faulty copies of the
+# partition's DEF and settings.
+FLOORPLAN_OUT = $(CHECK_OUT)/floorplan
+FLOORPLAN_VARIABLES = $(addprefix print-,TECH_LEF SC_LEF ADDITIONAL_LEFS MAX_ROUTING_LAYER MACRO_PLACE_HALO)
+
+check-floorplan: $(PART_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
+	mkdir -p $(FLOORPLAN_OUT)
+	$(PART_ORFS) $(FLOORPLAN_VARIABLES) > $(FLOORPLAN_OUT)/ddmp_part.settings
+	$(TOP_ORFS) $(FLOORPLAN_VARIABLES) > $(FLOORPLAN_OUT)/ddmp_top.settings
+	status=0; \
+	$(PYTHON) scripts/check_floorplan.py --level partition --def $(PART_RESULTS)/3_place.def \
+	  --settings $(FLOORPLAN_OUT)/ddmp_part.settings --limits signoff/ddmp_part.limits.toml || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_RESULTS)/3_place.def \
+	  --settings $(FLOORPLAN_OUT)/ddmp_top.settings --limits signoff/ddmp_top.limits.toml || status=1; \
+	exit $$status
+
+check-floorplan-selftest: $(PART_RESULTS)/3_place.def
+	mkdir -p $(FLOORPLAN_OUT)
+	$(PART_ORFS) $(FLOORPLAN_VARIABLES) > $(FLOORPLAN_OUT)/ddmp_part.settings
+	$(PYTHON) scripts/check_floorplan_selftest.py --def $(PART_RESULTS)/3_place.def \
+	  --settings $(FLOORPLAN_OUT)/ddmp_part.settings --limits signoff/ddmp_part.limits.toml --work $(FLOORPLAN_OUT)/selftest
+
+# PLACED SLACK
+# Negative placed setup slack fails unless signoff/pending lists it. The
+# self-test feeds the script a report with negative slack and one with no
+# figures, and expects both to fail.
+check-slack: $(PART_REPORTS)/3_place_timing.rpt $(TOP_REPORTS)/3_place_timing.rpt
+	$(PYTHON) scripts/check_slack.py ddmp_part=$(PART_REPORTS)/3_place_timing.rpt ddmp_top=$(TOP_REPORTS)/3_place_timing.rpt
+
+check-slack-selftest:
+	mkdir -p $(CHECK_OUT)/slack
+	printf 'setup_wns_ns     -0.500\nsetup_tns_ns     -3.000\n' > $(CHECK_OUT)/slack/negative.rpt
+	printf 'outline_um 1 x 1\n' > $(CHECK_OUT)/slack/empty.rpt
+	! $(PYTHON) scripts/check_slack.py ddmp_part=$(CHECK_OUT)/slack/negative.rpt
+	! $(PYTHON) scripts/check_slack.py ddmp_part=$(CHECK_OUT)/slack/empty.rpt
+
+# CONTINUOUS INTEGRATION
+ci: tools-check
+	bash scripts/ci.sh
+
 clean:
-	rm -rf $(BUILD_DIR)/ddmp_part $(BUILD_DIR)/ddmp_top $(CHECK_OUT)
+	rm -rf $(BUILD_DIR)/ddmp_part $(BUILD_DIR)/ddmp_top $(BUILD_DIR)/stamps $(CHECK_OUT)

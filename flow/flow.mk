@@ -1,6 +1,6 @@
 # LAYOUT FLOW
 # Each stage leaves its database in the level's results folder, and make
-# restarts from the first stage whose inputs or hooks changed.
+# restarts from the first stage whose inputs or hooks changed in content.
 
 BUILD_DIR ?= build
 PART_JSON ?= designs/ddmp_part.json
@@ -26,28 +26,53 @@ TOP_SDC = $(or $(call design_sdc,$(TOP_JSON)),sdc/ddmp_top/func.sdc)
 
 PART_VIEWS = $(addprefix $(PART_WORK)/views/ddmp_part,.lef _slow.lib _typ.lib _fast.lib)
 
-.PHONY: part-synth part-floorplan part-place part-abstract top-synth top-floorplan top-place images
+.PHONY: part-synth part-floorplan part-place part-netlist part-abstract top-synth top-floorplan top-place top-netlist images
 
 part-synth: $(PART_RESULTS)/1_synth.odb
 part-floorplan: $(PART_RESULTS)/2_floorplan.odb
 part-place: $(PART_RESULTS)/3_place.odb $(PART_REPORTS)/3_place_timing.rpt $(PART_RESULTS)/3_place.def
+part-netlist: $(PART_RESULTS)/3_place.v
 part-abstract: $(PART_VIEWS)
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb $(TOP_REPORTS)/3_place_timing.rpt $(TOP_RESULTS)/3_place.def
+top-netlist: $(TOP_RESULTS)/3_place.v
 images: $(IMG_DIR)/ddmp_part_placed.png $(IMG_DIR)/ddmp_top_placed.png
 
+# CONTENT STAMPS
+# A target depends on the stamp of its inputs, which holds their SHA-256
+# sums and is rewritten only when a sum changes. A fresh clone or a touched
+# file therefore reruns nothing, and an edit reruns the stages that read it.
+# NAME_INPUTS lists the files of stamp NAME.
+STAMPS = $(BUILD_DIR)/stamps
+
+.PHONY: stamp-check
+stamp-check:
+
+.SECONDEXPANSION:
+$(STAMPS)/%.sha256: $$($$*_INPUTS) stamp-check
+	@mkdir -p $(@D)
+	@sha256sum $($*_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $* changed"; fi
+
+# SETTINGS
+# Every stage reads the level's variables, so each stamp holds these files.
+PART_SETTINGS = flow/common.mk flow/design.mk flow/ddmp_part/config.mk
+TOP_SETTINGS = flow/common.mk flow/design.mk flow/ddmp_top/config.mk
+
 # SYNTHESIS
-$(PART_RESULTS)/1_2_yosys.v: $(call design_files,$(PART_JSON)) $(PART_SDC) $(wildcard $(dir $(PART_SDC))*.tcl) tools/synth.tcl flow/common.mk flow/ddmp_part/config.mk
-	@test -f $(PART_JSON) || { echo "$(PART_JSON) is missing"; exit 1; }
+PART_synth_INPUTS = $(PART_JSON) $(call design_files,$(PART_JSON)) $(PART_SDC) $(wildcard $(dir $(PART_SDC))*.tcl) \
+                    tools/synth.tcl $(PART_SETTINGS)
+$(PART_RESULTS)/1_2_yosys.v: $(STAMPS)/PART_synth.sha256
 	mkdir -p $(PART_WORK)/synth
 	$(PART_ORFS) $(SYNTH_RUN) SYNTH_DIR=$(PART_WORK)/synth > $(PART_WORK)/synth/synth.log 2>&1 || { tail -30 $(PART_WORK)/synth/synth.log; exit 1; }
 	mkdir -p $(PART_RESULTS)
 	cp $(PART_WORK)/synth/ddmp_part.v $(PART_RESULTS)/1_2_yosys.v
 	cp $(PART_SDC) $(PART_RESULTS)/1_2_yosys.sdc
 
-$(TOP_RESULTS)/1_2_yosys.v: $(call design_files,$(TOP_JSON)) $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))*.tcl) tools/synth.tcl flow/common.mk flow/ddmp_top/config.mk $(PART_VIEWS)
-	@test -f $(TOP_JSON) || { echo "$(TOP_JSON) is missing"; exit 1; }
+TOP_synth_INPUTS = $(TOP_JSON) $(call design_files,$(TOP_JSON)) $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))*.tcl) \
+                   tools/synth.tcl $(TOP_SETTINGS) $(PART_VIEWS)
+$(TOP_RESULTS)/1_2_yosys.v: $(STAMPS)/TOP_synth.sha256
 	mkdir -p $(TOP_WORK)/synth
 	$(TOP_ORFS) $(SYNTH_RUN) SYNTH_DIR=$(TOP_WORK)/synth > $(TOP_WORK)/synth/synth.log 2>&1 || { tail -30 $(TOP_WORK)/synth/synth.log; exit 1; }
 	mkdir -p $(TOP_RESULTS)
@@ -55,18 +80,19 @@ $(TOP_RESULTS)/1_2_yosys.v: $(call design_files,$(TOP_JSON)) $(TOP_SDC) $(wildca
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
 # STAGES
-# $(1) level, $(2) stage, $(3) stage before, $(4) hooks and settings read there
+# $(1) level, $(2) stage, $(3) stage before, $(4) hooks read there
 define stage
-$$($(1)_RESULTS)/$(2).odb: $$($(1)_RESULTS)/$(3) $(4)
+$(1)_$(2)_INPUTS = $$($(1)_RESULTS)/$(3) $$($(1)_SETTINGS) $(4)
+$$($(1)_RESULTS)/$(2).odb: $$(STAMPS)/$(1)_$(2).sha256
 	$$($(1)_ORFS) do-$(2)
 endef
 
 define level
 $(call stage,$(1),1_synth,1_2_yosys.v,flow/kept_cells.tcl)
-$(call stage,$(1),2_1_floorplan,1_synth.odb,flow/common.mk flow/$(2)/config.mk flow/$(2)/outline.tcl flow/scan_cells.tcl flow/tracks.tcl flow/fastroute.tcl)
+$(call stage,$(1),2_1_floorplan,1_synth.odb,flow/$(2)/outline.tcl flow/scan_cells.tcl flow/tracks.tcl flow/fastroute.tcl)
 $(call stage,$(1),2_2_floorplan_macro,2_1_floorplan.odb,flow/$(2)/macros.tcl)
 $(call stage,$(1),2_3_floorplan_tapcell,2_2_floorplan_macro.odb,flow/rows.tcl)
-$(call stage,$(1),2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,flow/$(2)/pdn.tcl $(wildcard flow/$(2)/taps.tcl))
+$(call stage,$(1),2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,flow/$(2)/pdn.tcl flow/after_grid.tcl $(wildcard flow/$(2)/taps.tcl))
 $(call stage,$(1),2_floorplan,2_4_floorplan_pdn.odb,)
 	$$($(1)_ORFS) do-2_floorplan.sdc
 $(call stage,$(1),3_1_place_gp_skip_io,2_floorplan.odb,)
@@ -77,18 +103,27 @@ $(call stage,$(1),3_5_place_dp,3_4_place_resized.odb,)
 $(call stage,$(1),3_place,3_5_place_dp.odb,)
 	$$($(1)_ORFS) do-3_place.sdc
 
-$$($(1)_REPORTS)/3_place_timing.rpt: $$($(1)_RESULTS)/3_place.odb flow/place_report.tcl
+$(1)_report_INPUTS = $$($(1)_RESULTS)/3_place.odb $$($(1)_SETTINGS) flow/place_report.tcl
+$$($(1)_REPORTS)/3_place_timing.rpt: $$(STAMPS)/$(1)_report.sha256
 	$$($(1)_ORFS) run RUN_SCRIPT=flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
 
-# The placed DEF serves the early sign-off checks and the picture, which
-# openroad draws, as it does not read the router's database.
-$$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb flow/def.tcl
+# The placed DEF serves the early sign-off checks, the floorplan check and
+# the picture, which openroad draws, as it does not read the router's
+# database.
+$(1)_def_INPUTS = $$($(1)_RESULTS)/3_place.odb $$($(1)_SETTINGS) flow/def.tcl
+$$($(1)_RESULTS)/3_place.def: $$(STAMPS)/$(1)_def.sha256
 	$$($(1)_ORFS) run RUN_SCRIPT=flow/def.tcl RUN_LOG_NAME_STEM=3_place_def PLACED_DEF=$$@
 
-$$(IMG_DIR)/$(2)_placed.png: $$($(1)_RESULTS)/3_place.def flow/image.tcl
+# The placed netlist goes to the equivalence check.
+$(1)_netlist_INPUTS = $$($(1)_RESULTS)/3_place.odb $$($(1)_SETTINGS) flow/netlist.tcl
+$$($(1)_RESULTS)/3_place.v: $$(STAMPS)/$(1)_netlist.sha256
+	$$($(1)_ORFS) run RUN_SCRIPT=flow/netlist.tcl RUN_LOG_NAME_STEM=3_place_netlist PLACED_NETLIST=$$@
+
+$(1)_image_INPUTS = $$($(1)_RESULTS)/3_place.def $$($(1)_SETTINGS) flow/image.tcl
+$$(IMG_DIR)/$(2)_placed.png: $$(STAMPS)/$(1)_image.sha256
 	mkdir -p $$(IMG_DIR)
 	QT_QPA_PLATFORM=offscreen $$($(1)_ORFS) run RUN_SCRIPT=flow/image.tcl RUN_LOG_NAME_STEM=3_place_image \
-	  OPENROAD_EXE=$$(shell command -v openroad) IMAGE_DEF=$$< IMAGE_PNG=$$@
+	  OPENROAD_EXE=$$(shell command -v openroad) IMAGE_DEF=$$($(1)_RESULTS)/3_place.def IMAGE_PNG=$$@
 endef
 
 $(eval $(call level,PART,ddmp_part))
@@ -98,7 +133,8 @@ $(eval $(call level,TOP,ddmp_top))
 # One session a corner, so that each view gets its own corner's delays.
 # The views are written from the placed partition, from an SDC without its
 # driving cells, whose delay the model would otherwise count into every arc.
-$(PART_WORK)/views/ddmp_part_%.lib: $(PART_RESULTS)/3_place.odb flow/abstract.tcl
+PART_views_INPUTS = $(PART_RESULTS)/3_place.odb $(PART_RESULTS)/3_place.sdc $(PART_SETTINGS) flow/abstract.tcl
+$(PART_WORK)/views/ddmp_part_%.lib: $(STAMPS)/PART_views.sha256
 	grep -v '^set_driving_cell' $(PART_RESULTS)/3_place.sdc > $(PART_RESULTS)/abstract.sdc
 	$(PART_ORFS) run RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* CORNERS=$* ABSTRACT_DIR=$(PART_WORK)/views
 

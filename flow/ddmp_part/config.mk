@@ -9,6 +9,7 @@ export PRE_FLOORPLAN_TCL = flow/ddmp_part/outline.tcl
 export MACRO_PLACEMENT_TCL = flow/ddmp_part/macros.tcl
 export MACRO_PLACE_HALO = 20 20
 export PDN_TCL = flow/ddmp_part/pdn.tcl
+export POST_PDN_TCL = flow/after_grid.tcl
 
 # Placement
 export PLACE_DENSITY = 0.70

@@ -29,3 +29,5 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+
+source flow/after_grid.tcl

@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser(description="Copies a netlist for the equivalence check.")
+parser.add_argument("netlist")
+parser.add_argument("output")
+parser.add_argument("--top", required=True)
+parser.add_argument("--drop-output", action="append", default=[], metavar="PORT",
+                    help="output of the top module that becomes a plain wire")
+parser.add_argument("--tie-open", action="append", default=[], metavar="CELLS:PIN",
+                    help="input PIN of cells matching the CELLS expression, tied low where it is open")
+args = parser.parse_args()
+
+text = open(args.netlist).read()
+start = re.search(rf"^module {re.escape(args.top)}\s*\(", text, re.M)
+if not start:
+    sys.exit(f"no module {args.top} in {args.netlist}")
+end = text.index("\nendmodule", start.end())
+module = text[start.end():end]
+
+# OUTPUTS
+# The reference leaves out the scan outputs, which the chains will drive.
+head_end = module.index(");")
+names = [name.strip() for name in module[:head_end].split(",")]
+missing = [port for port in args.drop_output if port not in names]
+if missing:
+    sys.exit(f"{args.top} has no port {', '.join(missing)}")
+module = ",\n    ".join(n for n in names if n not in args.drop_output) + module[head_end:]
+for port in args.drop_output:
+    module, count = re.subn(rf"^(\s*)output(\s+(?:\[[^]]+\]\s*)?{re.escape(port)}\s*;)", r"\1wire\2", module, flags=re.M)
+    if count != 1:
+        sys.exit(f"no output declaration of {port} in {args.top}")
+
+# OPEN INPUTS
+# Until the chains are stitched the scan inputs are open. They are tied low
+# here, which changes nothing while scan_en is held at 0.
+tied = 0
+for rule in args.tie_open:
+    cells, pin = rule.rsplit(":", 1)
+
+    def tie(match):
+        global tied
+        if f".{pin}(" in match.group(3):
+            return match.group(0)
+        tied += 1
+        return f"{match.group(1)}{match.group(2)}(.{pin}(1'b0),{match.group(3)}"
+
+    module = re.sub(rf"^(\s*(?:{cells})\S*\s+)(\S+\s*)\((.*?\);)", tie, module, flags=re.M | re.S)
+
+open(args.output, "w").write(text[:start.end()] + module + text[end:])
+print(f"{args.output}: {len(args.drop_output)} outputs dropped, {tied} open inputs tied low")
