@@ -1,0 +1,66 @@
+Runs
+====
+
+One line per run that decided something. Timing is at the slow corner with 5%
+OCV derates and 0.23 ns setup uncertainty; placed figures use ideal clocks.
+Area is standard-cell area without macros. A dash means the stage was not
+reached or the figure was not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 12 10 10 8 9 7 15
+
+   * - Run (record)
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um²)
+   * - Trial synthesis, partition at 26 to 32 lanes (``trial-synthesis``)
+     - 236b5a2
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 475,301 to 518,113
+   * - Partition, 32 lanes (``placed``)
+     - 236b5a2
+     - placement
+     - +0.552
+     - 0
+     - -
+     - -
+     - -
+     - 637,656
+   * - Top, 32 lanes (``placed``)
+     - 236b5a2
+     - placement
+     - +0.561
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - Partition, 28 lanes (``placed``)
+     - 10df444
+     - placement
+     - +0.402
+     - 0
+     - -
+     - -
+     - -
+     - 610,965
+   * - Top, 28 lanes (``placed``)
+     - 10df444
+     - placement
+     - +0.561
+     - 0
+     - -
+     - -
+     - -
+     - 661,768
