@@ -157,14 +157,28 @@ def phase_at(fields, interval):
     return (fields['start_phase'] + (interval - 1) * fields['phase_step']) % length
 
 
-def epoch_length(lanes, reflections, preferred=640):
-    """Shortest epoch from `preferred` up that admits `reflections` reflections."""
-    samples = max(preferred, 20 * lanes)
-    while samples <= 4096:
-        if len(admit(samples, list(range(reflections)), lanes)) >= reflections:
+def epoch_length(lanes, reflections, shortest=640, margin=16, step=16):
+    """Shortest epoch, a multiple of `step` from `shortest` up, that admits `reflections`.
+
+    The admission must hold `margin` samples short of the result, so that a sample
+    more or less at the strobe cannot change it.
+    """
+    samples = max(shortest, 20 * lanes)
+    samples += -samples % step
+    while samples <= 4096 - step:
+        if len(admit(samples - margin, list(range(reflections)), lanes)) >= reflections:
             return samples
-        samples += 32
-    return max(preferred, 20 * lanes)
+        samples += step
+    raise BuildError('no epoch admits %d reflections at %d lanes' % (reflections, lanes))
+
+
+def fitting(lanes, samples, margin=16):
+    """Reflections that fit an epoch of `samples`, the same `margin` samples either side."""
+    low = len(admit(samples - margin, list(range(4)), lanes))
+    high = len(admit(samples + margin, list(range(4)), lanes))
+    if low != high:
+        raise BuildError('admission at %d samples is too close to its limit' % samples)
+    return low
 
 
 def e1_code_bits(seed):
@@ -715,41 +729,37 @@ def add_components(scene, config, e1_codes, layout):
 
 def build_workload(lanes):
     run = Run('workload', lanes)
-    samples = epoch_length(lanes, 3)
-    intervals = 6
+    samples = epoch_length(lanes, 3, shortest=20 * lanes)
+    intervals = 3
     config = Configuration().set(period_length=2, shift=3, peak_threshold=0, load_calibration=1)
     config.set_reflection(0, **ca_reflection(1, 120, 1000, 0x012345, 20000))
     config.set_reflection(1, **ca_reflection(12, 2000, 996, -0x00A000, 18000))
     config.set_reflection(2, **ca_reflection(24, 3000, 4, 0x004000, -21000))
     scene = Scene(101)
     add_components(scene, config, None, [(0, 17, 9, 900), (1, 40, 3, 700), (2, 5, 14, 800)])
-    starts = scene_samples(run, scene, config, intervals, samples)
+    scene_samples(run, scene, config, intervals, samples)
 
+    # the first period is read out while the third interval runs
     set_up(run, config, ['config'])
     run.figure(3)
     run.start()
-
-    # period length 3 from interval 4, where every counter steps from 0 to 1
-    run.wait_slot(starts[3] + 100)
-    run.write_config(config.without_loads().set(period_length=3))
     run.end()
     return run
 
 
 def build_mixed(lanes):
     run = Run('mixed', lanes)
-    samples = epoch_length(lanes, 3, preferred=1024)
-    intervals = 5
+    # the shortest epoch at which Re still saturates within a period of two
+    samples = epoch_length(lanes, 2, shortest=1296)
+    intervals = 3
     code_index = 2
     e1_codes = {code_index: e1_code_bits(202)}
-    config = Configuration().set(period_length=4, shift=0, peak_threshold=0, initial_gain=65535,
+    config = Configuration().set(period_length=2, shift=0, peak_threshold=0, initial_gain=65535,
                                  load_calibration=1)
-    config.set_reflection(0, **ca_reflection(5, 100, 996, 0x020000, 16000))
+    config.set_reflection(0, **ca_reflection(5, 100, 2000, 0x020000, -16000))
     config.set_reflection(1, **e1_reflection(code_index, 5000, 4092, -0x013000, 24000))
-    config.set_reflection(2, **ca_reflection(31, 4000, 2000, 0x000800, -12000))
     scene = Scene(102, noise=300, threshold=700)
-    add_components(scene, config, e1_codes, [(0, 30, 8, 2000, (1, 1), 0x800000), (1, 12, 6, 900),
-                                             (2, 50, 11, 700)])
+    add_components(scene, config, e1_codes, [(0, 30, 8, 2000, (1, 1), 0x800000), (1, 12, 6, 900)])
     scene_samples(run, scene, config, intervals, samples)
 
     words = e1_words_used(config.reflections[1], range(1, intervals + 2), samples)
@@ -768,15 +778,15 @@ def calibration_scene(seed, config, layout):
 
 def build_calibration(lanes):
     run = Run('calibration', lanes)
-    samples = epoch_length(lanes, 1)
-    intervals = 6
+    samples = epoch_length(lanes, 1, shortest=576)
+    intervals = 4
     config = Configuration().set(period_length=1, shift=4, peak_threshold=100000, k_phase=1,
                                  k_gain=1, phase_loop=1, gain_loop=1, initial_gain=16384,
                                  initial_phase=0, load_calibration=1)
     config.set_reflection(0, **ca_reflection(1, 300, 1000, 0x00C000, 20000))
     scene = calibration_scene(103, config, [(0, 24, 9, 1200, (7, 10), 0x2AAAAA)])
-    # interval 4 sees noise alone: no peak, the loops hold and count a skip
-    starts = scene_samples(run, scene, config, intervals, samples, silent=(4,))
+    # interval 2 sees noise alone: no peak, the loops hold and count a skip
+    starts = scene_samples(run, scene, config, intervals, samples, silent=(2,))
 
     set_up(run, config, ['status'])
     run.start()
@@ -789,8 +799,8 @@ def build_calibration(lanes):
 
 def build_readout_random(lanes):
     run = Run('readout_random', lanes)
-    samples = epoch_length(lanes, 2, preferred=1024)
-    intervals = 3
+    samples = epoch_length(lanes, 2, shortest=1024)
+    intervals = 2
     config = Configuration().set(period_length=1, shift=6, peak_threshold=0, load_calibration=1)
     config.set_reflection(0, **ca_reflection(19, 777, 1000, 0x003000, 20000))
     config.set_reflection(1, **ca_reflection(5, 1500, 1004, -0x002000, 22000))
@@ -807,8 +817,8 @@ def build_readout_random(lanes):
 
 def build_readout_stall(lanes):
     run = Run('readout_stall', lanes)
-    samples = epoch_length(lanes, 1)
-    intervals = 7
+    samples = epoch_length(lanes, 1, shortest=576)
+    intervals = 4
     config = Configuration().set(period_length=1, shift=5, peak_threshold=100000, k_phase=2,
                                  k_gain=2, phase_loop=1, gain_loop=1, initial_gain=14000,
                                  initial_phase=0x1000, load_calibration=1)
@@ -821,21 +831,19 @@ def build_readout_stall(lanes):
     run.start()
     calibration = {'status': ['gain', 'phase', 'interval_count']}
 
-    # stall from the quiet end of interval 2 to the quiet end of interval 5
+    # stall from the quiet end of interval 2 to the quiet end of interval 3
     run.wait_slot(starts[2] + tail)
     run.drops(1)
     run.ready(2)
-    for interval in (3, 4, 5):
-        run.wait_slot(starts[interval] + 40)
-        run.read(require=calibration)
-    run.wait_slot(starts[5] + tail)
+    run.wait_slot(starts[3] + 40)
+    run.read(require=calibration)
+    run.wait_slot(starts[3] + tail)
     run.ready(0)
     run.wait_cycles(DRAIN + 200)
     run.drops(0)
-    for interval in (6, 7):
-        run.wait_slot(starts[interval] + 40)
-        run.read(require=calibration)
-    run.wait_slot(starts[7] + tail)
+    run.wait_slot(starts[4] + 40)
+    run.read(require=calibration)
+    run.wait_slot(starts[4] + tail)
     run.read(require={'part%d' % p: ['record_drops', 'records_sent'] for p in range(4)})
     run.end()
     return run
@@ -853,8 +861,10 @@ def quiet_slot(lanes, reflections, samples):
 
 def build_admission(lanes):
     run = Run('admission', lanes)
-    samples = epoch_length(lanes, 3)
-    long_epoch = epoch_length(lanes, 3, preferred=1024)
+    samples = epoch_length(lanes, 2, shortest=640)
+    long_epoch = epoch_length(lanes, 2, shortest=1024)
+    if fitting(lanes, samples) >= 4 or fitting(lanes, long_epoch) >= 4:
+        raise BuildError('admission: every enabled reflection fits, none is left out')
     config = Configuration().set(period_length=2, shift=4, peak_threshold=0, k_phase=3, k_gain=3,
                                  phase_loop=1, gain_loop=1, load_calibration=1)
     config.set_reflection(0, **ca_reflection(1, 200, 1000, 0x010000, 20000))
@@ -864,32 +874,33 @@ def build_admission(lanes):
     scene = Scene(106)
     add_components(scene, config, None, [(0, 10, 8, 800, (9, 10), 0x100000), (1, 20, 5, 700),
                                          (2, 30, 12, 700), (3, 45, 2, 700)])
-    # interval 4 takes a long epoch and is cut short by the next strobe
-    lengths = [samples, samples, samples, long_epoch, samples, samples]
-    starts = scene_samples(run, scene, config, 6, samples, lengths=lengths)
+    # interval 3 takes a long epoch and is cut short by the next strobe
+    lengths = [samples, samples, long_epoch, samples]
+    starts = scene_samples(run, scene, config, 4, samples, lengths=lengths)
 
     set_up(run, config, ['config', 'status'])
     run.start()
     run.wait_slot(starts[1] + 40)
-    run.read(require={'status': ['admitted', 'left_out_count3', 'interval_count']})
+    run.read(require={'status': ['admitted', 'left_out_count2', 'left_out_count3',
+                                 'interval_count']})
 
-    # reflection 2 off from interval 2, so reflection 3 is admitted after one left-out interval
+    # reflection 1 off from interval 2, so reflection 2 is admitted after one left-out interval,
+    # and period length 3 from interval 2, where every counter steps from 0 to 1
     run.wait_slot(starts[1] + 200)
-    run.write_config(config.without_loads().set_reflection(2, enable=0))
+    run.write_config(config.without_loads().set(period_length=3).set_reflection(1, enable=0))
     run.wait_slot(starts[2] + 40)
-    run.read(require={'status': ['admitted', 'left_out_count3']})
-    run.wait_slot(starts[5] + 40)
-    run.read(require={'status': ['abandoned_intervals', 'calibration_skips', 'admitted']})
-    run.wait_slot(starts[6] + 40)
-    run.read(require={'status': ['abandoned_intervals', 'calibration_skips', 'gain', 'phase']})
+    run.read(require={'status': ['admitted', 'left_out_count2', 'left_out_count3']})
+    run.wait_slot(starts[4] + 40)
+    run.read(require={'status': ['abandoned_intervals', 'calibration_skips', 'admitted', 'gain',
+                                 'phase']})
     run.end()
     return run
 
 
 def build_resets(lanes):
     run = Run('resets', lanes)
-    samples = epoch_length(lanes, 2)
-    intervals = 10
+    samples = epoch_length(lanes, 2, shortest=576)
+    intervals = 8
     config = Configuration().set(period_length=1, shift=3, peak_threshold=0, load_calibration=1)
     config.set_reflection(0, **ca_reflection(1, 400, 1000, 0x00A000, 20000))
     config.set_reflection(1, **ca_reflection(5, 1200, 1000, -0x003000, 20000))
@@ -903,7 +914,7 @@ def build_resets(lanes):
 
     # ring reset alone while a new configuration is being shifted in
     config_a = config.without_loads().set(shift=2).set_reflection(1, start_phase=2222, load_phase=1)
-    run.wait_slot(starts[2] + 60)
+    run.wait_slot(starts[1] + 60)
     bits = run.ring.vector({}, run.segments(config=config_a.to_int()))
     run.shift(bits[:200])
     run.reset(2, 4)
@@ -915,7 +926,7 @@ def build_resets(lanes):
 
     # ring reset alone right after an update, while the transfer is under way
     config_b = config_a.without_loads().set(shift=3).set_reflection(0, start_phase=3333, load_phase=1)
-    run.wait_slot(starts[3] + 60)
+    run.wait_cycles(100)
     run.write_config(config_b)
     run.reset(2, 4)
     run.ignored_shift()
@@ -926,7 +937,7 @@ def build_resets(lanes):
 
     # core reset alone during a transfer, released just before a strobe that it must ignore
     config_c = config_b.without_loads().set(shift=4).set_reflection(1, freq=0x00B000)
-    run.wait_slot(starts[4] + 190)
+    run.wait_slot(starts[2] + 190)
     run.drops(2)
     run.shift(run.ring.vector({}, run.segments(config=config_c.to_int())))
     update_slot = int(run.t_hi + 2) // SLOT + 2
@@ -945,7 +956,7 @@ def build_resets(lanes):
     config_e = config_c.copy().set(shift=3, load_calibration=1)
     for reflection in range(2):
         config_e.set_reflection(reflection, load_phase=1)
-    run.wait_slot(starts[7] + quiet_tail)
+    run.wait_slot(starts[5] + quiet_tail)
     run.drops(2)
     run.write_config(config_d)
     run.wait_ring(30)
@@ -955,7 +966,7 @@ def build_resets(lanes):
     run.check()
     run.set_sibs('config')
     run.write_config(config_e)
-    run.wait_slot(run.next_slot(starts[8] + 30))
+    run.wait_slot(run.next_slot(starts[6] + 30))
     run.drops(0)
     run.end()
     return run

@@ -222,26 +222,20 @@ module ddmp_bist_engine #(
     wire first_failure = checking & (|mismatch_register) & ~(|fail_register);
     wire clear_results = ~checking & ~holding & (|fail_register);
 
-    wire first_clock;
-
-    ddmp_clock_gate u_first_gate (
-        .clk     (clk),
-        .enable  (first_failure | clear_results),
-        .scan_en (scan_en),
-        .gclk    (first_clock)
-    );
+    // The first-failure bank is too small for a clock gate, so scan_en has no use here
+    wire unused_scan_en = scan_en;
 
     reg [ADDRESS_WIDTH-1:0] first_address_register;
     reg [1:0]               first_sram_register;
 
-    always @(posedge first_clock or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             first_address_register <= FIRST_ADDRESS;
             first_sram_register    <= 2'd0;
         end else if (first_failure) begin
             first_address_register <= address_delay3;
             first_sram_register    <= first_sram;
-        end else begin
+        end else if (clear_results) begin
             first_address_register <= FIRST_ADDRESS;
             first_sram_register    <= 2'd0;
         end

@@ -15,21 +15,13 @@ module ddmp_sram_256x64 (
     input  [63:0] bist_data
 );
 
-    // MACRO CLOCK
-    wire macro_clock;
-
-    ddmp_clock_gate u_macro_gate (
-        .clk     (clk),
-        .enable  (enable | bist_select),
-        .scan_en (scan_en),
-        .gclk    (macro_clock)
-    );
-
     // MACRO
+    // The macro clock runs free. The macro is busy most of the time and idles by itself
+    // while A_MEN is low, so a gate would save little.
     wire [63:0] macro_data;
 
     RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
-        .A_CLK       (macro_clock),
+        .A_CLK       (clk),
         .A_MEN       (enable),
         .A_WEN       (write),
         .A_REN       (~write),
@@ -38,7 +30,7 @@ module ddmp_sram_256x64 (
         .A_DLY       (1'b1),
         .A_DOUT      (macro_data),
         .A_BM        ({64{1'b1}}),
-        .A_BIST_CLK  (macro_clock),
+        .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_enable),
         .A_BIST_MEN  (bist_select),
         .A_BIST_WEN  (bist_write),
@@ -48,27 +40,16 @@ module ddmp_sram_256x64 (
         .A_BIST_BM   ({64{1'b1}})
     );
 
+    // The wrapper has no clock gate left, so scan_en is not used
+    wire unused_scan_en = scan_en;
+
     // READ DATA REGISTER
-    wire read_request = bist_enable ? (bist_select & bist_read) : (enable & ~write);
-    reg  read_pending;
-
-    always @(posedge clk) begin
-        read_pending <= read_request;
-    end
-
-    // Gate the register rather than mux its input: the read takes most of the period.
-    wire read_clock;
-
-    ddmp_clock_gate u_read_gate (
-        .clk     (clk),
-        .enable  (read_pending),
-        .scan_en (scan_en),
-        .gclk    (read_clock)
-    );
-
+    // The register loads every cycle. The macro output holds between reads, so it
+    // changes only after a read, and an ungated flip-flop leaves most of the period
+    // to the macro access.
     reg [63:0] read_register;
 
-    always @(posedge read_clock) begin
+    always @(posedge clk) begin
         read_register <= macro_data;
     end
 

@@ -16,32 +16,16 @@ module ddmp_sram_2p_256x32 (
     input  [31:0] bist_data
 );
 
-    // PORT CLOCKS
-    wire write_clock;
-    wire read_port_clock;
-
-    ddmp_clock_gate u_write_gate (
-        .clk     (clk),
-        .enable  (write | bist_select),
-        .scan_en (scan_en),
-        .gclk    (write_clock)
-    );
-
-    ddmp_clock_gate u_read_port_gate (
-        .clk     (clk),
-        .enable  (read | bist_select),
-        .scan_en (scan_en),
-        .gclk    (read_port_clock)
-    );
-
     // MACRO
+    // The port clocks run free. The FIFO is busy whenever records flow, and each port
+    // idles by itself while its enable is low.
     wire [31:0] macro_data;
 
     // Port A output is never read
     wire [31:0] unused_port_a_data;
 
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
-        .A_CLK       (write_clock),
+        .A_CLK       (clk),
         .A_MEN       (write),
         .A_WEN       (write),
         .A_REN       (1'b0),
@@ -50,7 +34,7 @@ module ddmp_sram_2p_256x32 (
         .A_DLY       (1'b1),
         .A_DOUT      (unused_port_a_data),
         .A_BM        ({32{1'b1}}),
-        .A_BIST_CLK  (write_clock),
+        .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_enable),
         .A_BIST_MEN  (bist_select),
         .A_BIST_WEN  (bist_write),
@@ -58,7 +42,7 @@ module ddmp_sram_2p_256x32 (
         .A_BIST_ADDR (bist_address),
         .A_BIST_DIN  (bist_data),
         .A_BIST_BM   ({32{1'b1}}),
-        .B_CLK       (read_port_clock),
+        .B_CLK       (clk),
         .B_MEN       (read),
         .B_WEN       (1'b0),
         .B_REN       (read),
@@ -67,7 +51,7 @@ module ddmp_sram_2p_256x32 (
         .B_DLY       (1'b1),
         .B_DOUT      (macro_data),
         .B_BM        ({32{1'b0}}),
-        .B_BIST_CLK  (read_port_clock),
+        .B_BIST_CLK  (clk),
         .B_BIST_EN   (bist_enable),
         .B_BIST_MEN  (bist_select),
         .B_BIST_WEN  (1'b0),
@@ -77,26 +61,16 @@ module ddmp_sram_2p_256x32 (
         .B_BIST_BM   ({32{1'b0}})
     );
 
+    // The wrapper has no clock gate left, so scan_en is not used
+    wire unused_scan_en = scan_en;
+
     // READ DATA REGISTER
-    wire read_request = bist_enable ? (bist_select & bist_read) : read;
-    reg  read_pending;
-
-    always @(posedge clk) begin
-        read_pending <= read_request;
-    end
-
-    wire read_clock;
-
-    ddmp_clock_gate u_read_gate (
-        .clk     (clk),
-        .enable  (read_pending),
-        .scan_en (scan_en),
-        .gclk    (read_clock)
-    );
-
+    // The register loads every cycle. The macro output holds between reads, so it
+    // changes only after a read, and an ungated flip-flop leaves most of the period
+    // to the macro access.
     reg [31:0] read_register;
 
-    always @(posedge read_clock) begin
+    always @(posedge clk) begin
         read_register <= macro_data;
     end
 

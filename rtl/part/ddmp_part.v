@@ -135,19 +135,6 @@ module ddmp_part #(
         in_code    <= str_code;
         in_pre     <= str_pre;
         in_part_id <= part_id;
-        in_refl    <= pass_refl;
-        in_index   <= pass_index;
-        in_first   <= pass_first;
-        in_readout <= pass_readout;
-        in_open    <= pass_open;
-        in_close   <= pass_close;
-        in_flags   <= pass_flags;
-        in_count   <= pass_count;
-        in_shift   <= pass_shift;
-        in_gain    <= pass_gain;
-        in_phase   <= pass_phase;
-        in_freq    <= pass_freq;
-        in_spacing <= pass_spacing;
     end
 
     // PASS BASE
@@ -216,9 +203,55 @@ module ddmp_part #(
         stage2_pre  <= stage1_pre;
     end
 
+    // PASS FIELDS
+    // The top may change the pass fields right after pass_end, while the last samples of the
+    // pass are still in the pipeline, so their copies load only while the stream is idle.
+    reg  stream_idle;
+    wire fields_clock;
+
+    always @(posedge clk or negedge rst_n_processing) begin
+        if (!rst_n_processing) begin
+            stream_idle <= 1'b1;
+        end else begin
+            stream_idle <= ~(str_valid | in_valid | stage1_valid | stage2_valid | stage3_valid);
+        end
+    end
+
+    ddmp_clock_gate u_fields_gate (
+        .clk     (clk),
+        .enable  (stream_idle),
+        .scan_en (scan_en),
+        .gclk    (fields_clock)
+    );
+
+    always @(posedge fields_clock) begin
+        in_refl    <= pass_refl;
+        in_index   <= pass_index;
+        in_first   <= pass_first;
+        in_readout <= pass_readout;
+        in_open    <= pass_open;
+        in_close   <= pass_close;
+        in_flags   <= pass_flags;
+        in_count   <= pass_count;
+        in_shift   <= pass_shift;
+        in_gain    <= pass_gain;
+        in_phase   <= pass_phase;
+        in_freq    <= pass_freq;
+        in_spacing <= pass_spacing;
+    end
+
     // CARRIER NCOS
+    // Both NCOs advance with every sample and share one gate.
     wire [23:0] frequency_lower;
     wire [15:0] wiped_lower;
+    wire        sample_clock;
+
+    ddmp_clock_gate u_sample_gate (
+        .clk     (clk),
+        .enable  (in_valid),
+        .scan_en (scan_en),
+        .gclk    (sample_clock)
+    );
 
     ddmp_part_freq u_freq (
         .clk             (clk),
@@ -231,8 +264,7 @@ module ddmp_part #(
 
     ddmp_part_nco u_nco_lower (
         .clk          (clk),
-        .scan_en      (scan_en),
-        .sample_valid (in_valid),
+        .sample_clock (sample_clock),
         .sample_start (in_start),
         .sample       (stage2_smp),
         .frequency    (frequency_lower),
@@ -261,26 +293,42 @@ module ddmp_part #(
     );
 
     // LANE GROUPS
-    // Each group of lanes gets its own copy of the wiped values and controls to limit fanout.
-    reg  [GROUPS-1:0]    group_accumulate;
+    // Each group of lanes gets its own copy of the wiped values and the clear to limit fanout.
+    // All lanes share one accumulate gate and one dump gate, and the tree builder buffers
+    // their clocks.
+    reg                  accumulate;
+    reg                  dump;
     reg  [GROUPS-1:0]    group_clear;
-    reg  [GROUPS-1:0]    group_dump;
     reg  [GROUPS*16-1:0] group_lower;
     wire [GROUPS*16-1:0] group_upper;
-    wire [GROUPS-1:0]    group_accumulate_clock;
-    wire [GROUPS-1:0]    group_dump_clock;
+    wire                 accumulate_clock;
+    wire                 dump_clock;
 
     always @(posedge clk or negedge rst_n_processing) begin
         if (!rst_n_processing) begin
-            group_accumulate <= {GROUPS{1'b0}};
-            group_clear      <= {GROUPS{1'b0}};
-            group_dump       <= {GROUPS{1'b0}};
+            accumulate  <= 1'b0;
+            dump        <= 1'b0;
+            group_clear <= {GROUPS{1'b0}};
         end else begin
-            group_accumulate <= {GROUPS{stage3_valid}};
-            group_clear      <= {GROUPS{stage3_start}};
-            group_dump       <= {GROUPS{stage4_end}};
+            accumulate  <= stage3_valid;
+            dump        <= stage4_end;
+            group_clear <= {GROUPS{stage3_start}};
         end
     end
+
+    ddmp_clock_gate u_accumulate_gate (
+        .clk     (clk),
+        .enable  (accumulate),
+        .scan_en (scan_en),
+        .gclk    (accumulate_clock)
+    );
+
+    ddmp_clock_gate u_dump_gate (
+        .clk     (clk),
+        .enable  (dump),
+        .scan_en (scan_en),
+        .gclk    (dump_clock)
+    );
 
     genvar g;
 
@@ -289,20 +337,6 @@ module ddmp_part #(
             always @(posedge clk) begin
                 group_lower[g*16 +: 16] <= wiped_lower;
             end
-
-            ddmp_clock_gate u_accumulate_gate (
-                .clk     (clk),
-                .enable  (group_accumulate[g]),
-                .scan_en (scan_en),
-                .gclk    (group_accumulate_clock[g])
-            );
-
-            ddmp_clock_gate u_dump_gate (
-                .clk     (clk),
-                .enable  (group_dump[g]),
-                .scan_en (scan_en),
-                .gclk    (group_dump_clock[g])
-            );
         end
     endgenerate
 
@@ -320,8 +354,7 @@ module ddmp_part #(
 
             ddmp_part_nco u_nco_upper (
                 .clk          (clk),
-                .scan_en      (scan_en),
-                .sample_valid (in_valid),
+                .sample_clock (sample_clock),
                 .sample_start (in_start),
                 .sample       (stage2_smp),
                 .frequency    (frequency_upper),
@@ -349,8 +382,8 @@ module ddmp_part #(
     generate
         for (k = 0; k < LANES; k = k + 1) begin : g_lane
             ddmp_part_lane u_lane (
-                .accumulate_clock (group_accumulate_clock[k / GROUP]),
-                .dump_clock  (group_dump_clock[k / GROUP]),
+                .accumulate_clock (accumulate_clock),
+                .dump_clock  (dump_clock),
                 .clear       (group_clear[k / GROUP]),
                 .replica     (replica[k]),
                 .upper       (upper[k]),
@@ -364,7 +397,7 @@ module ddmp_part #(
     // PRODUCT UNIT
     wire        overrun;
     wire        map_read;
-    wire        map_prepare;
+    wire        work_clock;
     wire        map_add;
     wire        map_write;
     wire [1:0]  map_select;
@@ -376,7 +409,6 @@ module ddmp_part #(
     wire [11:0] cell_count;
     wire [2:0]  cell_flags;
     wire        peak_reset;
-    wire        peak_sum;
     wire        peak_compare;
     wire        peak_update;
     wire        peak_send;
@@ -384,6 +416,8 @@ module ddmp_part #(
     wire [36:0] power_b;
     wire [35:0] real_part;
     wire [35:0] imag_part;
+    wire [32:0] next_power_a;
+    wire [36:0] next_power_b;
 
     ddmp_part_product #(
         .LANES (LANES)
@@ -402,11 +436,11 @@ module ddmp_part #(
         .pass_count   (in_count),
         .pass_shift   (in_shift),
         .pass_gain    (in_gain),
-        .start        (group_dump[0]),
+        .start        (dump),
         .sums         (sums),
         .overrun      (overrun),
         .map_read     (map_read),
-        .map_prepare  (map_prepare),
+        .work_clock   (work_clock),
         .map_add      (map_add),
         .map_write    (map_write),
         .map_select   (map_select),
@@ -418,14 +452,15 @@ module ddmp_part #(
         .count        (cell_count),
         .flags        (cell_flags),
         .peak_reset   (peak_reset),
-        .peak_sum     (peak_sum),
         .peak_compare (peak_compare),
         .peak_update  (peak_update),
         .peak_send    (peak_send),
         .power_a      (power_a),
         .power_b      (power_b),
         .real_part    (real_part),
-        .imag_part    (imag_part)
+        .imag_part    (imag_part),
+        .next_power_a (next_power_a),
+        .next_power_b (next_power_b)
     );
 
     // PEAK SEARCH
@@ -434,9 +469,10 @@ module ddmp_part #(
         .rst_n        (rst_n_processing),
         .scan_en      (scan_en),
         .search_reset (peak_reset),
-        .sum_load     (peak_sum),
         .compare      (peak_compare),
         .update       (peak_update),
+        .next_power_a (next_power_a),
+        .next_power_b (next_power_b),
         .power_a      (power_a),
         .power_b      (power_b),
         .real_part    (real_part),
@@ -464,7 +500,7 @@ module ddmp_part #(
         .scan_en      (scan_en),
         .part_id      (in_part_id),
         .read         (map_read),
-        .prepare      (map_prepare),
+        .work_clock   (work_clock),
         .add          (map_add),
         .write        (map_write),
         .select       (map_select),

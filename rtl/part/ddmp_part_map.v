@@ -5,7 +5,7 @@ module ddmp_part_map (
     input  wire         scan_en,
     input  wire [1:0]   part_id,
     input  wire         read,            // slot 0
-    input  wire         prepare,         // one cycle before each add
+    input  wire         work_clock,      // product unit clock, open from slot 1 to slot 14
     input  wire         add,
     input  wire         write,           // slot 16
     input  wire [1:0]   select,          // 0 |A|^2, 1 |B|^2, 2 Re, 3 Im
@@ -42,17 +42,10 @@ module ddmp_part_map (
         end
     end
 
-    wire address_clock;
-
-    ddmp_clock_gate u_address_gate (
-        .clk     (clk),
-        .enable  (read),
-        .scan_en (scan_en),
-        .gclk    (address_clock)
-    );
-
-    always @(posedge address_clock) begin
-        sram_address <= {refl[0], cell_index};
+    always @(posedge clk) begin
+        if (read) begin
+            sram_address <= {refl[0], cell_index};
+        end
     end
 
     // OLD WORDS
@@ -72,18 +65,11 @@ module ddmp_part_map (
         endcase
     end
 
-    wire       old_clock;
     reg [31:0] old_word;
 
-    ddmp_clock_gate u_old_gate (
-        .clk     (clk),
-        .enable  (prepare),
-        .scan_en (scan_en),
-        .gclk    (old_clock)
-    );
-
-    // A first update adds to zero, which writes the saturated scaled product.
-    always @(posedge old_clock) begin
+    // The old word loads in every slot of the product unit's window. It is read in the add
+    // slots 9, 11, 13 and 15, each after a load with the same select.
+    always @(posedge work_clock) begin
         old_word <= first ? 32'd0 : old_selected;
     end
 
@@ -108,45 +94,25 @@ module ddmp_part_map (
     end
 
     // WRITE DATA
-    wire [3:0]  word_load;
-    wire [3:0]  word_clock;
+    // The adds come in the order |A|^2, |B|^2, Re, Im and shift through the four words.
+    wire        word_clock;
     reg  [31:0] new_power_a;
     reg  [31:0] new_power_b;
     reg  [31:0] new_real;
     reg  [31:0] new_imag;
 
-    assign word_load[0] = add & (select == 2'd0);
-    assign word_load[1] = add & (select == 2'd1);
-    assign word_load[2] = add & (select == 2'd2);
-    assign word_load[3] = add & (select == 2'd3);
+    ddmp_clock_gate u_word_gate (
+        .clk     (clk),
+        .enable  (add),
+        .scan_en (scan_en),
+        .gclk    (word_clock)
+    );
 
-    genvar w;
-
-    generate
-        for (w = 0; w < 4; w = w + 1) begin : g_word_gate
-            ddmp_clock_gate u_word_gate (
-                .clk     (clk),
-                .enable  (word_load[w]),
-                .scan_en (scan_en),
-                .gclk    (word_clock[w])
-            );
-        end
-    endgenerate
-
-    always @(posedge word_clock[0]) begin
-        new_power_a <= saturated;
-    end
-
-    always @(posedge word_clock[1]) begin
-        new_power_b <= saturated;
-    end
-
-    always @(posedge word_clock[2]) begin
-        new_real <= saturated;
-    end
-
-    always @(posedge word_clock[3]) begin
-        new_imag <= saturated;
+    always @(posedge word_clock) begin
+        new_imag    <= saturated;
+        new_real    <= new_imag;
+        new_power_b <= new_real;
+        new_power_a <= new_power_b;
     end
 
     assign power_data = {new_power_a, new_power_b};

@@ -1,59 +1,16 @@
 // Signed 19 x 19 bit multiplier with registered operands and two pipeline stages.
 module ddmp_part_multiplier (
-    input  wire               clk,
-    input  wire               rst_n,
-    input  wire               scan_en,
-    input  wire               issue,
+    input  wire               clk,         // gated by the product unit while products are due
     input  wire signed [18:0] operand_a,
     input  wire signed [18:0] operand_b,
-    output reg  signed [36:0] product     // valid three cycles after issue
+    output reg  signed [36:0] product      // three clock edges after the operands
 );
-
-    // STAGE VALIDS
-    reg partial_load;
-    reg product_load;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            partial_load <= 1'b0;
-            product_load <= 1'b0;
-        end else begin
-            partial_load <= issue;
-            product_load <= partial_load;
-        end
-    end
-
-    // CLOCK GATES
-    wire operand_clock;
-    wire partial_clock;
-    wire product_clock;
-
-    ddmp_clock_gate u_operand_gate (
-        .clk     (clk),
-        .enable  (issue),
-        .scan_en (scan_en),
-        .gclk    (operand_clock)
-    );
-
-    ddmp_clock_gate u_partial_gate (
-        .clk     (clk),
-        .enable  (partial_load),
-        .scan_en (scan_en),
-        .gclk    (partial_clock)
-    );
-
-    ddmp_clock_gate u_product_gate (
-        .clk     (clk),
-        .enable  (product_load),
-        .scan_en (scan_en),
-        .gclk    (product_clock)
-    );
 
     // OPERANDS
     reg signed [18:0] register_a;
     reg signed [18:0] register_b;
 
-    always @(posedge operand_clock) begin
+    always @(posedge clk) begin
         register_a <= operand_a;
         register_b <= operand_b;
     end
@@ -75,7 +32,7 @@ module ddmp_part_multiplier (
     reg signed [18:0] low_high;
     reg        [19:0] low_low;
 
-    always @(posedge partial_clock) begin
+    always @(posedge clk) begin
         high_high <= high_a * high_b;
         high_low  <= high_a * low_b;
         low_high  <= low_a * high_b;
@@ -91,7 +48,7 @@ module ddmp_part_multiplier (
     assign outer  = {high_high, low_low};
     assign middle = ({{18{high_low[18]}}, high_low} + {{18{low_high[18]}}, low_high}) <<< 10;
 
-    always @(posedge product_clock) begin
+    always @(posedge clk) begin
         product <= outer + middle;
     end
 

@@ -1,8 +1,7 @@
 // Carrier NCO of one local bin with the wipe-off of channels A and B.
 module ddmp_part_nco (
     input  wire        clk,
-    input  wire        scan_en,
-    input  wire        sample_valid,   // ingress stage
+    input  wire        sample_clock,   // clk gated by the ingress valid
     input  wire        sample_start,   // ingress stage
     input  wire [7:0]  sample,         // index stage {a_i, a_q, b_i, b_q}
     input  wire [23:0] frequency,
@@ -11,17 +10,9 @@ module ddmp_part_nco (
 );
 
     // PHASE ACCUMULATOR
-    wire       phase_clock;
     reg [23:0] phase;
 
-    ddmp_clock_gate u_phase_gate (
-        .clk     (clk),
-        .enable  (sample_valid),
-        .scan_en (scan_en),
-        .gclk    (phase_clock)
-    );
-
-    always @(posedge phase_clock) begin
+    always @(posedge sample_clock) begin
         if (sample_start) begin
             phase <= 24'd0;
         end else begin

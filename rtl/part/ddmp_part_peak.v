@@ -4,10 +4,11 @@ module ddmp_part_peak (
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        search_reset,
-    input  wire        sum_load,
     input  wire        compare,
     input  wire        update,
-    input  wire [32:0] power_a,
+    input  wire [32:0] next_power_a,    // cell in progress, at compare
+    input  wire [36:0] next_power_b,
+    input  wire [32:0] power_a,         // cell in progress, at update
     input  wire [36:0] power_b,
     input  wire [35:0] real_part,
     input  wire [35:0] imag_part,
@@ -18,23 +19,39 @@ module ddmp_part_peak (
     output reg  [15:0] peak_data
 );
 
-    // CANDIDATE
-    wire       candidate_clock;
-    reg [36:0] candidate;       // PA + PB
-    reg [36:0] best_sum;
-    reg        found;
+    // BEST CELL
+    wire       best_clock;
     reg        better;
+    reg [32:0] best_a;
+    reg [36:0] best_b;
+    reg [35:0] best_real;
+    reg [35:0] best_imag;
+    reg [1:0]  best_refl;
+    reg [7:0]  best_cell;
 
-    ddmp_clock_gate u_candidate_gate (
+    ddmp_clock_gate u_best_gate (
         .clk     (clk),
-        .enable  (sum_load),
+        .enable  (update & better),
         .scan_en (scan_en),
-        .gclk    (candidate_clock)
+        .gclk    (best_clock)
     );
 
-    always @(posedge candidate_clock) begin
-        candidate <= {4'd0, power_a} + power_b;
+    always @(posedge best_clock) begin
+        best_a    <= power_a;
+        best_b    <= power_b;
+        best_real <= real_part;
+        best_imag <= imag_part;
+        best_refl <= refl;
+        best_cell <= cell_index;
     end
+
+    // CANDIDATE
+    wire [36:0] candidate;      // PA + PB
+    wire [36:0] best_sum;
+    reg         found;
+
+    assign candidate = {4'd0, next_power_a} + next_power_b;
+    assign best_sum  = {4'd0, best_a} + best_b;
 
     // The first cell found wins a tie.
     always @(posedge clk or negedge rst_n) begin
@@ -51,32 +68,6 @@ module ddmp_part_peak (
                 found <= 1'b1;
             end
         end
-    end
-
-    // BEST CELL
-    wire       best_clock;
-    reg [32:0] best_a;
-    reg [36:0] best_b;
-    reg [35:0] best_real;
-    reg [35:0] best_imag;
-    reg [1:0]  best_refl;
-    reg [7:0]  best_cell;
-
-    ddmp_clock_gate u_best_gate (
-        .clk     (clk),
-        .enable  (update & better),
-        .scan_en (scan_en),
-        .gclk    (best_clock)
-    );
-
-    always @(posedge best_clock) begin
-        best_sum  <= candidate;
-        best_a    <= power_a;
-        best_b    <= power_b;
-        best_real <= real_part;
-        best_imag <= imag_part;
-        best_refl <= refl;
-        best_cell <= cell_index;
     end
 
     // MESSAGE
@@ -110,16 +101,9 @@ module ddmp_part_peak (
         end
     end
 
-    wire data_clock;
-
-    ddmp_clock_gate u_data_gate (
-        .clk     (clk),
-        .enable  (sending),
-        .scan_en (scan_en),
-        .gclk    (data_clock)
-    );
-
-    always @(posedge data_clock) begin
+    // The selected word changes only while sending or when the best cell changes, so the
+    // register follows it without an enable.
+    always @(posedge clk) begin
         peak_data <= message[word * 16 +: 16];
     end
 

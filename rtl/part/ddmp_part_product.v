@@ -20,7 +20,7 @@ module ddmp_part_product #(
     input  wire [LANES*68-1:0] sums,           // lane k at bits 68 k and up
     output wire               overrun,
     output wire               map_read,
-    output wire               map_prepare,
+    output wire               work_clock,      // clk gated from slot 1 to slot 14
     output wire               map_add,
     output wire               map_write,
     output wire [1:0]         map_select,      // 0 |A|^2, 1 |B|^2, 2 Re, 3 Im
@@ -32,14 +32,15 @@ module ddmp_part_product #(
     output reg  [11:0]        count,
     output reg  [2:0]         flags,
     output reg                peak_reset,
-    output wire               peak_sum,
     output wire               peak_compare,
     output wire               peak_update,
     output reg                peak_send,
-    output reg  [32:0]        power_a,
-    output reg  [36:0]        power_b,
-    output reg  [35:0]        real_part,
-    output reg  [35:0]        imag_part
+    output wire [32:0]        power_a,         // products of the last cell, from slot 14
+    output wire [36:0]        power_b,
+    output wire [35:0]        real_part,
+    output wire [35:0]        imag_part,
+    output wire [32:0]        next_power_a,    // powers of the cell in progress, at peak_compare
+    output wire [36:0]        next_power_b
 );
 
     // PASS FIELDS
@@ -133,43 +134,25 @@ module ddmp_part_product #(
 
     // SLOT STROBES
     wire at_0;
-    wire at_4;
-    wire at_5;
-    wire at_6;
-    wire at_7;
-    wire at_8;
-    wire at_9;
-    wire at_10;
     wire at_11;
-    wire at_12;
-    wire at_13;
     wire at_15;
     wire at_16;
-    wire issue;
-    wire hold_load;
+    wire multiply;
+    wire gain_load;
+    wire result_load;
 
-    assign at_0  = active & (slot == 5'd0);
-    assign at_4  = active & (slot == 5'd4);
-    assign at_5  = active & (slot == 5'd5);
-    assign at_6  = active & (slot == 5'd6);
-    assign at_7  = active & (slot == 5'd7);
-    assign at_8  = active & (slot == 5'd8);
-    assign at_9  = active & (slot == 5'd9);
-    assign at_10 = active & (slot == 5'd10);
-    assign at_11 = active & (slot == 5'd11);
-    assign at_12 = active & (slot == 5'd12);
-    assign at_13 = active & (slot == 5'd13);
-    assign at_15 = active & (slot == 5'd15);
-    assign at_16 = active & (slot == 5'd16);
-    assign issue = active & (slot >= 5'd1) & (slot <= 5'd10);
-    assign hold_load = at_6 | at_8 | at_10 | at_12;
+    assign at_0        = active & (slot == 5'd0);
+    assign at_11       = active & (slot == 5'd11);
+    assign at_15       = active & (slot == 5'd15);
+    assign at_16       = active & (slot == 5'd16);
+    assign multiply    = active & (slot >= 5'd1) & (slot <= 5'd14);
+    assign gain_load   = active & (slot[4:1] == 4'd2);
+    assign result_load = active & slot[0] & (slot >= 5'd7) & (slot <= 5'd13);
 
     assign map_read     = at_0;
-    assign map_prepare  = active & (slot[4:3] == 2'b01) & ~slot[0];
     assign map_add      = active & (slot[4:3] == 2'b01) & slot[0];
     assign map_select   = slot[2:1];
     assign map_write    = at_16;
-    assign peak_sum     = at_10;
     assign peak_compare = at_11;
     assign peak_update  = at_15;
 
@@ -213,8 +196,11 @@ module ddmp_part_product #(
     // Issue at slot t gives the product at slot t + 3:
     //   1 BI g, 2 BQ g, 3 AI AI, 4 AQ AQ, 5 BI' BI', 6 BQ' BQ',
     //   7 AI BI', 8 AQ BQ', 9 AQ BI', 10 AI BQ'
-    reg  signed [18:0] gained_bi;
-    reg  signed [18:0] gained_bq;
+    // The multiplier, the partial sum, the scaled word and the map's old word share one clock,
+    // open from slot 1 to slot 14. Each of them loads in every slot of that window and is read
+    // only after the loads that the schedule needs.
+    reg  signed [18:0] gained_new;
+    reg  signed [18:0] gained_old;
     reg  signed [18:0] operand_a;
     reg  signed [18:0] operand_b;
     wire signed [18:0] gain_operand;
@@ -230,6 +216,7 @@ module ddmp_part_product #(
     assign wide_bi      = {{2{sum_bi[16]}}, sum_bi};
     assign wide_bq      = {{2{sum_bq[16]}}, sum_bq};
 
+    // BI' is in gained_new at slot 5 and in gained_old from slot 6, BQ' in gained_new from slot 6.
     always @(*) begin
         case (slot)
             5'd1: begin
@@ -249,155 +236,113 @@ module ddmp_part_product #(
                 operand_b = wide_aq;
             end
             5'd5: begin
-                operand_a = gained_bi;
-                operand_b = gained_bi;
+                operand_a = gained_new;
+                operand_b = gained_new;
             end
             5'd6: begin
-                operand_a = gained_bq;
-                operand_b = gained_bq;
+                operand_a = gained_new;
+                operand_b = gained_new;
             end
             5'd7: begin
                 operand_a = wide_ai;
-                operand_b = gained_bi;
+                operand_b = gained_old;
             end
             5'd8: begin
                 operand_a = wide_aq;
-                operand_b = gained_bq;
+                operand_b = gained_new;
             end
             5'd9: begin
                 operand_a = wide_aq;
-                operand_b = gained_bi;
+                operand_b = gained_old;
             end
             default: begin
                 operand_a = wide_ai;
-                operand_b = gained_bq;
+                operand_b = gained_new;
             end
         endcase
     end
 
+    ddmp_clock_gate u_work_gate (
+        .clk     (clk),
+        .enable  (multiply),
+        .scan_en (scan_en),
+        .gclk    (work_clock)
+    );
+
     ddmp_part_multiplier u_multiplier (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .issue     (issue),
+        .clk       (work_clock),
         .operand_a (operand_a),
         .operand_b (operand_b),
         .product   (product)
     );
 
     // CHANNEL-B GAIN
-    wire gained_bi_clock;
-    wire gained_bq_clock;
+    // Loaded at slots 4 and 5 as a pair of shift stages.
+    wire gain_clock;
 
-    ddmp_clock_gate u_gained_bi_gate (
+    ddmp_clock_gate u_gain_gate (
         .clk     (clk),
-        .enable  (at_4),
+        .enable  (gain_load),
         .scan_en (scan_en),
-        .gclk    (gained_bi_clock)
-    );
-
-    ddmp_clock_gate u_gained_bq_gate (
-        .clk     (clk),
-        .enable  (at_5),
-        .scan_en (scan_en),
-        .gclk    (gained_bq_clock)
+        .gclk    (gain_clock)
     );
 
     // The product of a sum and the gain fits 33 bits, so bits 32 to 14 are the shifted value.
-    always @(posedge gained_bi_clock) begin
-        gained_bi <= product[32:14];
-    end
-
-    always @(posedge gained_bq_clock) begin
-        gained_bq <= product[32:14];
+    always @(posedge gain_clock) begin
+        gained_new <= product[32:14];
+        gained_old <= gained_new;
     end
 
     // PRODUCT SUMS
-    wire               hold_clock;
-    wire               power_a_clock;
-    wire               power_b_clock;
-    wire               real_clock;
-    wire               imag_clock;
+    // The partial sum holds the first product of each pair. The four results shift through
+    // one chain at slots 7, 9, 11 and 13, so |A|^2 ends in the first stage and Im in the last.
+    wire               result_clock;
     reg  signed [36:0] hold;
+    reg  signed [32:0] result_0;
+    reg  signed [36:0] result_1;
+    reg  signed [36:0] result_2;
+    reg  signed [36:0] result_3;
     wire signed [36:0] combined;
     wire               subtract;
 
-    assign subtract = at_13;
+    assign subtract = slot == 5'd13;
     assign combined = hold + (product ^ {37{subtract}}) + {36'd0, subtract};
 
-    ddmp_clock_gate u_hold_gate (
-        .clk     (clk),
-        .enable  (hold_load),
-        .scan_en (scan_en),
-        .gclk    (hold_clock)
-    );
-
-    ddmp_clock_gate u_power_a_gate (
-        .clk     (clk),
-        .enable  (at_7),
-        .scan_en (scan_en),
-        .gclk    (power_a_clock)
-    );
-
-    ddmp_clock_gate u_power_b_gate (
-        .clk     (clk),
-        .enable  (at_9),
-        .scan_en (scan_en),
-        .gclk    (power_b_clock)
-    );
-
-    ddmp_clock_gate u_real_gate (
-        .clk     (clk),
-        .enable  (at_11),
-        .scan_en (scan_en),
-        .gclk    (real_clock)
-    );
-
-    ddmp_clock_gate u_imag_gate (
-        .clk     (clk),
-        .enable  (at_13),
-        .scan_en (scan_en),
-        .gclk    (imag_clock)
-    );
-
-    always @(posedge hold_clock) begin
+    always @(posedge work_clock) begin
         hold <= product;
     end
 
-    always @(posedge power_a_clock) begin
-        power_a <= combined[32:0];
+    ddmp_clock_gate u_result_gate (
+        .clk     (clk),
+        .enable  (result_load),
+        .scan_en (scan_en),
+        .gclk    (result_clock)
+    );
+
+    always @(posedge result_clock) begin
+        result_3 <= combined;
+        result_2 <= result_3;
+        result_1 <= result_2;
+        result_0 <= result_1[32:0];
     end
 
-    always @(posedge power_b_clock) begin
-        power_b <= combined[36:0];
-    end
-
-    always @(posedge real_clock) begin
-        real_part <= combined[35:0];
-    end
-
-    always @(posedge imag_clock) begin
-        imag_part <= combined[35:0];
-    end
+    assign power_a      = result_0;
+    assign power_b      = result_1;
+    assign real_part    = result_2[35:0];
+    assign imag_part    = result_3[35:0];
+    assign next_power_a = result_2[32:0];
+    assign next_power_b = result_3;
 
     // SCALING
-    // Powers clamp to 2^32 - 1 and Re, Im to 33 bits, which leaves the saturated map sum unchanged.
-    reg  signed [37:0] unscaled;
+    // The word that the map adds next is always the newest result. Powers clamp to 2^32 - 1
+    // and Re, Im to 33 bits, which leaves the saturated map sum unchanged.
+    wire signed [37:0] unscaled;
     wire signed [37:0] shifted;
     wire               shifted_high_zero;
     wire               shifted_high_ones;
     reg         [32:0] clamped;
-    wire               scaled_clock;
 
-    always @(*) begin
-        case (map_select)
-            2'd0: unscaled = {5'd0, power_a};
-            2'd1: unscaled = {1'b0, power_b};
-            2'd2: unscaled = {{2{real_part[35]}}, real_part};
-            default: unscaled = {{2{imag_part[35]}}, imag_part};
-        endcase
-    end
-
+    assign unscaled          = {map_select[1] & result_3[36], result_3};
     assign shifted           = unscaled >>> shift;
     assign shifted_high_zero = ~|shifted[37:32];
     assign shifted_high_ones = &shifted[37:32];
@@ -412,14 +357,7 @@ module ddmp_part_product #(
         end
     end
 
-    ddmp_clock_gate u_scaled_gate (
-        .clk     (clk),
-        .enable  (map_prepare),
-        .scan_en (scan_en),
-        .gclk    (scaled_clock)
-    );
-
-    always @(posedge scaled_clock) begin
+    always @(posedge work_clock) begin
         scaled <= clamped;
     end
 

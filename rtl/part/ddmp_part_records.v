@@ -115,17 +115,10 @@ module ddmp_part_records (
         end
     end
 
-    wire data_clock;
-
-    ddmp_clock_gate u_data_gate (
-        .clk     (clk),
-        .enable  (load),
-        .scan_en (scan_en),
-        .gclk    (data_clock)
-    );
-
-    always @(posedge data_clock) begin
-        out_data <= next_word;
+    always @(posedge clk) begin
+        if (load) begin
+            out_data <= next_word;
+        end
     end
 
     // COUNTERS

@@ -69,13 +69,15 @@ module ddmp_part_ring (
     );
 
     // STATUS SEGMENT
+    // The gate stays open during reset, so that a simulation that starts with the
+    // reset already low still resets the shift register.
     wire capture = ring_sel & ring_ce & open;
     wire shift   = ring_sel & ring_se & open;
     wire shift_clock;
 
     ddmp_clock_gate u_shift_gate (
         .clk     (ring_clock),
-        .enable  (capture | shift),
+        .enable  (capture | shift | ~ring_reset_n),
         .scan_en (scan_en),
         .gclk    (shift_clock)
     );

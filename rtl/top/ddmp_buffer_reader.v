@@ -2,7 +2,6 @@
 module ddmp_buffer_reader (
     input             clk,
     input             rst_n,
-    input             scan_en,
 
     input             replay_valid,
     input             replay_start,
@@ -102,18 +101,12 @@ module ddmp_buffer_reader (
         end
     end
 
-    wire       sample_clock;
-    reg  [7:0] sample;
+    reg [7:0] sample;
 
-    ddmp_clock_gate u_sample_gate (
-        .clk     (clk),
-        .enable  (data_valid),
-        .scan_en (scan_en),
-        .gclk    (sample_clock)
-    );
-
-    always @(posedge sample_clock) begin
-        sample <= next_sample;
+    always @(posedge clk) begin
+        if (data_valid) begin
+            sample <= next_sample;
+        end
     end
 
     assign out_sample = sample;

@@ -91,29 +91,26 @@ module ddmp_capture (
 
     // WORD ASSEMBLY
     // Bytes 0 to 6 wait here; byte 7 goes straight into the write data.
-    wire [6:0]  byte_load;
-    wire [6:0]  byte_clock;
-    wire [55:0] word_low;
+    wire        byte_clock;
+    reg  [55:0] word_low;
+
+    ddmp_clock_gate u_byte_gate (
+        .clk     (clk),
+        .enable  (store),
+        .scan_en (scan_en),
+        .gclk    (byte_clock)
+    );
 
     genvar b;
     generate
         for (b = 0; b < 7; b = b + 1) begin : g_byte
-            reg [7:0] value;
+            localparam [2:0] POSITION = b;
 
-            assign byte_load[b] = store & (index[2:0] == b);
-
-            ddmp_clock_gate u_byte_gate (
-                .clk     (clk),
-                .enable  (byte_load[b]),
-                .scan_en (scan_en),
-                .gclk    (byte_clock[b])
-            );
-
-            always @(posedge byte_clock[b]) begin
-                value <= in_sample;
+            always @(posedge byte_clock) begin
+                if (index[2:0] == POSITION) begin
+                    word_low[8 * b +: 8] <= in_sample;
+                end
             end
-
-            assign word_low[8 * b +: 8] = value;
         end
     endgenerate
 

@@ -124,7 +124,7 @@ module ddmp_config_bank (
 
     ddmp_clock_gate u_applied_gate (
         .clk     (clk),
-        .enable  (update),
+        .enable  (update | ~rst_n),
         .scan_en (scan_en),
         .gclk    (applied_clock)
     );

@@ -64,24 +64,18 @@ module ddmp_replica_generator (
     endfunction
 
     // CODE SELECTION
-    wire       select_clock;
     reg        e1;
     reg  [3:0] tap_a;
     reg  [3:0] tap_b;
     reg  [1:0] code;
 
-    ddmp_clock_gate u_select_gate (
-        .clk     (clk),
-        .enable  (seek),
-        .scan_en (scan_en),
-        .gclk    (select_clock)
-    );
-
-    always @(posedge select_clock) begin
-        e1    <= seek_e1;
-        tap_a <= seek_tap_a;
-        tap_b <= seek_tap_b;
-        code  <= seek_code;
+    always @(posedge clk) begin
+        if (seek) begin
+            e1    <= seek_e1;
+            tap_a <= seek_tap_a;
+            tap_b <= seek_tap_b;
+            code  <= seek_code;
+        end
     end
 
     // PHASE

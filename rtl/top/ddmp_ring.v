@@ -47,6 +47,11 @@ module ddmp_ring (
         .q     (ring_ready)
     );
 
+    // Gates in front of registers with an asynchronous reset stay open during reset.
+    // An event simulation that starts with the reset already low sees no reset edge,
+    // so these registers would otherwise keep their start values.
+    wire ring_resetting = ~ring_reset_n;
+
     // SIB CHAIN
     reg  [413:0] config_shift;
     reg  [71:0]  e1_shift;
@@ -123,14 +128,14 @@ module ddmp_ring (
 
     ddmp_clock_gate u_config_shift_gate (
         .clk     (ring_clock),
-        .enable  (config_capture | config_step),
+        .enable  (config_capture | config_step | ring_resetting),
         .scan_en (scan_en),
         .gclk    (config_shift_clock)
     );
 
     ddmp_clock_gate u_config_update_gate (
         .clk     (ring_clock),
-        .enable  (config_update),
+        .enable  (config_update | ring_resetting),
         .scan_en (scan_en),
         .gclk    (config_update_clock)
     );
@@ -268,14 +273,14 @@ module ddmp_ring (
 
     ddmp_clock_gate u_e1_shift_gate (
         .clk     (ring_clock),
-        .enable  (e1_capture | e1_step),
+        .enable  (e1_capture | e1_step | ring_resetting),
         .scan_en (scan_en),
         .gclk    (e1_shift_clock)
     );
 
     ddmp_clock_gate u_e1_update_gate (
         .clk     (ring_clock),
-        .enable  (e1_update),
+        .enable  (e1_update | ring_resetting),
         .scan_en (scan_en),
         .gclk    (e1_update_clock)
     );
@@ -410,7 +415,7 @@ module ddmp_ring (
 
     ddmp_clock_gate u_status_shift_gate (
         .clk     (ring_clock),
-        .enable  (status_capture | status_step),
+        .enable  (status_capture | status_step | ring_resetting),
         .scan_en (scan_en),
         .gclk    (status_shift_clock)
     );
@@ -433,7 +438,7 @@ module ddmp_ring (
 
     ddmp_clock_gate u_bist_shift_gate (
         .clk     (ring_clock),
-        .enable  (bist_capture | bist_step),
+        .enable  (bist_capture | bist_step | ring_resetting),
         .scan_en (scan_en),
         .gclk    (bist_shift_clock)
     );

@@ -387,7 +387,6 @@ module ddmp_scheduler #(
     // bits. The reflection is selected in one cycle and the phase formed in the next.
     reg [13:0] seek_base;
     wire       select_clock;
-    wire       phase_clock;
 
     ddmp_clock_gate u_select_gate (
         .clk     (clk),
@@ -408,15 +407,10 @@ module ddmp_scheduler #(
     wire [14:0] seek_back = {1'b0, seek_base} - 15'd63;
     wire [13:0] seek_turn = seek_base + (seek_e1 ? 14'd16305 : 14'd4029);
 
-    ddmp_clock_gate u_phase_gate (
-        .clk     (clk),
-        .enable  (seek_armed),
-        .scan_en (scan_en),
-        .gclk    (phase_clock)
-    );
-
-    always @(posedge phase_clock) begin
-        seek_phase <= seek_back[14] ? seek_turn : seek_back[13:0];
+    always @(posedge clk) begin
+        if (seek_armed) begin
+            seek_phase <= seek_back[14] ? seek_turn : seek_back[13:0];
+        end
     end
 
     // PERIODS
@@ -511,21 +505,15 @@ module ddmp_scheduler #(
                 end
             end
 
-            wire       count_clock;
             reg [11:0] count;
 
-            ddmp_clock_gate u_count_gate (
-                .clk     (clk),
-                .enable  (completes),
-                .scan_en (scan_en),
-                .gclk    (count_clock)
-            );
-
-            always @(posedge count_clock) begin
-                if (!updated) begin
-                    count <= 12'd1;
-                end else if (count != 12'hfff) begin
-                    count <= count + 12'd1;
+            always @(posedge clk) begin
+                if (completes) begin
+                    if (!updated) begin
+                        count <= 12'd1;
+                    end else if (count != 12'hfff) begin
+                        count <= count + 12'd1;
+                    end
                 end
             end
 

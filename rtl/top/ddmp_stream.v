@@ -246,7 +246,6 @@ module ddmp_stream #(
     ddmp_buffer_reader u_reader (
         .clk           (group_clk[0]),
         .rst_n         (rst_n),
-        .scan_en       (scan_en),
         .replay_valid  (replay_valid),
         .replay_start  (replay_start),
         .replay_end    (replay_end),

@@ -69,17 +69,10 @@ module ddmp_stream_stage (
     end
 
     // SAMPLES
-    wire sample_clock;
-
-    ddmp_clock_gate u_sample_gate (
-        .clk     (clk),
-        .enable  (in_valid),
-        .scan_en (scan_en),
-        .gclk    (sample_clock)
-    );
-
-    always @(posedge sample_clock) begin
-        str_smp <= in_smp;
+    always @(posedge clk) begin
+        if (in_valid) begin
+            str_smp <= in_smp;
+        end
     end
 
     // PASS FIELDS

@@ -56,19 +56,13 @@ module ddmp_top (
         .ring_reset_n (ring_reset_n)
     );
 
-    // Processing stays in reset while the BIST runs; scan keeps the plain core reset.
+    // Processing stays in reset while the BIST runs, and scan keeps the plain core reset.
+    // Both terms are already synchronous to clk, so the combined reset gets no second
+    // synchronizer, which would delay the sample port beyond its three ignored cycles.
     wire bist_run;
-    wire hold_rst_n;
     wire process_rst_n;
 
-    assign hold_rst_n = core_rst_n & (test_mode | ~bist_run);
-
-    ddmp_reset_sync u_process_reset (
-        .clk       (group_clk[2]),
-        .rst_n_in  (hold_rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (process_rst_n)
-    );
+    assign process_rst_n = core_rst_n & (test_mode | ~bist_run);
 
     // The end of a BIST run asks the ring for a reload of the configuration.
     reg bist_run_delayed;

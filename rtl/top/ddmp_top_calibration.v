@@ -109,7 +109,7 @@ module ddmp_top_calibration (
 
     ddmp_clock_gate u_measure_gate (
         .clk     (clk),
-        .enable  (take),
+        .enable  (take | ~rst_n),
         .scan_en (scan_en),
         .gclk    (measure_clock)
     );
@@ -341,7 +341,7 @@ module ddmp_top_calibration (
 
     ddmp_clock_gate u_value_gate (
         .clk     (clk),
-        .enable  (load | commit),
+        .enable  (load | commit | ~rst_n),
         .scan_en (scan_en),
         .gclk    (value_clock)
     );

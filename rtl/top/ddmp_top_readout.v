@@ -37,7 +37,6 @@ module ddmp_top_readout (
             ddmp_top_readout_input u_input (
                 .clk        (group_clk[k]),
                 .rst_n      (rst_n),
-                .scan_en    (scan_en),
                 .part_valid (part_valid[k]),
                 .part_data  (part_data[32*k+31:32*k]),
                 .part_ready (part_ready[k]),

@@ -2,7 +2,6 @@
 module ddmp_top_readout_input (
     input         clk,
     input         rst_n,
-    input         scan_en,
 
     // RECORD LINK OF THE PARTITION
     input         part_valid,
@@ -53,17 +52,10 @@ module ddmp_top_readout_input (
     // WORD REGISTER
     reg [31:0] word_register;
 
-    wire word_clock;
-
-    ddmp_clock_gate u_word_gate (
-        .clk     (clk),
-        .enable  (accept),
-        .scan_en (scan_en),
-        .gclk    (word_clock)
-    );
-
-    always @(posedge word_clock) begin
-        word_register <= part_data;
+    always @(posedge clk) begin
+        if (accept) begin
+            word_register <= part_data;
+        end
     end
 
     assign word_data = word_register;
