@@ -105,8 +105,23 @@ if {$mode eq "shift"} {
   # captured, so hold is not checked from a rising edge of one group into a
   # later group. Setup stays checked. The scan path into a later group starts
   # at a lockup latch that opens on the falling edge of clk, and keeps its
-  # hold check.
-  set_false_path -hold -rise_from [get_clocks clk] -to [get_clocks {group1_clk group2_clk group3_clk}]
-  set_false_path -hold -rise_from [get_clocks group1_clk] -to [get_clocks {group2_clk group3_clk}]
-  set_false_path -hold -rise_from [get_clocks group2_clk] -to [get_clocks group3_clk]
+  # hold check, as do the scan input ports.
+  # The registers of clk include those of the clocks generated from it, so
+  # group 0 is what remains once the other groups are taken out.
+  set later {}
+  foreach group {group1_clk group2_clk group3_clk} {
+    foreach register [all_registers -rise_clock $group] {
+      dict set later [get_full_name $register] 1
+    }
+  }
+  set group0 {}
+  foreach register [all_registers -rise_clock clk] {
+    if {![dict exists $later [get_full_name $register]]} {
+      lappend group0 $register
+    }
+  }
+  # Hold cut from group 0's rising-edge registers into the later groups, for the reason above.
+  set_false_path -hold -from $group0 -to [get_clocks {group1_clk group2_clk group3_clk}]
+  set_false_path -hold -from [all_registers -rise_clock group1_clk] -to [get_clocks {group2_clk group3_clk}]
+  set_false_path -hold -from [all_registers -rise_clock group2_clk] -to [get_clocks group3_clk]
 }
