@@ -42,3 +42,28 @@ equivalence-top: top-netlist
 	$(TOP_ORFS) $(EQUIV_VARIABLES) > $(TOP_WORK)/equivalence.settings
 	SETTINGS=$(TOP_WORK)/equivalence.settings NETLIST=$(TOP_RESULTS)/3_place.v STAGES=$(TOP_WORK)/synth/stages \
 	  CLOCKS="$(call design_clocks,$(TOP_JSON))" FOLDER=$(TOP_WORK)/equivalence $(EQUIV_SETTINGS) $(EQUIV_RUN)
+
+# FOUR-STATE BENCH RUNS
+# Every run of the bench in the four-state simulator, with the kit's cell and
+# SRAM models; a run passes when its last line is BENCH PASS.
+SIM_DIR = $(BUILD_DIR)/sim
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+               RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal, \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(sram).v)
+SIM_TESTS = $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: sim-bench
+sim-bench:
+	mkdir -p $(SIM_DIR)
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(SIM_DIR)/files.f
+	printf '%s\n' $(KIT_MODELS) >> $(SIM_DIR)/files.f
+	status=0; \
+	for test in $(SIM_TESTS); do \
+	    $(SIM) sim -f $(SIM_DIR)/files.f -DFUNCTIONAL --top ddmp_tb --timescale 1ns/1ps --threads 2 \
+	        +test=$$test +period_ns=7.883 > $(SIM_DIR)/$$test.log 2>&1; \
+	    if [ "$$(tail -n 1 $(SIM_DIR)/$$test.log)" = "BENCH PASS" ]; then echo "PASS  $$test"; \
+	    else echo "FAIL  $$test ($(SIM_DIR)/$$test.log)"; status=1; fi; \
+	done; \
+	exit $$status
