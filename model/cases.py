@@ -236,6 +236,7 @@ class Run:
         self.bist_state = 0
         self.last_scan = []
         self.core = None
+        self.claims = []
 
     # samples
 
@@ -418,6 +419,25 @@ class Run:
         self.shift(self.ring.vector({}, self.segments()))
         self.update()
 
+    def write_e1_behind(self, index, word, data):
+        """Load an E1 word with an update that follows another one within a few ring cycles.
+
+        The first update writes the word moved up by one bit, and a one-bit shift brings it
+        into place for the second, while the transfer of the first is still under way. Bit 0
+        of the first word keeps the E1 SIB open, and the SIB of the status segment opens.
+        """
+        if not self.ring.is_open('e1'):
+            raise BuildError('E1 SIB closed')
+        value = e1_word(index, word, data)
+        self.intent['e1'] = ((value << 1) | 1) & ((1 << SEGMENT_LENGTH['e1']) - 1)
+        self.shift(self.ring.vector({}, self.segments()))
+        self.update()
+        if self.ring.sib_shift['config'] != value >> (SEGMENT_LENGTH['e1'] - 1):
+            raise BuildError('E1 word %d of code %d cannot follow in one shift' % (word, index))
+        self.intent['e1'] = value
+        self.shift([0])
+        self.update()
+
     def set_bist(self, run):
         if not self.ring.is_open('bist'):
             raise BuildError('BIST SIB closed')
@@ -429,6 +449,10 @@ class Run:
         self.capture()
         self.shift(self.ring.vector({}, self.segments()))
         self.check(require)
+
+    def claim(self, text, test):
+        """A condition on the simulated core that the run needs to keep its point."""
+        self.claims.append((text, test))
 
     # model
 
@@ -456,6 +480,9 @@ class Run:
                 core.bist(t_lo, t_hi, run, BIST_WAIT, reload, reload_lo, reload_hi)
         core.finish(SLOT * len(self.slots))
         self.core = core
+        for text, test in self.claims:
+            if not test(core):
+                raise BuildError('%s: %s' % (self.name, text))
         self._check_transfers()
         self._mark_records()
         self._resolve_checks()
@@ -679,11 +706,16 @@ def _loads(config):
 
 # COMMON SET-UP
 
-def set_up(run, config, sibs, e1_loads=()):
+def set_up(run, config, sibs, e1_loads=(), e1_behind=None):
     """Ring set-up before the sample thread starts."""
     run.wait_ring(40)
     if e1_loads:
         run.set_sibs('e1')
+        if e1_behind:
+            # the status SIB opened behind the E1 word: close it with the first plain load
+            run.write_e1_behind(*e1_behind)
+            run.intent['e1'] = e1_word(*e1_loads[0])
+            run.set_sibs('e1')
         for index, word, data in e1_loads:
             run.write_e1(index, word, data)
     run.set_sibs('config')
@@ -695,12 +727,12 @@ def set_up(run, config, sibs, e1_loads=()):
     run.drops(0)
 
 
-def scene_samples(run, scene, config, intervals, samples, lengths=None, silent=()):
+def scene_samples(run, scene, config, intervals, samples, lengths=None, silent=(), scenes=None):
     """One epoch per interval, each made for the phases of its interval, and a trailing part.
 
     The trailing part lasts until every record of the last interval has left. Returns the
     slot of each strobe: entry k starts interval k (entry 0 starts the first epoch).
-    Intervals in `silent` get noise alone.
+    Intervals in `silent` get noise alone, and `scenes` maps an interval to a scene of its own.
     """
     enabled = sum(fields['enable'] for fields in config.reflections)
     lengths = lengths or [samples] * intervals
@@ -711,7 +743,8 @@ def scene_samples(run, scene, config, intervals, samples, lengths=None, silent=(
         count = lengths[interval - 1] if interval <= intervals else trailing
         phases = {r: phase_at(config.reflections[r], interval)
                   for r in range(4) if config.reflections[r]['enable'] and interval not in silent}
-        starts.append(run.epoch(scene.epoch(count, phases)))
+        source = (scenes or {}).get(interval, scene)
+        starts.append(run.epoch(source.epoch(count, phases)))
     return starts
 
 
@@ -764,7 +797,18 @@ def build_mixed(lanes):
 
     words = e1_words_used(config.reflections[1], range(1, intervals + 2), samples)
     loads = [(code_index, word, code_word(e1_codes[code_index], word)) for word in words]
-    set_up(run, config, ['config'], e1_loads=loads)
+
+    # One word read in the first period arrives by an update right behind another, which
+    # must wait for the transfer of the first. It is a word whose last chip is 0, the value
+    # that the one-bit shift moves into that position.
+    read_first = set(e1_words_used(config.reflections[1], (1, 2), samples))
+    inner = [load for load in loads if load[1] in read_first and load[1] - 1 in read_first
+             and load[1] + 1 in read_first and not load[2] >> 63]
+    if not inner:
+        raise BuildError('mixed: no E1 word to load behind another')
+    behind = inner[len(inner) // 2]
+    loads.remove(behind)
+    set_up(run, config, ['config'], e1_loads=loads, e1_behind=behind)
     run.start()
     run.end()
     return run
@@ -779,14 +823,29 @@ def calibration_scene(seed, config, layout):
 def build_calibration(lanes):
     run = Run('calibration', lanes)
     samples = epoch_length(lanes, 1, shortest=576)
-    intervals = 4
+    intervals = 6
     config = Configuration().set(period_length=1, shift=4, peak_threshold=100000, k_phase=1,
                                  k_gain=1, phase_loop=1, gain_loop=1, initial_gain=16384,
                                  initial_phase=0, load_calibration=1)
     config.set_reflection(0, **ca_reflection(1, 300, 1000, 0x00C000, 20000))
     scene = calibration_scene(103, config, [(0, 24, 9, 1200, (7, 10), 0x2AAAAA)])
-    # interval 2 sees noise alone: no peak, the loops hold and count a skip
-    starts = scene_samples(run, scene, config, intervals, samples, silent=(2,))
+
+    # From interval 4 channel B is the stronger one and the peak sits in cell 255 of
+    # partition 2, the last cell that its peak search visits. Intervals 2 and 5 see noise
+    # alone: no peak, the loops hold and count a skip. Interval 6 starts once the passes
+    # of interval 5 are done, to show its outcome, and its short epoch admits nothing.
+    late_scene = calibration_scene(109, config, [(0, 63, 11, 1200, (13, 10), 0x2AAAAA)])
+    lengths = [samples] * (intervals - 1) + [passes_done(lanes, 1, samples) // SLOT + 1]
+    starts = scene_samples(run, scene, config, intervals, samples, lengths=lengths, silent=(2, 5),
+                           scenes={4: late_scene, 5: late_scene, 6: late_scene})
+    peak = lambda core, interval: core.intervals[interval - 1].peak
+    run.claim('channel B is not the stronger one at the peak of interval 4',
+              lambda core: peak(core, 4) is not None and peak(core, 4)[2] > peak(core, 4)[1])
+    run.claim('the peak of interval 4 is not the last cell searched in partition 2',
+              lambda core: peak(core, 4) is not None and peak(core, 4)[6:8] == (255, 2))
+    run.claim('noise in interval 5 comes near the peak of interval 4',
+              lambda core: max(best[0] for best in core.intervals[4].best)
+              < min(peak(core, 4)[0], 64 * config.peak_threshold))
 
     set_up(run, config, ['status'])
     run.start()
@@ -853,6 +912,11 @@ def run_passes(lanes):
     return -(-256 // lanes)
 
 
+def passes_done(lanes, reflections, samples):
+    """Cycles after a strobe by which every pass of the interval and its products are done."""
+    return pass_deadline(reflections * run_passes(lanes) - 1, samples) + 20 * lanes + 400
+
+
 def quiet_slot(lanes, reflections, samples):
     """First slot after a strobe by which every record of the interval has left."""
     last = pass_deadline(reflections * run_passes(lanes) - 1, samples)
@@ -872,11 +936,15 @@ def build_admission(lanes):
     config.set_reflection(2, **ca_reflection(12, 1600, 1000, 0x006000, 20000))
     config.set_reflection(3, **ca_reflection(19, 2300, 1000, 0x002000, 20000))
     scene = Scene(106)
-    add_components(scene, config, None, [(0, 10, 8, 800, (9, 10), 0x100000), (1, 20, 5, 700),
+    # the peak of reflection 0 lies in its last pass, in cell 253 of partition 2
+    add_components(scene, config, None, [(0, 61, 11, 800, (9, 10), 0x100000), (1, 20, 5, 700),
                                          (2, 30, 12, 700), (3, 45, 2, 700)])
     # interval 3 takes a long epoch and is cut short by the next strobe
-    lengths = [samples, samples, long_epoch, samples]
-    starts = scene_samples(run, scene, config, 4, samples, lengths=lengths)
+    lengths = [samples, samples, long_epoch, samples, samples]
+    starts = scene_samples(run, scene, config, 5, samples, lengths=lengths)
+    run.claim('the peak of interval 4 is not in the last pass of reflection 0',
+              lambda core: core.intervals[3].peak and core.intervals[3].peak[5] == 0
+              and core.intervals[3].peak[6] >= (run_passes(lanes) - 1) * lanes)
 
     set_up(run, config, ['config', 'status'])
     run.start()
@@ -886,13 +954,25 @@ def build_admission(lanes):
 
     # reflection 1 off from interval 2, so reflection 2 is admitted after one left-out interval,
     # and period length 3 from interval 2, where every counter steps from 0 to 1
+    changed = config.without_loads().set(period_length=3).set_reflection(1, enable=0)
     run.wait_slot(starts[1] + 200)
-    run.write_config(config.without_loads().set(period_length=3).set_reflection(1, enable=0))
+    run.write_config(changed)
     run.wait_slot(starts[2] + 40)
     run.read(require={'status': ['admitted', 'left_out_count2', 'left_out_count3']})
+
+    # reflection 2 off from interval 3, so reflection 3 is admitted in the last interval of
+    # its period, after two left-out intervals, and its records carry LEFT_OUT
+    run.wait_slot(starts[2] + 200)
+    run.write_config(changed.copy().set_reflection(2, enable=0))
     run.wait_slot(starts[4] + 40)
     run.read(require={'status': ['abandoned_intervals', 'calibration_skips', 'admitted', 'gain',
                                  'phase']})
+
+    # The cut interval started an odd number of passes, so the replica generators that
+    # alternate passes swap roles in interval 4, where the peak is measured.
+    run.wait_slot(starts[5] + 40)
+    run.read(require={'status': ['calibration_skips', 'gain', 'phase', 'peak_found',
+                                 'peak_reflection', 'peak_bin', 'peak_delay']})
     run.end()
     return run
 
