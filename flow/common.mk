@@ -28,7 +28,7 @@ export TYP_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(call sram_lib,typ_1p20V_25C) \
                        $(addsuffix _typ.lib,$(HARD_BLOCK_VIEWS))
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAMS),$(call macro_view,$(macro),lef,.lef)) $(addsuffix .lef,$(HARD_BLOCK_VIEWS))
-export ADDITIONAL_GDS = $(foreach macro,$(SRAMS),$(call macro_view,$(macro),gds,.gds))
+export ADDITIONAL_GDS = $(foreach macro,$(SRAMS),$(call macro_view,$(macro),gds,.gds)) $(addsuffix .gds,$(HARD_BLOCK_VIEWS))
 
 # Synthesis
 export SYNTH_HIERARCHICAL = 0
@@ -48,3 +48,24 @@ export MAX_ROUTING_LAYER = Metal5
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = flow/$(DESIGN_NAME)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_chains.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/free_kept_cells.tcl
+export POST_RESIZE_TCL = flow/keep_freed_cells.tcl
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree's leaves too. Timing is
+# repaired in POST_CTS_TCL, once the constraints are read again on the
+# built tree, in functional use and then in the capture mode. SDC_FILE is
+# unset by then, so the files go by other names.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/after_tree.tcl
+export TREE_SDC_FILE := $(SDC_FILE)
+export TEST_SDC_FILE := $(dir $(SDC_FILE))capture.sdc
+export SRAM_CLOCK_LEAD = 0.95
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+# Fill cells only, since decap cells break the kit's rule M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -27,6 +27,7 @@ TOP_SDC = $(or $(call design_sdc,$(TOP_JSON)),sdc/ddmp_top/func.sdc)
 PART_VIEWS = $(addprefix $(PART_WORK)/views/ddmp_part,.lef _slow.lib _typ.lib _fast.lib)
 
 .PHONY: part-synth part-floorplan part-place part-netlist part-abstract top-synth top-floorplan top-place top-netlist images
+.PHONY: part-cts part-grt part-route part-gds top-cts top-grt top-route top-gds routed-images
 
 part-synth: $(PART_RESULTS)/1_synth.odb
 part-floorplan: $(PART_RESULTS)/2_floorplan.odb
@@ -38,6 +39,18 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb $(TOP_REPORTS)/3_place_timing.rpt $(TOP_RESULTS)/3_place.def
 top-netlist: $(TOP_RESULTS)/3_place.v
 images: $(IMG_DIR)/ddmp_part_placed.png $(IMG_DIR)/ddmp_top_placed.png
+
+# Each routing target also writes its stage summary (setup and hold slack,
+# cell and hold-buffer area, router violations, SRAM clock lead).
+part-cts: $(PART_RESULTS)/4_cts.odb $(PART_REPORTS)/4_cts_summary.rpt
+part-grt: $(PART_RESULTS)/5_1_grt.odb $(PART_REPORTS)/5_1_grt_summary.rpt
+part-route: $(PART_RESULTS)/5_route.odb $(PART_REPORTS)/5_route_summary.rpt
+part-gds: $(PART_WORK)/final/ddmp_part.def $(PART_WORK)/final/ddmp_part.gds $(PART_REPORTS)/6_final_summary.rpt
+top-cts: $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/4_cts_summary.rpt
+top-grt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/5_1_grt_summary.rpt
+top-route: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/5_route_summary.rpt
+top-gds: $(TOP_WORK)/final/ddmp_top.def $(TOP_WORK)/final/ddmp_top.gds $(TOP_REPORTS)/6_final_summary.rpt
+routed-images: $(IMG_DIR)/ddmp_part_routed.png
 
 # CONTENT STAMPS
 # A target depends on the stamp of its inputs, which holds their SHA-256
@@ -95,13 +108,42 @@ $(call stage,$(1),2_3_floorplan_tapcell,2_2_floorplan_macro.odb,flow/rows.tcl)
 $(call stage,$(1),2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,flow/$(2)/pdn.tcl flow/after_grid.tcl $(wildcard flow/$(2)/taps.tcl))
 $(call stage,$(1),2_floorplan,2_4_floorplan_pdn.odb,)
 	$$($(1)_ORFS) do-2_floorplan.sdc
-$(call stage,$(1),3_1_place_gp_skip_io,2_floorplan.odb,)
+$(call stage,$(1),3_1_place_gp_skip_io,2_floorplan.odb,flow/scan_chains.tcl)
 $(call stage,$(1),3_2_place_iop,3_1_place_gp_skip_io.odb,flow/$(2)/pins.tcl)
-$(call stage,$(1),3_3_place_gp,3_2_place_iop.odb,)
-$(call stage,$(1),3_4_place_resized,3_3_place_gp.odb,)
+$(call stage,$(1),3_3_place_gp,3_2_place_iop.odb,flow/free_kept_cells.tcl)
+$(call stage,$(1),3_4_place_resized,3_3_place_gp.odb,flow/keep_freed_cells.tcl)
 $(call stage,$(1),3_5_place_dp,3_4_place_resized.odb,)
 $(call stage,$(1),3_place,3_5_place_dp.odb,)
 	$$($(1)_ORFS) do-3_place.sdc
+$(call stage,$(1),4_1_cts,3_place.odb,flow/after_tree.tcl flow/sram_clock_lead.tcl flow/sram_clocks.tcl \
+  $($(1)_SDC) $(wildcard $(dir $($(1)_SDC))*.tcl))
+$(call stage,$(1),4_cts,4_1_cts.odb,)
+$(call stage,$(1),5_1_grt,4_cts.odb,)
+$(call stage,$(1),5_2_route,5_1_grt.odb,)
+$(call stage,$(1),5_3_fillcell,5_2_route.odb,)
+$(call stage,$(1),5_route,5_3_fillcell.odb,)
+	$$($(1)_ORFS) do-5_route.sdc
+$(call stage,$(1),6_1_fill,5_route.odb,)
+	$$($(1)_ORFS) do-6_1_fill.sdc
+
+# The final stage writes the DEF and netlist and extracts the wires.
+$(1)_final_INPUTS = $$($(1)_RESULTS)/6_1_fill.odb $$($(1)_SETTINGS)
+$$($(1)_RESULTS)/6_final.def: $$(STAMPS)/$(1)_final.sha256
+	$$($(1)_ORFS) do-6_final.sdc do-6_report
+
+$(1)_gds_INPUTS = $$($(1)_RESULTS)/6_final.def $$($(1)_SETTINGS)
+$$($(1)_RESULTS)/6_final.gds: $$(STAMPS)/$(1)_gds.sha256
+	$$($(1)_ORFS) do-gds
+
+# Sign-off reads the final layout from the level's final folder.
+$$($(1)_WORK)/final/$(2).%: $$($(1)_RESULTS)/6_final.%
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# STAGE SUMMARIES
+$(1)_summary_INPUTS = $$($(1)_SETTINGS) flow/stage_report.tcl flow/sram_clocks.tcl
+$$($(1)_REPORTS)/%_summary.rpt: $$($(1)_RESULTS)/%.odb $$(STAMPS)/$(1)_summary.sha256
+	$$($(1)_ORFS) run RUN_SCRIPT=flow/stage_report.tcl RUN_LOG_NAME_STEM=$$*_summary REPORT_STAGE=$$*
 
 $(1)_report_INPUTS = $$($(1)_RESULTS)/3_place.odb $$($(1)_SETTINGS) flow/place_report.tcl
 $$($(1)_REPORTS)/3_place_timing.rpt: $$(STAMPS)/$(1)_report.sha256
@@ -124,6 +166,12 @@ $$(IMG_DIR)/$(2)_placed.png: $$(STAMPS)/$(1)_image.sha256
 	mkdir -p $$(IMG_DIR)
 	QT_QPA_PLATFORM=offscreen $$($(1)_ORFS) run RUN_SCRIPT=flow/image.tcl RUN_LOG_NAME_STEM=3_place_image \
 	  OPENROAD_EXE=$$(shell command -v openroad) IMAGE_DEF=$$($(1)_RESULTS)/3_place.def IMAGE_PNG=$$@
+
+$(1)_routed_image_INPUTS = $$($(1)_RESULTS)/6_final.def $$($(1)_SETTINGS) flow/image.tcl
+$$(IMG_DIR)/$(2)_routed.png: $$(STAMPS)/$(1)_routed_image.sha256
+	mkdir -p $$(IMG_DIR)
+	QT_QPA_PLATFORM=offscreen $$($(1)_ORFS) run RUN_SCRIPT=flow/image.tcl RUN_LOG_NAME_STEM=6_final_image \
+	  OPENROAD_EXE=$$(shell command -v openroad) IMAGE_DEF=$$($(1)_RESULTS)/6_final.def IMAGE_PNG=$$@
 endef
 
 $(eval $(call level,PART,ddmp_part))
@@ -131,11 +179,22 @@ $(eval $(call level,TOP,ddmp_top))
 
 # PARTITION VIEWS
 # One session a corner, so that each view gets its own corner's delays.
-# The views are written from the placed partition, from an SDC without its
-# driving cells, whose delay the model would otherwise count into every arc.
-PART_views_INPUTS = $(PART_RESULTS)/3_place.odb $(PART_RESULTS)/3_place.sdc $(PART_SETTINGS) flow/abstract.tcl
+# The views are written from an SDC without the partition's driving cells,
+# whose delay the model would otherwise count into every arc. They come
+# from the placed partition unless PART_VIEW_STAGE names a later stage
+# (6_final for the routed one, with its clock tree in every arc).
+PART_VIEW_STAGE ?= 3_place
+PART_views_INPUTS = $(PART_RESULTS)/$(PART_VIEW_STAGE).odb $(PART_RESULTS)/$(PART_VIEW_STAGE).sdc $(PART_SETTINGS) \
+                    flow/abstract.tcl
 $(PART_WORK)/views/ddmp_part_%.lib: $(STAMPS)/PART_views.sha256
-	grep -v '^set_driving_cell' $(PART_RESULTS)/3_place.sdc > $(PART_RESULTS)/abstract.sdc
-	$(PART_ORFS) run RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* CORNERS=$* ABSTRACT_DIR=$(PART_WORK)/views
+	grep -v '^set_driving_cell' $(PART_RESULTS)/$(PART_VIEW_STAGE).sdc > $(PART_RESULTS)/abstract.sdc
+	$(PART_ORFS) run RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* CORNERS=$* ABSTRACT_DIR=$(PART_WORK)/views \
+	  VIEW_STAGE=$(PART_VIEW_STAGE)
 
 $(PART_WORK)/views/ddmp_part.lef: $(PART_WORK)/views/ddmp_part_slow.lib
+
+# The top's GDS takes in the routed partition's.
+$(PART_WORK)/views/ddmp_part.gds: $(PART_WORK)/final/ddmp_part.gds
+	cp $< $@
+
+TOP_gds_INPUTS += $(PART_WORK)/views/ddmp_part.gds

@@ -27,6 +27,8 @@ SCAN_FLOP_PATTERN = r"sg13g2_sdf"
 BUFFER_PATTERN = r"sg13g2_buf_"
 INVERTER_PATTERN = r"sg13g2_inv_"
 TIE_PATTERN = r"sg13g2_tie"
+# Synchronizer stages are registers stage1 and stage2 inside their module.
+SYNCHRONIZER_FIRST_STAGE = r"\.stage1\b"
 
 
 # LEF
@@ -400,7 +402,65 @@ def check_level(level, def_path, settings, limits, report):
     ties = {c.name for c in cells if re.match(TIE_PATTERN, c.master)}
     tied = {net for net, terms in nets.items() if any(inst in ties for inst, _ in terms)}
     unstitched = [c for c in scan if pin_net.get((c.name, "SCD")) in (None, *tied)]
-    report.info("scan_unstitched", f"{len(unstitched)} of {len(scan)} scan flops have no scan input yet")
+    report.info("scan_unstitched", f"{len(unstitched)} of {len(scan)} scan flops have no scan input")
+
+    # CHAINS
+    # Each chain is traced from its scan_in port, through repair buffers and
+    # inverters, from scan input to output, until it reaches a scan_out port.
+    # A port that leads into a partition starts no chain of this level.
+    masters = {c.name: c.master for c in cells}
+    scan_names = {c.name for c in scan}
+    outputs = [(BUFFER_PATTERN, "X"), (INVERTER_PATTERN, "Y")]
+
+    def stops(net):
+        found, seen, queue = [], {net}, [net]
+        while queue:
+            for inst, pin in nets.get(queue.pop(), ()):
+                if inst == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("PIN", pin))
+                elif pin == "SCD" and inst in scan_names:
+                    found.append((inst, pin))
+                elif pin == "A":
+                    for pattern, output in outputs:
+                        after = pin_net.get((inst, output))
+                        if re.match(pattern, masters.get(inst, "")) and after and after not in seen:
+                            seen.add(after)
+                            queue.append(after)
+        return found
+
+    chains, faults, on_chain = [], [], {}
+    for port in sorted((p.name for p in pins if re.match(r"scan_in\[\d+\]$", p.name)), key=lambda n: int(n[8:-1])):
+        net, flops_on = pin_net.get(("PIN", port)), []
+        while net is not None:
+            found = stops(net)
+            if len(found) != 1:
+                if flops_on or len(found) > 1:
+                    faults.append(f"{port} branches or stops after {len(flops_on)} flops")
+                break
+            inst, pin = found[0]
+            if inst == "PIN":
+                chains.append((port, pin, flops_on))
+                if pin != "scan_out" + port[7:]:
+                    faults.append(f"{port} ends at {pin}")
+                break
+            if inst in on_chain:
+                faults.append(f"{inst} is on {on_chain[inst]} and {port}")
+                break
+            on_chain[inst] = port
+            flops_on.append(inst)
+            net = pin_net.get((inst, "Q"))
+    missing = len(scan) - len(on_chain)
+    if missing:
+        faults.append(f"{missing} scan flops on no chain")
+    lengths = ", ".join(str(len(flops_on)) for _, _, flops_on in chains)
+    report.check("scan_chains", chains and not faults,
+                 f"{len(on_chain)} of {len(scan)} scan flops on {len(chains)} chains ({lengths})"
+                 + (f"; {faults[0]}" if faults else ""))
+    first_stages = [f"{port} ends on {flops_on[-1]}" for port, _, flops_on in chains
+                    if flops_on and re.search(SYNCHRONIZER_FIRST_STAGE, flops_on[-1])]
+    report.check("scan_chain_ends", chains and not first_stages,
+                 "no chain ends on the first stage of a synchronizer" + (f"; {first_stages[0]}" if first_stages else ""))
 
 
 def main():

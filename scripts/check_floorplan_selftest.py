@@ -37,6 +37,10 @@ def missing_halo(design, settings):
     return re.sub(r"(RM_IHPSG13_\S+ \+ FIXED \( \d+ \d+ \) \S+) \+ HALO \d+ \d+ \d+ \d+", r"\1", design, count=1), settings
 
 
+def broken_chain(design, settings):
+    return re.sub(r" \( (\S+) SCD \)", "", design, count=1), settings
+
+
 CASES = [
     ("pin_to_south", pin_to_south, "pin_sides"),
     ("wrong_routing_layer", wrong_routing_layer, "signal_layer_setting"),
@@ -44,6 +48,7 @@ CASES = [
     ("unturned_sram", unturned_sram, "sram_orientation"),
     ("cell_in_halo", cell_in_halo, "keep_outs"),
     ("missing_halo", missing_halo, "halos"),
+    ("broken_chain", broken_chain, "scan_chains"),
 ]
 
 

@@ -13,3 +13,6 @@ export POST_PDN_TCL = flow/after_grid.tcl
 
 # Placement
 export PLACE_DENSITY = 0.70
+
+# Scan
+export SCAN_CHAIN_PORTS = 0 1 2 3

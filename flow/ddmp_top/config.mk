@@ -17,3 +17,9 @@ export POST_PDN_TCL = flow/ddmp_top/taps.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Scan
+# One chain for each stagger group, of the flops behind that group's clock.
+# The lockup latch and retiming flop of groups 1 to 3 are not built yet.
+export SCAN_CHAIN_PORTS = 16 17 18 19
+export SCAN_GROUP_CLOCKS = clk u_clocks.u_group1_mux.u_mux/X u_clocks.u_group2_mux.u_mux/X u_clocks.u_group3_mux.u_mux/X
