@@ -2,10 +2,14 @@ include = "signoff/ddmp_part.limits.toml"
 design = "designs/ddmp_part.json"
 patience = 4
 
+# Results folder, set with -D build=PATH for a build kept elsewhere
+[vars]
+build = "build"
+
 [files]
-synth = "build/ddmp_part/synth/ddmp_part.v"
-def = "build/ddmp_part/final/ddmp_part.def"
-gds = "build/ddmp_part/final/ddmp_part.gds"
+synth = "$build/ddmp_part/synth/ddmp_part.v"
+def = "$build/ddmp_part/final/ddmp_part.def"
+gds = "$build/ddmp_part/final/ddmp_part.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

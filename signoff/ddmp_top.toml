@@ -2,10 +2,14 @@ include = "signoff/ddmp_top.limits.toml"
 design = "design.json"
 patience = 6
 
+# Results folder, set with -D build=PATH for a build kept elsewhere
+[vars]
+build = "build"
+
 [files]
-synth = "build/ddmp_top/synth/ddmp_top.v"
-def = "build/ddmp_top/final/ddmp_top.def"
-gds = "build/ddmp_top/final/ddmp_top.gds"
+synth = "$build/ddmp_top/synth/ddmp_top.v"
+def = "$build/ddmp_top/final/ddmp_top.def"
+gds = "$build/ddmp_top/final/ddmp_top.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -21,9 +25,9 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x
 
 [[macro]]
 name = "ddmp_part"
-lef = "build/ddmp_part/views/ddmp_part.lef"
-gds = "build/ddmp_part/final/ddmp_part.gds"
-lib = { slow = "build/ddmp_part/views/ddmp_part_slow.lib", typical = "build/ddmp_part/views/ddmp_part_typ.lib", fast = "build/ddmp_part/views/ddmp_part_fast.lib" }
+lef = "$build/ddmp_part/views/ddmp_part.lef"
+gds = "$build/ddmp_part/final/ddmp_part.gds"
+lib = { slow = "$build/ddmp_part/views/ddmp_part_slow.lib", typical = "$build/ddmp_part/views/ddmp_part_typ.lib", fast = "$build/ddmp_part/views/ddmp_part_fast.lib" }
 
 [[mode]]
 name = "func"
