@@ -32,6 +32,7 @@ module ddmp_tb;
   localparam logic [7:0] OpRingCheck = 8'h13;
   localparam logic [7:0] OpReady = 8'h20;
   localparam logic [7:0] OpDrops = 8'h21;
+  localparam logic [7:0] OpOrder = 8'h22;
   localparam logic [7:0] OpReset = 8'h30;
   localparam logic [7:0] OpResetAsync = 8'h31;
   localparam logic [7:0] OpFigure = 8'h40;
@@ -127,6 +128,8 @@ module ddmp_tb;
   logic [7:0] ready_mode_q = 8'd0;
   logic [7:0] ready_percent_q = 8'd100;
   int drops_mode = 0;
+  bit order_on = 1'b0;
+  int order_last = -1;                     // partition of the previous record, -1 for none yet
   bit figure_asked = 1'b0;
   longint figure_value = 0;
 
@@ -146,6 +149,8 @@ module ddmp_tb;
   int records_cut = 0;
   int last_word_cycle = 0;
   int reset_low_cycles = 0;
+  int known_edges = 0;
+  int unknown_edges = 0;
 
   // REPORTING
   function automatic void report_error(input string text);
@@ -198,6 +203,10 @@ module ddmp_tb;
              test_name, cycle, slots_driven, words_received, records_received, records_matched,
              " %0d ignored, %0d cut by reset, %0d expected, %0d ring checks, %0d errors",
              records_ignored, records_cut, record_count, ring_checks_done, errors);
+    if (unknown_edges == 0)
+      $display("X-CHECK control outputs known after reset: %0d edges checked", known_edges);
+    else
+      $display("X-CHECK control outputs unknown at %0d of %0d edges checked", unknown_edges, known_edges);
     if (complete) begin
       if (figure_asked)
         $display("FIGURE reflections %0d", (errors == 0 && all_matched != 0) ? figure_value : 0);
@@ -360,11 +369,18 @@ module ddmp_tb;
     ready_percent_q <= ready_percent;
   end
 
+  // Outputs change only after rising edges, so the value at a falling edge is the one that the
+  // next rising edge sees. The X checks run through later resets as well.
   always @(negedge clk) begin : receiver_offer
     logic ready;
+    if (core_checks) begin
+      known_edges++;
+      if ($isunknown(rdo_valid) || (rdo_valid === 1'b1 && $isunknown(rdo_data))) begin
+        unknown_edges++;
+        report_error($sformatf("readout output unknown: rdo_valid %b, rdo_data %h", rdo_valid, rdo_data));
+      end
+    end
     if (core_checks && rst_n) begin
-      if ($isunknown(rdo_valid))
-        report_error("rdo_valid is X");
       if (hold_armed)
         assert (rdo_valid === 1'b1 && rdo_data === held_data)
         else report_error($sformatf("readout word %h not held while rdo_ready was low: now %h, rdo_valid %b",
@@ -381,10 +397,11 @@ module ddmp_tb;
     held_data = rdo_data;
   end
 
-  // framing restarts with every core reset
+  // framing and partition order restart with every core reset
   always @(negedge rst_n) begin
     if (word_index != 0) records_cut++;
     word_index = 0;
+    order_last = -1;
     word_armed = 1'b0;
     hold_armed = 1'b0;
   end
@@ -424,6 +441,12 @@ module ddmp_tb;
 
     records_received++;
     part = int'(record[157:156]);
+    if (order_on) begin
+      if (order_last >= 0 && part != (order_last + 1) % 4)
+        report_error($sformatf("record of partition %0d out of turn after partition %0d: %s", part, order_last,
+                               record_text(record)));
+      order_last = part;
+    end
     hit = -1;
     required = -1;
     same_cell = -1;
@@ -469,8 +492,13 @@ module ddmp_tb;
 
   // RING
   always @(negedge ring_clk) begin
-    if (ring_checks && ring_rst_n && $isunknown(ring_so))
-      report_error("ring_so is X");
+    if (ring_checks) begin
+      known_edges++;
+      if ($isunknown(ring_so)) begin
+        unknown_edges++;
+        report_error($sformatf("ring_so is %b", ring_so));
+      end
+    end
   end
 
   task automatic ring_operation(input bit capture, input bit update);
@@ -613,6 +641,12 @@ module ddmp_tb;
         OpDrops: begin
           if (argument > 2) report_error($sformatf("DROPS argument %0d out of range", argument));
           drops_mode = int'(argument[1:0]);
+        end
+
+        OpOrder: begin
+          if (argument > 1) report_error($sformatf("ORDER argument %0d out of range", argument));
+          order_on = argument[0];
+          order_last = -1;
         end
 
         OpReset, OpResetAsync: begin
