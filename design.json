@@ -93,6 +93,8 @@
    "+test=readout_stall",
    "+test=admission",
    "+test=resets",
+   "+test=period_cut",
+   "+test=imbalance",
    "+test=ring",
    "+test=mbist"
   ]

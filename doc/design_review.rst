@@ -112,7 +112,9 @@ planned belong to the next stage of the work.
      - Valid and updated bits per reflection and pass decide the first
        update and the readout, not the interval in the period. The bits
        change only when a pass completes.
-     - Testbench runs ``admission`` and ``mixed``.
+     - Testbench run ``period_cut``: this case with a period of ten
+       intervals, 15 of 20 passes abandoned and both reflections left out
+       of the next interval. Runs ``admission`` and ``mixed``.
    * - R9
      - The gain loop measured the peak ahead of the channel-B gain. With
        ``|A|^2 = 4``, ``|B|^2 = 1`` and ``k = 4`` its error stays at 0.6
@@ -122,8 +124,9 @@ planned belong to the next stage of the work.
      - serious
      - The peak search and both loops use products formed after the
        channel-B gain and before the shift.
-     - Testbench run ``calibration``, in which the gain settles from a known
-       imbalance.
+     - Testbench run ``imbalance``, in which channel A is exactly twice
+       channel B and the gain settles at 2.0 and stays there. Run
+       ``calibration``.
    * - R10
      - Configuration is one segment, so changing the Doppler of reflection 1
        also rewrites the start phase of reflection 0. Taking it at the
@@ -133,7 +136,9 @@ planned belong to the next stage of the work.
      - A load bit per reflection (``load_phase``). The start phase is taken
        only with that bit set or at the reload after a core reset, and
        otherwise the phase keeps stepping.
-     - Testbench run ``mixed``.
+     - Testbench run ``mixed``, in which a transfer that changes the Doppler
+       of reflection 0 leaves the running E1 reflection stepping. Run
+       ``resets`` loads start phases with the load bit.
    * - R11
      - ``ring_rst_n`` falls after the core has seen a configuration request
        but before it takes the data. The update registers return to their
@@ -144,8 +149,9 @@ planned belong to the next stage of the work.
      - The data crosses from holding registers without reset, loaded only
        while the handshake is idle, with the request raised one cycle
        later. The core takes the complete held value or nothing.
-     - Testbench run ``resets``, with a ring reset in each phase of a
-       transfer.
+     - Testbench run ``resets``, with ring resets at three points of
+       transfers that are never repeated, whose records must show the
+       complete value or none.
    * - R12
      - At 32 lanes with ``rdo_ready`` high, a product unit that takes a lane
        every 8 cycles makes 640 words in 256 cycles, against the 256 that

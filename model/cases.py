@@ -8,7 +8,7 @@ from decimal import ROUND_HALF_EVEN, Decimal, localcontext
 import numpy as np
 
 from ddmp_model import (
-    CODE_LENGTH, G2_TAPS, MASK24, RING_RATIO, STATUS_AGE, Core, ModelError, admit,
+    ABANDONED, CODE_LENGTH, G2_TAPS, MASK24, RING_RATIO, STATUS_AGE, Core, ModelError, admit,
     bin_frequency, ca_replica, e1_replica, pass_deadline,
 )
 from ring import (
@@ -23,13 +23,16 @@ COMMAND = 'python3 model/cases.py --out tests/cases'
 SLOT = 31
 PRESTART = -1e8
 BIST_WAIT = 20000         # clk cycles allowed for the March C- run of every SRAM
+BIST_PASS = 6000          # clk cycles in which the 512-word SRAMs finish March C-, unread
 DRAIN = 400               # cycles for the FIFO to empty once rdo_ready is high
 TRANSFER_GUARD = 64       # cycles kept between a configuration takeover and a strobe
 STALL_DELIVERY = (1, 32)  # records one partition gets through a long rdo_ready stall
 
 OP_START, OP_WAIT_SLOT, OP_WAIT_CYCLES, OP_WAIT_RING = 0x01, 0x02, 0x03, 0x04
 OP_CAPTURE, OP_SHIFT, OP_UPDATE, OP_CHECK = 0x10, 0x11, 0x12, 0x13
-OP_READY, OP_DROPS, OP_RESET, OP_FIGURE, OP_END = 0x20, 0x21, 0x30, 0x40, 0x7F
+OP_READY, OP_DROPS, OP_ORDER = 0x20, 0x21, 0x22
+OP_RESET, OP_RESET_ASYNC, OP_FIGURE, OP_END = 0x30, 0x31, 0x40, 0x7F
+CLK_NS = 7.883
 
 
 class BuildError(Exception):
@@ -236,7 +239,11 @@ class Run:
         self.bist_state = 0
         self.last_scan = []
         self.core = None
+        self.other_core = None
         self.claims = []
+        self.drops_level = 0
+        self.ordered = False      # the run checks the partition order of records
+        self.order_on = False
 
     # samples
 
@@ -300,8 +307,21 @@ class Run:
         self._advance(0, 1)
 
     def drops(self, level):
+        if level:
+            self.order(0)
         self._command(OP_DROPS, level)
         self.drops_log.append((self.t_lo, self.t_hi, level))
+        self.drops_level = level
+        self._advance(0, 1)
+        if not level and self.ordered:
+            self.order(1)
+
+    def order(self, on):
+        """Round-robin order of records across partitions checked (1) or not (0)."""
+        if bool(on) == self.order_on:
+            return
+        self._command(OP_ORDER, int(on))
+        self.order_on = bool(on)
         self._advance(0, 1)
 
     def figure(self, reflections):
@@ -310,14 +330,32 @@ class Run:
     def end(self):
         self._command(OP_END)
 
-    def reset(self, which, length):
-        self._command(OP_RESET, which | (length << 8))
+    def reset(self, which, length, delay_ns=None):
+        """Reset `which` for `length` cycles of its clock.
+
+        With `delay_ns` the reset is asserted that many ns after the command, at no clock edge.
+        The testbench takes the delay from the low four bits of the length.
+        """
+        if which & 1:
+            self.order(0)
+        if delay_ns is None:
+            self._command(OP_RESET, which | (length << 8))
+        else:
+            if length & 15 != delay_ns:
+                raise BuildError('an asynchronous reset of %d cycles is asserted %d ns late, not %d'
+                                 % (length, length & 15, delay_ns))
+            self._command(OP_RESET_ASYNC, which | (length << 8))
         if which == 1:
             assert_lo, assert_hi = self.t_lo - 0.5, self.t_hi + 1.5
             release_lo, release_hi = assert_lo + length, assert_hi + length
-        else:
+        elif delay_ns is None:
             assert_lo, assert_hi = self.t_lo, self.t_hi + RING_RATIO
             release_lo = assert_lo + length * RING_RATIO
+            release_hi = assert_hi + length * RING_RATIO
+        else:
+            assert_lo = self.t_lo + delay_ns / CLK_NS
+            assert_hi = self.t_hi + (delay_ns + 1) / CLK_NS
+            release_lo = assert_lo + (length - 1) * RING_RATIO
             release_hi = assert_hi + length * RING_RATIO
         if which == 2:
             for transfer in self.transfers:
@@ -336,6 +374,8 @@ class Run:
             self._event(release_lo, release_hi, 'release', reload, reload_lo, reload_hi)
             self.core_resets.append((assert_lo, assert_hi, release_lo, release_hi))
         self.t_lo, self.t_hi = release_lo, release_hi + 1
+        if which & 1 and self.ordered and not self.drops_level:
+            self.order(1)
 
     # ring operations
 
@@ -380,7 +420,7 @@ class Run:
         self.ring_reset_pending = False
         if 'config' in written:
             config = self.ring.configuration()
-            entry = [t_lo, t_hi, config, None]
+            entry = [t_lo, t_hi, config, None, self.sequence]
             self.transfers.append(entry)
             self._event(t_lo, t_hi + 12 * RING_RATIO + 40, 'transfer', config)
         if 'e1' in written:
@@ -456,10 +496,10 @@ class Run:
 
     # model
 
-    def simulate(self):
+    def _run_core(self, skipped=()):
         core = Core(self.lanes)
         core.power_on(Configuration())
-        events = list(self.events)
+        events = [event for event in self.events if event[1] not in skipped]
         for slot, (code, strobe, empty) in enumerate(self.slots):
             if not empty:
                 events.append((float(SLOT * slot), -1, None, 'sample', (code, strobe)))
@@ -479,31 +519,49 @@ class Run:
                 run, reload, reload_lo, reload_hi = payload
                 core.bist(t_lo, t_hi, run, BIST_WAIT, reload, reload_lo, reload_hi)
         core.finish(SLOT * len(self.slots))
-        self.core = core
+        return core
+
+    def simulate(self):
+        self.core = self._run_core()
         for text, test in self.claims:
-            if not test(core):
+            if not test(self.core):
                 raise BuildError('%s: %s' % (self.name, text))
-        self._check_transfers()
+        open_transfers = self._check_transfers()
+        if open_transfers:
+            # a transfer cut by a ring reset and never repeated: the core takes all of it or
+            # none, and the run must expect the same records either way
+            self.other_core = self._run_core(skipped=open_transfers)
+            ours = [(record.header, record.words) for record in self.core.records]
+            theirs = [(record.header, record.words) for record in self.other_core.records]
+            if ours != theirs:
+                raise BuildError('%s: the records depend on whether a cut transfer was taken'
+                                 % self.name)
         self._mark_records()
+        if self.other_core is not None:
+            for ours, theirs in zip(self.core.records, self.other_core.records):
+                theirs.maybe = ours.maybe
         self._resolve_checks()
 
     def _check_transfers(self):
+        """Sequence numbers of the transfers that a ring reset cut and no later transfer repeats."""
         strobes = self.core.strobes
-        for index, (t_lo, t_hi, config, note) in enumerate(self.transfers):
+        open_transfers = set()
+        for index, (t_lo, t_hi, config, note, sequence) in enumerate(self.transfers):
             end = t_hi + 12 * RING_RATIO + 40
             for strobe in strobes:
                 if t_lo - TRANSFER_GUARD <= strobe <= end + TRANSFER_GUARD:
                     raise BuildError('%s: configuration transfer at %.0f meets the strobe at %.0f'
                                      % (self.name, t_lo, strobe))
             if note == 'ring reset':
-                # the core may or may not take it: a later identical transfer must settle it
                 following = self.transfers[index + 1:]
                 later = [s for s in strobes if s > t_lo]
                 deadline = later[0] if later else float('inf')
-                settled = any(item[0] < deadline and item[2].without_loads() == config.without_loads()
+                settled = any(item[0] < deadline and item[3] is None
+                              and item[2].without_loads() == config.without_loads()
                               and _loads(item[2]) >= _loads(config) for item in following)
                 if not settled:
-                    raise BuildError('%s: transfer cut by a ring reset is not repeated' % self.name)
+                    open_transfers.add(sequence)
+        return open_transfers
 
     def lossy_windows(self):
         windows = []
@@ -554,8 +612,7 @@ class Run:
 
     # expected scan results
 
-    def _partition_fields(self, partition, low, high):
-        core = self.core
+    def _partition_fields(self, partition, low, high, core):
         values = {'product_overruns': (0, 0xFF), 'zero': (0, 0xFF), 'fail_address': None,
                   'fail_sram': None}
         done = core.log.value('bist_done', low, high)
@@ -599,10 +656,18 @@ class Run:
         return values
 
     def segment_image(self, capture, segment):
-        """Expected value and mask of a read-only capture of one segment."""
+        """Expected value and mask of a read-only capture, over every outcome of a cut transfer."""
+        word, mask = self._segment_image(capture, segment, self.core)
+        if self.other_core is not None:
+            other, other_mask = self._segment_image(capture, segment, self.other_core)
+            mask &= other_mask & ~(word ^ other)
+            word &= mask
+        return word, mask
+
+    def _segment_image(self, capture, segment, core):
         c_lo, c_hi = self.captures[capture]
         low, high = c_lo - STATUS_AGE, c_hi
-        log = self.core.log
+        log = core.log
         if segment == 'status':
             layout = STATUS_FIELDS
             values = log.snapshot([name for name, _, _ in STATUS_FIELDS], low, high)
@@ -612,7 +677,7 @@ class Run:
                       'bist_fail': log.value('bist_fail', low, high)}
         else:
             layout = PART_FIELDS
-            values = self._partition_fields(int(segment[4:]), low, high)
+            values = self._partition_fields(int(segment[4:]), low, high, core)
         word = mask = 0
         for name, lsb, width in layout:
             item = values.get(name)
@@ -724,6 +789,7 @@ def set_up(run, config, sibs, e1_loads=(), e1_behind=None):
         run.set_sibs(*sibs)
     run.wait_ring(20)
     run.ready(0)
+    run.ordered = True
     run.drops(0)
 
 
@@ -772,10 +838,16 @@ def build_workload(lanes):
     add_components(scene, config, None, [(0, 17, 9, 900), (1, 40, 3, 700), (2, 5, 14, 800)])
     scene_samples(run, scene, config, intervals, samples)
 
-    # the first period is read out while the third interval runs
-    set_up(run, config, ['config'])
+    # The first period is read out while the third interval runs. Once every record has left,
+    # the status of partition 0 is read and a BIST pass runs, for the partition's own bench.
+    set_up(run, config, ['bist', 'part0'])
     run.figure(3)
     run.start()
+    run.wait_slot(len(run.slots) - 1)
+    run.read(require={'part0': ['record_drops', 'records_sent']})
+    run.set_bist(1)
+    run.wait_cycles(BIST_PASS)
+    run.set_bist(0)
     run.end()
     return run
 
@@ -793,7 +865,7 @@ def build_mixed(lanes):
     config.set_reflection(1, **e1_reflection(code_index, 5000, 4092, -0x013000, 24000))
     scene = Scene(102, noise=300, threshold=700)
     add_components(scene, config, e1_codes, [(0, 30, 8, 2000, (1, 1), 0x800000), (1, 12, 6, 900)])
-    scene_samples(run, scene, config, intervals, samples)
+    starts = scene_samples(run, scene, config, intervals, samples)
 
     words = e1_words_used(config.reflections[1], range(1, intervals + 2), samples)
     loads = [(code_index, word, code_word(e1_codes[code_index], word)) for word in words]
@@ -810,6 +882,13 @@ def build_mixed(lanes):
     loads.remove(behind)
     set_up(run, config, ['config'], e1_loads=loads, e1_behind=behind)
     run.start()
+
+    # Interval 2 takes a transfer that changes the bin spacing of reflection 0 and holds another
+    # start phase for the E1 reflection 1 with its load bit clear, so its phase keeps stepping.
+    doppler = config.without_loads().set_reflection(0, spacing=-12000 & 0xFFFF)
+    doppler.set_reflection(1, start_phase=9000)
+    run.wait_slot(starts[1] + 100)
+    run.write_config(doppler)
     run.end()
     return run
 
@@ -1004,16 +1083,22 @@ def build_resets(lanes):
     run.set_sibs('config')
     run.write_config(config_a)
 
-    # ring reset alone right after an update, while the transfer is under way
-    config_b = config_a.without_loads().set(shift=3).set_reflection(0, start_phase=3333, load_phase=1)
-    run.wait_cycles(100)
-    run.write_config(config_b)
-    run.reset(2, 4)
-    run.ignored_shift()
-    run.shift([0] * 8)
-    run.check()
-    run.set_sibs('config')
-    run.write_config(config_b)
+    # Ring resets alone while a transfer is under way, at three points of its handshake, and
+    # never repeated. The transfer holds what the core will use from the next interval start
+    # anyway, so taking all of it or none gives the same records, while a mix with the reset
+    # values of the update registers does not.
+    config_b = config_a.without_loads().set(load_calibration=1)
+    config_b.set_reflection(0, start_phase=phase_at(config.reflections[0], 2), load_phase=1)
+    config_b.set_reflection(1, load_phase=1)
+    for delay_ns, cycles in ((None, 0), (4, 0), (13, 3)):
+        run.write_config(config_b)
+        if cycles:
+            run.wait_cycles(cycles)
+        run.reset(2, 4 if delay_ns is None else delay_ns, delay_ns)
+        run.ignored_shift()
+        run.shift([0] * 8)
+        run.check()
+        run.set_sibs('config')
 
     # core reset alone during a transfer, released just before a strobe that it must ignore
     config_c = config_b.without_loads().set(shift=4).set_reflection(1, freq=0x00B000)
@@ -1048,6 +1133,94 @@ def build_resets(lanes):
     run.write_config(config_e)
     run.wait_slot(run.next_slot(starts[6] + 30))
     run.drops(0)
+    run.end()
+    return run
+
+
+def build_period_cut(lanes):
+    run = Run('period_cut', lanes)
+    samples = epoch_length(lanes, 2, shortest=576)
+    passes = run_passes(lanes)
+    config = Configuration().set(period_length=10, shift=4, peak_threshold=0, load_calibration=1)
+    config.set_reflection(0, **ca_reflection(31, 600, 1000, 0x00E000, 20000))
+    config.set_reflection(1, **ca_reflection(24, 1800, 1000, -0x005000, 20000))
+    scene = Scene(110)
+    add_components(scene, config, None, [(0, 36, 10, 800), (1, 14, 5, 800)])
+
+    # Period 1 is intervals 1 to 10 and period 2 intervals 11 to 20. Epochs too short to admit
+    # anything fill both periods around three pairs of full epochs (intervals 10, 20 and 21).
+    # The epoch during interval 11 ends after its first `kept` passes, so the first interval of
+    # period 2 abandons the rest while the maps still hold period 1, and its short epoch leaves
+    # both reflections out of interval 12. The abandoned cells first complete in interval 20.
+    tiny = 16
+    kept = passes // 2
+    cut = (pass_deadline(kept - 1, samples) + pass_deadline(kept, samples)) // (2 * SLOT)
+    lengths = [tiny] * 9 + [samples] * 2 + [cut] + [tiny] * 7 + [samples] * 2
+    scene_samples(run, scene, config, len(lengths), samples, lengths=lengths)
+
+    run.claim('interval 11 does not abandon the passes after the first %d' % kept,
+              lambda core: core.intervals[10].completed == kept and core.intervals[10].abandoned)
+    run.claim('no record of period 2 is flagged ABANDONED with one interval integrated',
+              lambda core: any(record.interval == 21 and record.flags & ABANDONED
+                               and record.count == 1 for record in core.records))
+
+    set_up(run, config, ['config'])
+    run.start()
+    run.end()
+    return run
+
+
+def imbalance_epoch(replica, phase, delay, count, same):
+    """Samples whose channel A sums are exactly twice those of channel B in one cell.
+
+    The cell is `delay` in a bin of zero Doppler. With c the code at that delay, channel B is
+    (c, c) for the first `same` samples and (c, -c) after, and channel A is channel B times 3
+    and times 1 in turn. `same` and `count` must be even.
+    """
+    n = np.arange(count, dtype=np.int64)
+    code = replica[(phase + n - delay) % len(replica)]
+    b_i = code
+    b_q = np.where(n < same, code, -code)
+    scale = np.where(n % 2 == 0, 3, 1)
+
+    def encode(values):
+        return 2 * (values < 0).astype(np.int64) + (np.abs(values) == 3).astype(np.int64)
+
+    return (encode(scale * b_i) << 6) | (encode(scale * b_q) << 4) | (encode(b_i) << 2) | encode(b_q)
+
+
+def build_imbalance(lanes):
+    run = Run('imbalance', lanes)
+    samples = epoch_length(lanes, 1, shortest=576)
+    intervals = 13
+
+    # Channel A is exactly twice channel B in cell 21 of global bin 8, whose carrier word is 0.
+    # From a gain of 1.0 the gain loop with k_gain 0 halves its error in every interval and
+    # reaches 32,768 (2.0) in interval 12, where it must stay. The run ends once the passes of
+    # interval 13 are done, and its periods of five intervals leave no record to read then.
+    config = Configuration().set(period_length=5, shift=6, peak_threshold=1000, k_gain=0,
+                                 gain_loop=1, initial_gain=16384, load_calibration=1)
+    config.set_reflection(0, **ca_reflection(12, 700, 1000, 0, 29127))
+    delay, same = 21, 508
+    lengths = [samples] * intervals + [passes_done(lanes, 1, samples) // SLOT + 2]
+    replica = replica_of(config.reflections[0], None)
+    starts = []
+    for interval, count in enumerate(lengths, start=1):
+        phase = phase_at(config.reflections[0], interval)
+        starts.append(run.epoch(imbalance_epoch(replica, phase, delay, count, same)))
+
+    gain = lambda core, interval: core.intervals[interval - 1].gain
+    run.claim('the gain does not reach 32,768 in interval 12 and stay there',
+              lambda core: gain(core, 11) != 32768 and gain(core, 12) == gain(core, 13) == 32768)
+    run.claim('the peak is not in cell 21 of bin 8',
+              lambda core: all(interval.peak is not None and interval.peak[5:] == (0, 21, 2)
+                               for interval in core.intervals))
+
+    set_up(run, config, ['status'])
+    run.start()
+    for interval in (2, 12, 13):
+        run.wait_slot(starts[interval] + 40)
+        run.read(require={'status': ['gain', 'interval_count']})
     run.end()
     return run
 
@@ -1165,6 +1338,8 @@ RUNS = [
     ('readout_stall', build_readout_stall),
     ('admission', build_admission),
     ('resets', build_resets),
+    ('period_cut', build_period_cut),
+    ('imbalance', build_imbalance),
     ('ring', build_ring),
     ('mbist', build_mbist),
 ]

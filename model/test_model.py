@@ -6,6 +6,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import cases  # noqa: E402
 import ddmp_model as model  # noqa: E402
 from ring import Configuration, Ring, SIB_ORDER  # noqa: E402
 
@@ -100,6 +101,14 @@ def test_gain_error_truncates_toward_zero():
     assert model.gain_error(3, 1) == 8192
     assert model.gain_error(1, 2) == -5461
     assert model.gain_error(2, 1) == 5461
+
+
+def test_imbalance_sums_are_exactly_two_to_one():
+    replica = model.ca_replica(*model.G2_TAPS[12])
+    codes = cases.imbalance_epoch(replica, 700, 21, 576, 508)
+    sums = model.correlate(model.decode_samples(codes), 700, replica, 0, 29127, 0)
+    a_i, a_q, b_i, b_q = (int(value) for value in sums[2, 21])
+    assert (a_i, a_q) == (2 * b_i, 2 * b_q) == (2 * 2744, 2 * 1184)
 
 
 def test_ring_closed_length_and_config_reset():
