@@ -67,3 +67,6 @@ sim-bench:
 	    else echo "FAIL  $$test ($(SIM_DIR)/$$test.log)"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Static timing sessions of the project's scripts, in the router
+TIMING_RUN = $(PNR) -exit
