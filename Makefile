@@ -84,3 +84,6 @@ ci: tools-check
 
 clean:
 	rm -rf $(BUILD_DIR)/ddmp_part $(BUILD_DIR)/ddmp_top $(BUILD_DIR)/stamps $(CHECK_OUT)
+
+# FLAT TIMING AND STAGGER
+include scripts/checks.mk

@@ -1,0 +1,141 @@
+# FLAT TIMING AND STAGGER
+# Both run on the final layouts: the partition alone, and the top linked
+# with the partition's netlist and parasitics in each u_partK. One router
+# session for each mode and corner. While the top's final layout is missing,
+# FLAT_STAGE can name an earlier stage, whose wires are then estimated.
+
+FLAT_MODES = func bist capture shift
+FLAT_CORNERS = slow fast
+STAGGER_CORNERS = slow typ fast
+FLAT_STAGE ?= 6_final
+
+# Stagger limits (design plan, section Stagger)
+STAGGER_LATEST_NS = 8.5
+STAGGER_GAP_NS = 1.0
+STAGGER_SHARE = 0.30
+
+FLAT_OUT = $(CHECK_OUT)/flat_timing
+STAGGER_OUT = $(CHECK_OUT)/stagger
+FLAT_LIB_VARIABLES = $(addprefix print-,SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES)
+
+FLAT_PART_TIMING = DESIGN=ddmp_part NETLIST=$(PART_RESULTS)/6_final.v SPEF=$(PART_RESULTS)/6_final.spef
+
+ifeq ($(FLAT_STAGE),6_final)
+FLAT_TOP_NETLIST = $(TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF = $(TOP_RESULTS)/6_final.spef
+else
+FLAT_TOP_NETLIST = $(FLAT_OUT)/stage/ddmp_top_$(FLAT_STAGE).v
+FLAT_TOP_SPEF = $(FLAT_OUT)/stage/ddmp_top_$(FLAT_STAGE).spef
+endif
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef
+FLAT_TOP_TIMING = DESIGN=ddmp_top NETLIST=$(FLAT_TOP_NETLIST) SPEF=$(FLAT_TOP_SPEF) BLOCK=ddmp_part BLOCK_SDC_DIR=sdc/ddmp_part \
+              BLOCK_NETLIST=$(PART_RESULTS)/6_final.v BLOCK_SPEF=$(PART_RESULTS)/6_final.spef
+
+.PHONY: check-flat-timing check-flat-timing-part check-flat-timing-top check-flat-timing-selftest
+.PHONY: check-stagger check-stagger-selftest flat-top-views
+
+# LIBRARY LISTS
+# The flow's own lists of Liberty files by corner, for each level.
+$(FLAT_OUT)/ddmp_part.libraries: $(PART_SETTINGS)
+	mkdir -p $(@D)
+	$(PART_ORFS) $(FLAT_LIB_VARIABLES) > $@
+
+$(FLAT_OUT)/ddmp_top.libraries: $(TOP_SETTINGS)
+	mkdir -p $(@D)
+	$(TOP_ORFS) $(FLAT_LIB_VARIABLES) > $@
+
+# TOP BEFORE ITS FINAL LAYOUT
+# Nothing is rebuilt here: the stage must exist already.
+flat-top-views: $(FLAT_OUT)/ddmp_top.libraries
+	if [ "$(FLAT_STAGE)" != 6_final ]; then \
+	  mkdir -p $(FLAT_OUT)/stage; \
+	  THREADS=$(THREADS) STAGE_ODB=$(TOP_RESULTS)/$(FLAT_STAGE).odb STAGE_NETLIST=$(FLAT_TOP_NETLIST) STAGE_SPEF=$(FLAT_TOP_SPEF) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 LIB_FILES="$$(sed -n 's/^TYP_LIB_FILES: //p' $<)" \
+	    $(TIMING_RUN) scripts/stage_netlist.tcl > $(FLAT_OUT)/stage/ddmp_top_$(FLAT_STAGE).log 2>&1 \
+	    || { tail -5 $(FLAT_OUT)/stage/ddmp_top_$(FLAT_STAGE).log; exit 1; }; \
+	fi
+
+# FLAT TIMING
+# $(1) level, $(2) its timing settings, $(3) output folder, $(4) modes,
+# $(5) corners. Old figures go first, so that a session that stops leaves
+# none behind.
+define flat_sessions
+	mkdir -p $(3)
+	rm -f $(3)/*.figures
+	for mode in $(4); do for corner in $(5); do \
+	  echo "$(1) $$mode $$corner"; \
+	  THREADS=$(THREADS) CORNER=$$corner SDC=sdc/$(1)/$$mode.sdc LIB_SETTINGS=$(FLAT_OUT)/$(1).libraries REPORT_DIR=$(3) \
+	    $(2) $(TIMING_RUN) scripts/flat_timing.tcl > $(3)/$${mode}_$$corner.log 2>&1 \
+	    || tail -3 $(3)/$${mode}_$$corner.log; \
+	done; done
+endef
+
+check-flat-timing: check-flat-timing-part check-flat-timing-top
+
+check-flat-timing-part: $(FLAT_OUT)/ddmp_part.libraries
+	$(call flat_sessions,ddmp_part,$(FLAT_PART_TIMING),$(FLAT_OUT)/ddmp_part,$(FLAT_MODES),$(FLAT_CORNERS))
+	$(PYTHON) scripts/flat_timing_check.py --dir $(FLAT_OUT)/ddmp_part --level ddmp_part --modes $(FLAT_MODES) \
+	  --corners $(FLAT_CORNERS) --inputs $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef
+
+check-flat-timing-top: $(FLAT_OUT)/ddmp_top.libraries flat-top-views
+	$(call flat_sessions,ddmp_top,$(FLAT_TOP_TIMING),$(FLAT_OUT)/ddmp_top,$(FLAT_MODES),$(FLAT_CORNERS))
+	$(PYTHON) scripts/flat_timing_check.py --dir $(FLAT_OUT)/ddmp_top --level ddmp_top --modes $(FLAT_MODES) \
+	  --corners $(FLAT_CORNERS) --inputs $(FLAT_INPUTS)
+
+# The self-test times the partition in func at slow three times: with 8 ns
+# of setup uncertainty, which no path meets, with its parasitics file cut
+# off halfway, and with only its first 5,000 nets. Each must fail.
+FLAT_SELFTEST = $(FLAT_OUT)/selftest
+
+check-flat-timing-selftest: $(FLAT_OUT)/ddmp_part.libraries
+	mkdir -p $(FLAT_SELFTEST)
+	echo 'set_clock_uncertainty -setup 8.0 [get_clocks clk]' > $(FLAT_SELFTEST)/uncertainty.sdc
+	$(call flat_sessions,ddmp_part,$(FLAT_PART_TIMING) EXTRA_SDC=$(FLAT_SELFTEST)/uncertainty.sdc,$(FLAT_SELFTEST)/negative,func,slow)
+	! $(PYTHON) scripts/flat_timing_check.py --dir $(FLAT_SELFTEST)/negative --level ddmp_part --modes func --corners slow
+	grep -q '^FAIL ddmp_part func slow: setup WNS' $(FLAT_SELFTEST)/negative/summary.txt
+	head -c $$(( $$(stat -c %s $(PART_RESULTS)/6_final.spef) / 2 )) $(PART_RESULTS)/6_final.spef > $(FLAT_SELFTEST)/truncated.spef
+	$(call flat_sessions,ddmp_part,$(FLAT_PART_TIMING) SPEF=$(FLAT_SELFTEST)/truncated.spef,$(FLAT_SELFTEST)/truncated,func,slow)
+	! $(PYTHON) scripts/flat_timing_check.py --dir $(FLAT_SELFTEST)/truncated --level ddmp_part --modes func --corners slow
+	awk '/^\*D_NET/ { nets++ } nets <= 5000' $(PART_RESULTS)/6_final.spef > $(FLAT_SELFTEST)/partial.spef
+	$(call flat_sessions,ddmp_part,$(FLAT_PART_TIMING) SPEF=$(FLAT_SELFTEST)/partial.spef,$(FLAT_SELFTEST)/partial,func,slow)
+	! $(PYTHON) scripts/flat_timing_check.py --dir $(FLAT_SELFTEST)/partial --level ddmp_part --modes func --corners slow
+	grep -q '^FAIL ddmp_part func slow: .* drivers other than ties have no parasitics' $(FLAT_SELFTEST)/partial/summary.txt
+	@echo "PASS flat timing self-test: every faulty input failed"
+
+# STAGGER AND GROUP SHARE
+# Shift mode on the flat top, at every corner.
+define stagger_sessions
+	mkdir -p $(2)
+	rm -f $(2)/*.flops
+	for corner in $(3); do \
+	  echo "stagger $$corner"; \
+	  THREADS=$(THREADS) CORNER=$$corner SDC=sdc/ddmp_top/shift.sdc LIB_SETTINGS=$(FLAT_OUT)/ddmp_top.libraries REPORT_DIR=$(2) \
+	    $(1) $(TIMING_RUN) scripts/stagger.tcl > $(2)/$$corner.log 2>&1 \
+	    || tail -3 $(2)/$$corner.log; \
+	done
+endef
+STAGGER_LIMITS = --latest-corner slow --latest-ns $(STAGGER_LATEST_NS) --gap-corner fast --gap-ns $(STAGGER_GAP_NS) \
+                 --share $(STAGGER_SHARE)
+
+check-stagger: $(FLAT_OUT)/ddmp_top.libraries flat-top-views
+	$(call stagger_sessions,$(FLAT_TOP_TIMING),$(STAGGER_OUT),$(STAGGER_CORNERS))
+	$(PYTHON) scripts/stagger_check.py --dir $(STAGGER_OUT) --corners $(STAGGER_CORNERS) $(STAGGER_LIMITS) \
+	  --inputs $(FLAT_INPUTS)
+
+# The self-test delays clk by 3 ns at its source, which must break the
+# latest arrival of group 3 at slow, and gives the judge a made-up table
+# in which group 1 holds 40% of the flip-flops and sits 0.5 ns after group 0.
+STAGGER_SELFTEST = $(STAGGER_OUT)/selftest
+
+check-stagger-selftest: $(FLAT_OUT)/ddmp_top.libraries flat-top-views
+	mkdir -p $(STAGGER_SELFTEST)/made_up
+	echo 'set_clock_latency -source 3.0 [get_clocks clk]' > $(STAGGER_SELFTEST)/late.sdc
+	$(call stagger_sessions,$(FLAT_TOP_TIMING) EXTRA_SDC=$(STAGGER_SELFTEST)/late.sdc,$(STAGGER_SELFTEST)/late,slow)
+	! $(PYTHON) scripts/stagger_check.py --dir $(STAGGER_SELFTEST)/late --corners slow $(STAGGER_LIMITS)
+	grep -q '^FAIL stagger slow: group 3 clocks as late as' $(STAGGER_SELFTEST)/late/summary.txt
+	printf '%s\n' 'a 0 1.0 1.1' 'b 0 1.0 1.1' 'c 0 1.0 1.1' 'd 1 1.5 1.6' 'e 1 1.5 1.6' 'f 1 1.5 1.6' \
+	  'g 1 1.5 1.6' 'h 2 3.0 3.1' 'i 2 3.0 3.1' 'j 3 4.5 4.6' > $(STAGGER_SELFTEST)/made_up/fast.flops
+	! $(PYTHON) scripts/stagger_check.py --dir $(STAGGER_SELFTEST)/made_up --corners fast $(STAGGER_LIMITS)
+	grep -q '^FAIL stagger fast: group 1 has 40.0% of the flip-flops' $(STAGGER_SELFTEST)/made_up/summary.txt
+	grep -q '^FAIL stagger fast: groups 0 and 1 are' $(STAGGER_SELFTEST)/made_up/summary.txt
+	@echo "PASS stagger self-test: the late clock and the made-up table failed"
