@@ -5,6 +5,7 @@ PYTHON ?= python3
 THREADS ?= 8
 
 include tools/tools.mk
+include tools/gatesim.mk
 include flow/flow.mk
 
 SIGNOFF = signoff
