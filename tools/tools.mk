@@ -70,3 +70,6 @@ sim-bench:
 
 # Static timing sessions of the project's scripts, in the router
 TIMING_RUN = $(PNR) -exit
+
+# Router sessions of the physical checks
+PNR_BATCH = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
