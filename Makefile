@@ -88,3 +88,6 @@ clean:
 
 # FLAT TIMING AND STAGGER
 include scripts/checks.mk
+
+# PHYSICAL CHECKS
+include scripts/physical.mk

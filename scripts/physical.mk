@@ -1,0 +1,130 @@
+# PHYSICAL CHECKS
+# The checks read each level's layout as it stands and never start a flow
+# step, so a missing stage fails them. PART_STAGE and TOP_STAGE name an
+# earlier stage while a level is not routed yet.
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+PART_STAGE ?= 6_final
+TOP_STAGE ?= 6_final
+PHYSICAL_OUT = $(BUILD_DIR)/checks
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+PLATFORM_RC = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+.PHONY: check-hold-area check-utilization check-tm2-spacing check-ir-modes
+.PHONY: check-hold-area-selftest check-utilization-selftest check-tm2-spacing-selftest check-ir-modes-selftest
+
+# $(1) database, $(2) table. A layout that can't be read leaves no table,
+# which the check then reports.
+define cell_table
+	rm -f $(2)
+	LAYOUT_DB=$(1) CELLS_TABLE=$(2) $(PNR_BATCH) scripts/layout_cells.tcl > $(basename $(2)).log 2>&1 \
+	  || echo "cannot read $(1), see $(basename $(2)).log"
+endef
+
+# HOLD-BUFFER AREA
+# Cells that hold repair added after placement, against the cell area of
+# each level and of the whole design.
+HOLD_OUT = $(PHYSICAL_OUT)/hold-area
+
+check-hold-area:
+	mkdir -p $(HOLD_OUT)
+	$(call cell_table,$(PART_RESULTS)/$(PART_STAGE).odb,$(HOLD_OUT)/ddmp_part.final.tsv)
+	$(call cell_table,$(PART_RESULTS)/3_place.odb,$(HOLD_OUT)/ddmp_part.placed.tsv)
+	$(call cell_table,$(TOP_RESULTS)/$(TOP_STAGE).odb,$(HOLD_OUT)/ddmp_top.final.tsv)
+	$(call cell_table,$(TOP_RESULTS)/3_place.odb,$(HOLD_OUT)/ddmp_top.placed.tsv)
+	$(PYTHON) scripts/check_hold_area.py --top ddmp_top \
+	  --level ddmp_part $(HOLD_OUT)/ddmp_part.final.tsv $(HOLD_OUT)/ddmp_part.placed.tsv \
+	  --level ddmp_top $(HOLD_OUT)/ddmp_top.final.tsv $(HOLD_OUT)/ddmp_top.placed.tsv \
+	  --report $(HOLD_OUT)/report.txt
+
+check-hold-area-selftest:
+	$(PYTHON) scripts/physical_selftest.py hold-area --work $(HOLD_OUT)/selftest
+
+# UTILIZATION
+# Against the 62% ceiling on the final layout, with the placed figure for
+# comparison.
+UTILIZATION_OUT = $(PHYSICAL_OUT)/utilization
+
+check-utilization:
+	mkdir -p $(UTILIZATION_OUT)
+	$(call cell_table,$(PART_RESULTS)/$(PART_STAGE).odb,$(UTILIZATION_OUT)/ddmp_part.final.tsv)
+	$(call cell_table,$(PART_RESULTS)/3_place.odb,$(UTILIZATION_OUT)/ddmp_part.placed.tsv)
+	$(call cell_table,$(TOP_RESULTS)/$(TOP_STAGE).odb,$(UTILIZATION_OUT)/ddmp_top.final.tsv)
+	$(call cell_table,$(TOP_RESULTS)/3_place.odb,$(UTILIZATION_OUT)/ddmp_top.placed.tsv)
+	$(PYTHON) scripts/check_utilization.py \
+	  --level ddmp_part $(UTILIZATION_OUT)/ddmp_part.final.tsv --placed ddmp_part $(UTILIZATION_OUT)/ddmp_part.placed.tsv \
+	  --level ddmp_top $(UTILIZATION_OUT)/ddmp_top.final.tsv --placed ddmp_top $(UTILIZATION_OUT)/ddmp_top.placed.tsv \
+	  --report $(UTILIZATION_OUT)/report.txt
+
+check-utilization-selftest:
+	$(PYTHON) scripts/physical_selftest.py utilization --work $(UTILIZATION_OUT)/selftest
+
+# TOPMETAL2 SPACING
+# On the top's final GDS, or on a DEF named by TM2_LAYOUT (such as the
+# placed one, which holds the whole grid) while the top is not routed.
+TM2_OUT = $(PHYSICAL_OUT)/tm2-spacing
+TM2_LAYOUT ?= $(TOP_RESULTS)/6_final.gds
+
+check-tm2-spacing:
+	mkdir -p $(TM2_OUT)
+	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py \
+	  $(if $(filter %.def,$(TM2_LAYOUT)),--def $(TM2_LAYOUT) --lef $(PLATFORM_TECH_LEF),--gds $(TM2_LAYOUT)) \
+	  --markers $(TM2_OUT)/violations.txt --report $(TM2_OUT)/report.txt
+
+check-tm2-spacing-selftest:
+	$(PYTHON) scripts/physical_selftest.py tm2-spacing --work $(TM2_OUT)/selftest --klayout-python $(KLAYOUT_PYTHON)
+
+# STATIC IR IN EVERY MODE
+# Each mode's power and the drop of both rails, on each level at the typical
+# corner: the partition fed at its TopMetal1 pins, the top at its TopMetal2
+# taps with each partition drawing that mode's partition power. The
+# workload's instance powers come from the sign-off power check, which runs
+# the bench on the final netlist.
+IR_OUT = $(PHYSICAL_OUT)/ir-modes
+IR_MODES = func bist shift capture
+IR_SUPPLY_V = 1.2
+
+IR_PART_SPEF = $(wildcard $(PART_RESULTS)/$(PART_STAGE).spef)
+IR_TOP_SPEF = $(wildcard $(TOP_RESULTS)/$(TOP_STAGE).spef)
+IR_RUN = IR_SUPPLY_V=$(IR_SUPPLY_V) IR_RC_SCRIPT=$(PLATFORM_RC) $(PNR_BATCH) scripts/ir_mode.tcl
+IR_WORKLOAD = $(IR_OUT)/workload/$(1)/power/instances.tsv
+
+# The sign-off power run starts again when the level's final DEF is newer
+# than its table. A failed run leaves no table, and the workload then fails.
+define ir_workload
+	if [ ! -s $(call IR_WORKLOAD,$(1)) ] || [ $(BUILD_DIR)/$(1)/final/$(1).def -nt $(call IR_WORKLOAD,$(1)) ]; then \
+	  mkdir -p $(IR_OUT)/workload; \
+	  $(SIGNOFF) run signoff/$(1).toml --only power -D build=$(BUILD_DIR) -j $(THREADS) --out $(IR_OUT)/workload/$(1) \
+	    > $(IR_OUT)/workload/$(1).log 2>&1 || echo "no workload power for $(1), see $(IR_OUT)/workload/$(1).log"; \
+	fi
+endef
+
+check-ir-modes:
+	mkdir -p $(IR_OUT)
+	$(call ir_workload,ddmp_part)
+	$(call ir_workload,ddmp_top)
+	$(PART_ORFS) print-TYP_LIB_FILES > $(IR_OUT)/ddmp_part.settings
+	$(TOP_ORFS) print-TYP_LIB_FILES > $(IR_OUT)/ddmp_top.settings
+	for mode in $(IR_MODES); do \
+	  rm -rf $(IR_OUT)/ddmp_part/$$mode; \
+	  IR_MODE=$$mode IR_OUT=$(IR_OUT)/ddmp_part/$$mode IR_DB=$(PART_RESULTS)/$(PART_STAGE).odb IR_SPEF="$(IR_PART_SPEF)" \
+	    IR_LIBS="$$(sed -n 's/^TYP_LIB_FILES: *//p' $(IR_OUT)/ddmp_part.settings)" IR_SDC=sdc/ddmp_part/$$mode.sdc \
+	    IR_INSTANCE_POWER="$$([ $$mode = func ] && echo $(call IR_WORKLOAD,ddmp_part))" IR_BLOCK_POWER= \
+	    $(IR_RUN) > $(IR_OUT)/ddmp_part.$$mode.log 2>&1 || echo "ddmp_part $$mode: run failed, see $(IR_OUT)/ddmp_part.$$mode.log"; \
+	done
+	for mode in $(IR_MODES); do \
+	  rm -rf $(IR_OUT)/ddmp_top/$$mode; \
+	  part_power=$$(sed -n 's/^level_power_w\t//p' $(IR_OUT)/ddmp_part/$$mode/power.tsv 2>/dev/null); \
+	  IR_MODE=$$mode IR_OUT=$(IR_OUT)/ddmp_top/$$mode IR_DB=$(TOP_RESULTS)/$(TOP_STAGE).odb IR_SPEF="$(IR_TOP_SPEF)" \
+	    IR_LIBS="$$(sed -n 's/^TYP_LIB_FILES: *//p' $(IR_OUT)/ddmp_top.settings)" IR_SDC=sdc/ddmp_top/$$mode.sdc \
+	    IR_INSTANCE_POWER="$$([ $$mode = func ] && echo $(call IR_WORKLOAD,ddmp_top))" IR_BLOCK_POWER="ddmp_part $$part_power" \
+	    $(IR_RUN) > $(IR_OUT)/ddmp_top.$$mode.log 2>&1 || echo "ddmp_top $$mode: run failed, see $(IR_OUT)/ddmp_top.$$mode.log"; \
+	done
+	$(PYTHON) scripts/check_ir_modes.py --top ddmp_top $(IR_OUT)/ddmp_top --partition ddmp_part $(IR_OUT)/ddmp_part \
+	  --stage ddmp_part=$(PART_STAGE).odb --stage ddmp_top=$(TOP_STAGE).odb \
+	  --supply-v $(IR_SUPPLY_V) --report $(IR_OUT)/report.txt
+
+check-ir-modes-selftest:
+	$(PYTHON) scripts/physical_selftest.py ir-modes --work $(IR_OUT)/selftest
