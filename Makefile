@@ -7,11 +7,12 @@ THREADS ?= 8
 include tools/tools.mk
 include tools/gatesim.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 SIGNOFF = signoff
 CHECK_OUT = $(BUILD_DIR)/checks
 
-.PHONY: all model test-model check-cases bench mutants early check-floorplan check-floorplan-selftest check-slack equivalence ci clean
+.PHONY: all model test-model check-cases bench coverage mutants early check-floorplan check-floorplan-selftest check-slack equivalence ci clean
 
 all: part-place top-place
 
@@ -32,6 +33,11 @@ check-cases:
 bench:
 	$(SIGNOFF) run signoff/ddmp_part.toml --only lock,design,bench -j $(THREADS) --out $(CHECK_OUT)/bench_part
 	$(SIGNOFF) run signoff/ddmp_top.toml --only lock,design,bench -j $(THREADS) --out $(CHECK_OUT)/bench_top
+
+# Line and branch coverage of the bench runs, at both levels
+coverage:
+	$(SIGNOFF) run signoff/ddmp_part.toml --only coverage -j $(THREADS) --out $(CHECK_OUT)/coverage_part
+	$(SIGNOFF) run signoff/ddmp_top.toml --only coverage -j $(THREADS) --out $(CHECK_OUT)/coverage_top
 
 mutants:
 	$(SIGNOFF) run signoff/ddmp_top.toml --only mutants -j $(THREADS) --out $(CHECK_OUT)/mutants_top

@@ -32,6 +32,7 @@ layout=$!
 step model-tests make test-model
 step cases-current make check-cases
 step bench make bench
+step coverage make coverage
 step bench-four-state make sim-bench
 step mutants make mutants
 

@@ -16,3 +16,6 @@ export PLACE_DENSITY = 0.70
 
 # Scan
 export SCAN_CHAIN_PORTS = 0 1 2 3
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = flow/ddmp_part/port_buffers.tcl
