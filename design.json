@@ -5,6 +5,7 @@
   "rtl/common/ddmp_clock_gate.v",
   "rtl/common/ddmp_clock_mux.v",
   "rtl/common/ddmp_delay_step.v",
+  "rtl/common/ddmp_delay_trim.v",
   "rtl/common/ddmp_handshake_rx.v",
   "rtl/common/ddmp_handshake_tx.v",
   "rtl/common/ddmp_reset_sync.v",

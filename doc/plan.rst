@@ -870,11 +870,18 @@ so in shift the clock reaches the four groups at staggered times.
   ``k`` steps of one delay chain.
 - A step is four ``sg13g2_dlygate4sd3_1`` cells. With the light load of the
   next cell each gives about 0.55 to 0.6 ns at slow, so a step is about
-  2.3 ns at slow, 1.5 ns typical and 1 ns at fast. Delay cells are about 1.5
-  times slower at slow than typical, so the steps are sized at slow.
-- Group 3 then clocks 3 x 2.3 = 6.9 ns after the shift clock at slow, plus
-  its insertion delay. Its edge must land no later than about 8.5 ns, which
-  leaves about 1.6 ns for the insertion.
+  2.3 ns at slow and 1 ns at fast. Delay cells are about 1.5 times slower at
+  slow than typical, so the steps are sized at slow.
+- The first two steps carry one ``sg13g2_dlygate4sd1_1`` each (about 0.26 ns
+  at slow and 0.1 ns at fast). On the first routed top, without them, groups
+  0 to 2 came 0.96 and 0.99 ns apart at fast, because the group trees differ
+  by a few tens of picoseconds.
+- The lockup latches open again 10 ns after the undelayed clock's edge at
+  the latches, so each group's edge is measured from that edge. The top's
+  tree balances its flip-flops and the latches against the flip-flops inside
+  the partitions, so only the steps and the differences between the group
+  trees count. Group 3 then clocks about 3 x 2.3 + 2 x 0.26 = 7.4 ns after
+  the latches at slow, and must land no later than about 8.5 ns.
 - Adjacent groups stay at least 1 ns apart at fast, so their current peaks
   do not overlap.
 - No group may clock more than 30% of the flip-flops. The share is measured

@@ -13,15 +13,29 @@ module ddmp_top_clocks (
 );
 
     // STAGGER DELAY CHAIN
+    // The first two steps carry a short trim cell each. Without it groups 0 to 2
+    // came 0.96 and 0.99 ns apart at fast on the routed top; the third step stays
+    // short so that group 3 still clocks within 8.5 ns of the lockup latches at slow.
     wire [3:1] delayed;
+    wire [2:1] stepped;
 
     ddmp_delay_step u_step1 (
         .clk_in  (clk),
+        .clk_out (stepped[1])
+    );
+
+    ddmp_delay_trim u_trim1 (
+        .clk_in  (stepped[1]),
         .clk_out (delayed[1])
     );
 
     ddmp_delay_step u_step2 (
         .clk_in  (delayed[1]),
+        .clk_out (stepped[2])
+    );
+
+    ddmp_delay_trim u_trim2 (
+        .clk_in  (stepped[2]),
         .clk_out (delayed[2])
     );
 
