@@ -50,7 +50,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/4_cts_summary.rpt
 top-grt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/5_1_grt_summary.rpt
 top-route: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/5_route_summary.rpt
 top-gds: $(TOP_WORK)/final/ddmp_top.def $(TOP_WORK)/final/ddmp_top.gds $(TOP_REPORTS)/6_final_summary.rpt
-routed-images: $(IMG_DIR)/ddmp_part_routed.png
+routed-images: $(IMG_DIR)/ddmp_part_routed.png $(IMG_DIR)/ddmp_top_routed.png
 
 # CONTENT STAMPS
 # A target depends on the stamp of its inputs, which holds their SHA-256
@@ -110,15 +110,17 @@ $(call stage,$(1),2_floorplan,2_4_floorplan_pdn.odb,)
 	$$($(1)_ORFS) do-2_floorplan.sdc
 $(call stage,$(1),3_1_place_gp_skip_io,2_floorplan.odb,flow/scan_chains.tcl)
 $(call stage,$(1),3_2_place_iop,3_1_place_gp_skip_io.odb,flow/$(2)/pins.tcl)
-$(call stage,$(1),3_3_place_gp,3_2_place_iop.odb,flow/free_kept_cells.tcl)
+$(call stage,$(1),3_3_place_gp,3_2_place_iop.odb,flow/free_kept_cells.tcl $(wildcard flow/$(2)/scan_ends.tcl))
 $(call stage,$(1),3_4_place_resized,3_3_place_gp.odb,flow/keep_freed_cells.tcl)
 $(call stage,$(1),3_5_place_dp,3_4_place_resized.odb,)
 $(call stage,$(1),3_place,3_5_place_dp.odb,)
 	$$($(1)_ORFS) do-3_place.sdc
-$(call stage,$(1),4_1_cts,3_place.odb,flow/after_tree.tcl flow/sram_clock_lead.tcl flow/sram_clocks.tcl \
-  $($(1)_SDC) $(wildcard $(dir $($(1)_SDC))*.tcl))
+$(call stage,$(1),4_1_cts,3_place.odb,flow/after_tree.tcl flow/timing_modes.tcl flow/sram_clock_lead.tcl flow/sram_clocks.tcl \
+  $(wildcard $(dir $($(1)_SDC))*.sdc $(dir $($(1)_SDC))*.tcl))
 $(call stage,$(1),4_cts,4_1_cts.odb,)
-$(call stage,$(1),5_1_grt,4_cts.odb,)
+$(call stage,$(1),5_1_grt,4_cts.odb,$(wildcard flow/$(2)/port_buffers.tcl) \
+  $(if $(wildcard flow/$(2)/antennas.tcl),flow/$(2)/antennas.tcl flow/timing_modes.tcl \
+  $(wildcard $(dir $($(1)_SDC))*.sdc $(dir $($(1)_SDC))*.tcl)))
 $(call stage,$(1),5_2_route,5_1_grt.odb,)
 $(call stage,$(1),5_3_fillcell,5_2_route.odb,)
 $(call stage,$(1),5_route,5_3_fillcell.odb,)
@@ -141,7 +143,8 @@ $$($(1)_WORK)/final/$(2).%: $$($(1)_RESULTS)/6_final.%
 	cp $$< $$@
 
 # STAGE SUMMARIES
-$(1)_summary_INPUTS = $$($(1)_SETTINGS) flow/stage_report.tcl flow/sram_clocks.tcl
+$(1)_summary_INPUTS = $$($(1)_SETTINGS) flow/stage_report.tcl flow/sram_clocks.tcl flow/stagger_report.tcl \
+                      flow/timing_modes.tcl $(wildcard $(dir $($(1)_SDC))*.sdc $(dir $($(1)_SDC))*.tcl)
 $$($(1)_REPORTS)/%_summary.rpt: $$($(1)_RESULTS)/%.odb $$(STAMPS)/$(1)_summary.sha256
 	$$($(1)_ORFS) run RUN_SCRIPT=flow/stage_report.tcl RUN_LOG_NAME_STEM=$$*_summary REPORT_STAGE=$$*
 

@@ -4,9 +4,15 @@
 # each chain. Where SCAN_GROUP_CLOCKS names the clock source of each chain
 # (a port or a cell's output pin), a chain holds the flops behind its own
 # source. Otherwise all flops form one group, cut into chains from west to
-# east.
+# east. The chains that SCAN_LOCKUP_PORTS names, stitched here or inside a
+# partition, then start at a lockup latch and end at a retiming flop on
+# SCAN_LOCKUP_CLOCK.
 set block [ord::get_db_block]
 set ports $::env(SCAN_CHAIN_PORTS)
+set lockup_ports {}
+if {[info exists ::env(SCAN_LOCKUP_PORTS)]} {
+  set lockup_ports $::env(SCAN_LOCKUP_PORTS)
+}
 
 proc flop_center {flop} {
   set box [$flop getBBox]
@@ -116,11 +122,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# GROUP OF EACH FLOP
+# With SCAN_GROUP_CLOCKS, each flop belongs to the group of its clock source.
+set grouped [expr {[info exists ::env(SCAN_GROUP_CLOCKS)] && $::env(SCAN_GROUP_CLOCKS) ne ""}]
+set group_of [dict create]
+if {$grouped} {
+  set sources $::env(SCAN_GROUP_CLOCKS)
+  if {[llength $sources] != [llength $ports]} {
+    error "SCAN_GROUP_CLOCKS names [llength $sources] sources for [llength $ports] chains"
+  }
+  foreach flop $flops {
+    dict set group_of $flop [clock_source $flop $sources]
+  }
+}
+
 # SHIFT RUNS
 # A flop whose output feeds the data input of one other flop and nothing
 # else is followed by that flop, whose scan input then joins the same net.
 # So the first stage of a synchronizer feeds its second stage alone, and
-# no chain ends on it.
+# no chain ends on it. A run never passes from one stagger group to
+# another, since only a lockup latch may join two groups, and the hold
+# between groups is not checked in shift.
 set follower [dict create]
 set led [dict create]
 foreach flop $flops {
@@ -140,7 +162,8 @@ foreach flop $flops {
   set load [lindex $loads 0]
   set next [$load getInst]
   if {[[$load getMTerm] getName] eq "D" && $next ne $flop
-      && [string match sg13g2_sdf* [[$next getMaster] getName]]} {
+      && [string match sg13g2_sdf* [[$next getMaster] getName]]
+      && (!$grouped || [dict get $group_of $flop] eq [dict get $group_of $next])} {
     dict set follower $flop $next
     dict set led $next 1
   }
@@ -169,14 +192,10 @@ foreach pass {heads loops} {
 
 # GROUPS
 set chains {}
-if {[info exists ::env(SCAN_GROUP_CLOCKS)] && $::env(SCAN_GROUP_CLOCKS) ne ""} {
-  set sources $::env(SCAN_GROUP_CLOCKS)
-  if {[llength $sources] != [llength $ports]} {
-    error "SCAN_GROUP_CLOCKS names [llength $sources] sources for [llength $ports] chains"
-  }
+if {$grouped} {
   set groups [dict create]
   foreach unit $units {
-    dict lappend groups [clock_source [lindex $unit 0] $sources] $unit
+    dict lappend groups [dict get $group_of [lindex $unit 0]] $unit
   }
   foreach source $sources {
     if {![dict exists $groups $source]} {
@@ -203,9 +222,10 @@ if {[info exists ::env(SCAN_GROUP_CLOCKS)] && $::env(SCAN_GROUP_CLOCKS) ne ""} {
 }
 
 # CHAIN ENDS
-# The scan outputs are timed on clk, so each chain ends on a flop that runs
-# on clk in functional use as well (not on the ring's clock). The last such
-# unit moves to the end of its chain.
+# The scan outputs and the retiming flops are timed on clk, so each chain
+# ends on a flop that runs on clk in functional use as well (not on the
+# ring's clock), and no crossing joins them. The last such unit moves to
+# the end of its chain.
 set inputs {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "INPUT"} {
@@ -268,3 +288,79 @@ foreach chain $chains port $ports {
 }
 close $report
 puts "Scan flops stitched: [llength $flops] in [llength $chains] chains, [dict size $follower] along shift paths"
+
+# LOCKUP LATCHES AND RETIMING FLOPS
+# The latch (open while the clock is low) takes over the loads of the scan
+# input, and the retiming flop drives the scan output from the old chain
+# end. Both run on the undelayed clock and hold their reset off through a
+# tie cell of their own. Their nets are named apart from the cells, since
+# a Verilog netlist cannot give a net and a cell one name. They stand on
+# their first load and on the chain's end until the placement fixes them
+# beside the scan pins.
+proc place_on {inst iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    lassign [list [$box xMin] [$box yMin]] x y
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc tie_high {inst pin name} {
+  set block [ord::get_db_block]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] $name]
+  set net [odb::dbNet_create $block ${name}_high]
+  [$tie findITerm L_HI] connect $net
+  [$inst findITerm $pin] connect $net
+  set box [$inst getBBox]
+  $tie setLocation [$box xMax] [$box yMin]
+  $tie setPlacementStatus PLACED
+}
+
+if {[llength $lockup_ports]} {
+  set db [ord::get_db]
+  set clock_net [[$block findBTerm $::env(SCAN_LOCKUP_CLOCK)] getNet]
+  foreach port $lockup_ports {
+    set input_net [[$block findBTerm "scan_in\[$port\]"] getNet]
+    set loads {}
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup_$port]
+    set latched [odb::dbNet_create $block scan_lockup_${port}_out]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $latched
+    }
+    [$latch findITerm D] connect $input_net
+    [$latch findITerm GATE_N] connect $clock_net
+    [$latch findITerm Q] connect $latched
+    place_on $latch [lindex $loads 0]
+    tie_high $latch RESET_B scan_tie_lockup_$port
+
+    # The port's own net from the RTL is renamed, or the netlist would drive
+    # the port from both ends of the flop.
+    set bterm [$block findBTerm "scan_out\[$port\]"]
+    set chain_end [$bterm getNet]
+    $bterm disconnect
+    if {[$chain_end getName] eq [$bterm getName]} {
+      $chain_end rename scan_retime_${port}_in
+    }
+    set flop [odb::dbInst_create $block [$db findMaster sg13g2_dfrbpq_1] scan_retime_$port]
+    set name [$bterm getName]
+    if {[$block findNet $name] ne "NULL"} {
+      set name scan_retime_${port}_out
+    }
+    set retimed [odb::dbNet_create $block $name]
+    $bterm connect $retimed
+    [$flop findITerm D] connect $chain_end
+    [$flop findITerm CLK] connect $clock_net
+    [$flop findITerm Q] connect $retimed
+    place_on $flop [$chain_end getFirstOutput]
+    tie_high $flop RESET_B scan_tie_retime_$port
+  }
+  puts "Lockup latches and retiming flops: [llength $lockup_ports] each, on $::env(SCAN_LOCKUP_CLOCK)"
+}

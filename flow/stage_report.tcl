@@ -7,17 +7,23 @@ set_propagated_clock [all_clocks]
 # PARASITICS
 # Estimated on the placement before global routing, on the global routes
 # until detailed routing, and extracted from the wires after it.
+# Scenes made later for other modes are annotated again from the same SPEF.
 set routed [expr {[string match {[56]_*} $stage] && $stage ne "5_1_grt"}]
+proc annotate {stage routed} {
+  if {$routed} {
+    read_spef $::env(RESULTS_DIR)/$stage.spef
+  } elseif {$stage eq "5_1_grt"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$stage.spef
-  read_spef $::env(RESULTS_DIR)/$stage.spef
-} elseif {$stage eq "5_1_grt"} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
 }
+annotate $stage $routed
 
 # CELLS
 # Hold buffers are the cells that hold repair names hold*, and lead buffers
@@ -105,3 +111,35 @@ sta::redirect_file_append_begin $::env(REPORTS_DIR)/${stage}_summary.rpt
 report_clock_latency -corner slow
 report_clock_latency -corner fast
 sta::redirect_file_end
+
+# TEST MODES
+# Shift, where the level has it, takes over the session's scenes from the
+# functional constraints, and capture gets scenes of its own. The stagger
+# report reads arrivals over all scenes, so it runs before capture's exist.
+source flow/timing_modes.tcl
+set ::clock_tree_built 1
+set report [open $::env(REPORTS_DIR)/${stage}_summary.rpt a]
+proc mode_line {mode slow fast} {
+  format "%-8s %12.3f %12.3f %12.3f %12.3f" $mode [worst_slack -max -scene $slow] \
+    [total_negative_slack -max -scene $slow] [worst_slack -min -scene $fast] [worst_slack -min -scene $slow]
+}
+set lines {}
+set new_scenes 0
+if {[info exists ::env(SHIFT_SDC_FILE)] && $::env(SHIFT_SDC_FILE) ne ""} {
+  read_mode shift $::env(SHIFT_SDC_FILE) 0
+  lappend lines [mode_line shift slow fast]
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  source flow/stagger_report.tcl
+  set new_scenes 1
+}
+read_mode capture $::env(TEST_SDC_FILE) $new_scenes
+if {$new_scenes} {
+  annotate $stage $routed
+  lappend lines [mode_line capture capture_slow capture_fast]
+} else {
+  lappend lines [mode_line capture slow fast]
+}
+puts $report [format "\n%-8s %12s %12s %12s %12s" mode setup_wns_ns setup_tns_ns hold_wns_ns hold_slow_ns]
+puts $report [join $lines \n]
+close $report

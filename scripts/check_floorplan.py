@@ -27,6 +27,14 @@ SCAN_FLOP_PATTERN = r"sg13g2_sdf"
 BUFFER_PATTERN = r"sg13g2_buf_"
 INVERTER_PATTERN = r"sg13g2_inv_"
 TIE_PATTERN = r"sg13g2_tie"
+TIE_HIGH_PATTERN = r"sg13g2_tiehi"
+# Chains of stagger groups 1 to 3 start at a negative-level lockup latch and
+# end at a plain retiming flop, both on clk and fixed beside their scan pins.
+LOCKUP_NAME = r"scan_lockup_"
+LOCKUP_MASTER = r"sg13g2_dllrq_"
+RETIMING_NAME = r"scan_retime_"
+LOCKUP_CLOCK = "clk"
+SCAN_END_DISTANCE_UM = 60.0
 # Synchronizer stages are registers stage1 and stage2 inside their module.
 SYNCHRONIZER_FIRST_STAGE = r"\.stage1\b"
 
@@ -372,8 +380,13 @@ def check_level(level, def_path, settings, limits, report):
         report.check(f"supply_layer_{net}", highest == supply_layer and pin_layers == [supply_layer],
                      f"grid up to {highest}, pins on {', '.join(pin_layers) or 'nothing'} (target {supply_layer})")
 
+    # NAMES
+    # A Verilog netlist cannot give a net and a cell one name.
+    shared = sorted(set(nets) & {c.name for c in components})
+    report.check("net_names", not shared, f"{len(shared)} nets named as a cell" + (f", such as {shared[0]}" if shared else ""))
+
     # SCAN
-    flops = [c for c in cells if re.match(FLOP_PATTERN, c.master)]
+    flops = [c for c in cells if re.match(FLOP_PATTERN, c.master) and not re.match(RETIMING_NAME, c.name)]
     plain = [c for c in flops if not re.match(SCAN_FLOP_PATTERN, c.master)]
     report.check("scan_flops", flops and not plain,
                  f"{len(flops) - len(plain)} of {len(flops)} flops are scan flops" + (f"; not {plain[0].name}" if plain else ""))
@@ -381,7 +394,7 @@ def check_level(level, def_path, settings, limits, report):
     pin_net = {}
     for net, terms in nets.items():
         for inst, pin in terms:
-            pin_net[(inst, pin)] = net
+            pin_net[(inst, pin.replace("\\", ""))] = net
     # The placer's repair buffers scan_en with buffers and inverter pairs.
     polarity = {pin_net.get(("PIN", "scan_en")): True}
     repeaters = [(c.name, "X", False) for c in cells if re.match(BUFFER_PATTERN, c.master)]
@@ -407,20 +420,29 @@ def check_level(level, def_path, settings, limits, report):
     # CHAINS
     # Each chain is traced from its scan_in port, through repair buffers and
     # inverters, from scan input to output, until it reaches a scan_out port.
-    # A port that leads into a partition starts no chain of this level.
+    # It passes a lockup latch or a retiming flop from D to Q, and a
+    # partition from its scan_in[j] pin to its scan_out[j] pin.
     masters = {c.name: c.master for c in cells}
     scan_names = {c.name for c in scan}
+    lockups = {c.name for c in cells if re.match(LOCKUP_NAME, c.name)}
+    retimers = {c.name for c in cells if re.match(RETIMING_NAME, c.name)}
+    partition_names = {c.name for c in partitions}
     outputs = [(BUFFER_PATTERN, "X"), (INVERTER_PATTERN, "Y")]
 
     def stops(net):
         found, seen, queue = [], {net}, [net]
         while queue:
             for inst, pin in nets.get(queue.pop(), ()):
+                pin = pin.replace("\\", "")
                 if inst == "PIN":
                     if pin.startswith("scan_out"):
                         found.append(("PIN", pin))
                 elif pin == "SCD" and inst in scan_names:
-                    found.append((inst, pin))
+                    found.append(("flop", inst))
+                elif pin == "D" and inst in lockups | retimers:
+                    found.append(("lockup" if inst in lockups else "retime", inst))
+                elif inst in partition_names and re.match(r"scan_in\[\d+\]$", pin):
+                    found.append(("partition", f"{inst}/{pin}"))
                 elif pin == "A":
                     for pattern, output in outputs:
                         after = pin_net.get((inst, output))
@@ -429,38 +451,100 @@ def check_level(level, def_path, settings, limits, report):
                             queue.append(after)
         return found
 
+    def output_net(kind, name):
+        if kind == "partition":
+            inst, pin = name.split("/")
+            return pin_net.get((inst, "scan_out" + pin[len("scan_in"):]))
+        return pin_net.get((name, "Q"))
+
     chains, faults, on_chain = [], [], {}
     for port in sorted((p.name for p in pins if re.match(r"scan_in\[\d+\]$", p.name)), key=lambda n: int(n[8:-1])):
-        net, flops_on = pin_net.get(("PIN", port)), []
+        net, path = pin_net.get(("PIN", port)), []
         while net is not None:
             found = stops(net)
             if len(found) != 1:
-                if flops_on or len(found) > 1:
-                    faults.append(f"{port} branches or stops after {len(flops_on)} flops")
+                if path or len(found) > 1:
+                    faults.append(f"{port} branches or stops after {len(path)} stages")
                 break
-            inst, pin = found[0]
-            if inst == "PIN":
-                chains.append((port, pin, flops_on))
-                if pin != "scan_out" + port[7:]:
-                    faults.append(f"{port} ends at {pin}")
+            kind, name = found[0]
+            if kind == "PIN":
+                chains.append((port, name, path))
+                if name != "scan_out" + port[7:]:
+                    faults.append(f"{port} ends at {name}")
                 break
-            if inst in on_chain:
-                faults.append(f"{inst} is on {on_chain[inst]} and {port}")
+            if name in on_chain:
+                faults.append(f"{name} is on {on_chain[name]} and {port}")
                 break
-            on_chain[inst] = port
-            flops_on.append(inst)
-            net = pin_net.get((inst, "Q"))
-    missing = len(scan) - len(on_chain)
+            on_chain[name] = port
+            path.append((kind, name))
+            net = output_net(kind, name)
+            if net is None:
+                faults.append(f"{port} stops at {name}, whose scan output is open")
+    on_flops = [name for name in on_chain if name in scan_names]
+    missing = len(scan) - len(on_flops)
     if missing:
         faults.append(f"{missing} scan flops on no chain")
-    lengths = ", ".join(str(len(flops_on)) for _, _, flops_on in chains)
+    lengths = ", ".join(" ".join(name.split("/")[0] for kind, name in path if kind == "partition")
+                        or str(sum(kind == "flop" for kind, _ in path)) for _, _, path in chains)
     report.check("scan_chains", chains and not faults,
-                 f"{len(on_chain)} of {len(scan)} scan flops on {len(chains)} chains ({lengths})"
+                 f"{len(on_flops)} of {len(scan)} scan flops on {len(chains)} chains ({lengths})"
                  + (f"; {faults[0]}" if faults else ""))
-    first_stages = [f"{port} ends on {flops_on[-1]}" for port, _, flops_on in chains
-                    if flops_on and re.search(SYNCHRONIZER_FIRST_STAGE, flops_on[-1])]
+    first_stages = []
+    for port, _, path in chains:
+        ends = [name for kind, name in path if kind != "retime"][-1:]
+        if ends and ends[0] in scan_names and re.search(SYNCHRONIZER_FIRST_STAGE, ends[0]):
+            first_stages.append(f"{port} ends on {ends[0]}")
     report.check("scan_chain_ends", chains and not first_stages,
                  "no chain ends on the first stage of a synchronizer" + (f"; {first_stages[0]}" if first_stages else ""))
+
+    if level == "top":
+        check_scan_ends(chains, components, pins, pin_net, nets, ties, box, report)
+
+
+def chain_group(port):
+    """Stagger group of chain k: 4j to 4j+3 run through partition j, 16+j through the top's group j."""
+    index = int(port[8:-1])
+    return index // 4 if index < 16 else index - 16
+
+
+def check_scan_ends(chains, components, pins, pin_net, nets, ties, box, report):
+    by_name = {c.name: c for c in components}
+    pin_at = {p.name: (p.x, p.y) for p in pins}
+    clock = pin_net.get(("PIN", LOCKUP_CLOCK))
+    tied_high = {net for net, terms in nets.items() if any(inst in ties and re.match(TIE_HIGH_PATTERN, by_name[inst].master)
+                                                           for inst, _ in terms if inst in by_name)}
+    faults, latches, far = [], 0, []
+    for port, out_port, path in chains:
+        kinds = [kind for kind, _ in path]
+        delayed = chain_group(port) > 0
+        if not delayed:
+            if "lockup" in kinds or "retime" in kinds:
+                faults.append(f"{port} of group 0 has a lockup latch or retiming flop")
+            continue
+        if not path or kinds[0] != "lockup" or kinds[-1] != "retime" or kinds.count("lockup") != 1 \
+                or kinds.count("retime") != 1:
+            faults.append(f"{port} of group {chain_group(port)} does not run from a lockup latch to a retiming flop")
+            continue
+        latch, flop = path[0][1], path[-1][1]
+        if not re.match(LOCKUP_MASTER, by_name[latch].master):
+            faults.append(f"{latch} is a {by_name[latch].master}, not a negative-level latch")
+        for name, clock_pin in ((latch, "GATE_N"), (flop, "CLK")):
+            if pin_net.get((name, clock_pin)) != clock:
+                faults.append(f"{name}/{clock_pin} is not on {LOCKUP_CLOCK}")
+            if pin_net.get((name, "RESET_B")) not in tied_high:
+                faults.append(f"{name}/RESET_B is not tied high")
+        for name, scan_pin in ((latch, port), (flop, out_port)):
+            x1, y1, x2, y2 = box(by_name[name])
+            x, y = pin_at[scan_pin]
+            distance = abs((x1 + x2) / 2 - x) + abs((y1 + y2) / 2 - y)
+            far.append(distance)
+            if distance > SCAN_END_DISTANCE_UM:
+                faults.append(f"{name} is {distance:.0f} um from {scan_pin}")
+        latches += 1
+    report.check("scan_lockups", latches and not faults,
+                 f"{latches} chains of groups 1 to 3 run from a lockup latch to a retiming flop on {LOCKUP_CLOCK}, "
+                 f"at most {max(far, default=0):.0f} um from their scan pins (limit {SCAN_END_DISTANCE_UM:g})"
+                 + (f"; {faults[0]}" if faults else ""))
 
 
 def main():

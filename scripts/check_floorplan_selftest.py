@@ -41,14 +41,40 @@ def broken_chain(design, settings):
     return re.sub(r" \( (\S+) SCD \)", "", design, count=1), settings
 
 
+def positive_lockup(design, settings):
+    return re.sub(r"(- scan_lockup_\S+ )sg13g2_dllrq_1 ", r"\1sg13g2_dlhq_1 ", design, count=1), settings
+
+
+def far_retiming_flop(design, settings):
+    match = re.search(r"(- scan_retime_\S+ \S+ [^;]*?\+ (?:PLACED|FIXED) \( )(\d+) (\d+)", design)
+    return design[:match.start()] + f"{match.group(1)}{match.group(2)} {int(match.group(3)) - 400000}" \
+        + design[match.end():], settings
+
+
+def open_partition_chain(design, settings):
+    return re.sub(r" \( u_part\d+ scan_out\\?\[\d+\\?\] \)", "", design, count=1), settings
+
+
+def net_named_as_cell(design, settings):
+    cell = re.search(r"^\s*- (\S+) sg13g2_\S+ ", design[design.index("\nCOMPONENTS "):], re.M).group(1)
+    start = design.index("\nNETS ")
+    net = re.compile(r"^(\s*- )(\S+)( )", re.M).search(design, start)
+    return design[:net.start(2)] + cell + design[net.end(2):], settings
+
+
+# Name, fault, the check that must fail, and the levels it applies to
 CASES = [
-    ("pin_to_south", pin_to_south, "pin_sides"),
-    ("wrong_routing_layer", wrong_routing_layer, "signal_layer_setting"),
-    ("plain_flop", plain_flop, "scan_flops"),
-    ("unturned_sram", unturned_sram, "sram_orientation"),
-    ("cell_in_halo", cell_in_halo, "keep_outs"),
-    ("missing_halo", missing_halo, "halos"),
-    ("broken_chain", broken_chain, "scan_chains"),
+    ("pin_to_south", pin_to_south, "pin_sides", ("partition", "top")),
+    ("wrong_routing_layer", wrong_routing_layer, "signal_layer_setting", ("partition", "top")),
+    ("plain_flop", plain_flop, "scan_flops", ("partition", "top")),
+    ("unturned_sram", unturned_sram, "sram_orientation", ("partition",)),
+    ("cell_in_halo", cell_in_halo, "keep_outs", ("partition", "top")),
+    ("missing_halo", missing_halo, "halos", ("partition", "top")),
+    ("broken_chain", broken_chain, "scan_chains", ("partition", "top")),
+    ("net_named_as_cell", net_named_as_cell, "net_names", ("partition", "top")),
+    ("positive_lockup", positive_lockup, "scan_lockups", ("top",)),
+    ("far_retiming_flop", far_retiming_flop, "scan_lockups", ("top",)),
+    ("open_partition_chain", open_partition_chain, "scan_chains", ("top",)),
 ]
 
 
@@ -76,7 +102,9 @@ def main():
     _, reference, _ = run(args.level, args.def_path, args.settings, args.limits)
 
     passed = failed = 0
-    for name, fault, check in CASES:
+    for name, fault, check, levels in CASES:
+        if args.level not in levels:
+            continue
         if reference.get(check) != "PASS":
             print(f"FAILED {name}: {check} does not pass on the real layout, so the fault shows nothing")
             failed += 1

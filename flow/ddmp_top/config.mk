@@ -20,6 +20,20 @@ export PLACE_DENSITY = 0.60
 
 # Scan
 # One chain for each stagger group, of the flops behind that group's clock.
-# The lockup latch and retiming flop of groups 1 to 3 are not built yet.
+# The chains of groups 1 to 3, four through each partition and one at the
+# top, start at a lockup latch and end at a retiming flop on clk, which are
+# fixed beside the scan pins before the second global placement.
 export SCAN_CHAIN_PORTS = 16 17 18 19
 export SCAN_GROUP_CLOCKS = clk u_clocks.u_group1_mux.u_mux/X u_clocks.u_group2_mux.u_mux/X u_clocks.u_group3_mux.u_mux/X
+export SCAN_LOCKUP_PORTS = 4 5 6 7 8 9 10 11 12 13 14 15 17 18 19
+export SCAN_LOCKUP_CLOCK = clk
+export PRE_GLOBAL_PLACE_TCL = flow/ddmp_top/scan_ends.tcl
+
+# Clock tree
+# Repair after the tree also works on the shift mode, where the lockup
+# latches meet the delayed groups.
+export SHIFT_SDC_FILE := $(dir $(SDC_FILE))shift.sdc
+
+# Global routing
+# Diodes at the partition pins, then repair in every mode as after the tree
+export PRE_GLOBAL_ROUTE_TCL = flow/ddmp_top/antennas.tcl

@@ -43,11 +43,23 @@ set_io_pin_constraint -pin_names [ports {smp_*}] -region left:$band
 set_io_pin_constraint -pin_names [ports {rdo_*}] -region right:$band
 
 # NORTH
-set north {
-  {ring_*}
-  {clk rst_n}
-  {test_mode scan_*}
+# Scan ports of groups 0 and 1 between the sample buffers, clock, reset,
+# ring and test controls between sample buffer 1 and the code store, and
+# scan ports of groups 2 and 3 between the code store and the FIFO. Chains
+# 4k to 4k+3 run through partition k and chain 16+k through the top's flops
+# of group k.
+proc scan_ports {groups} {
+  set names {}
+  foreach group $groups {
+    foreach chain [list [expr {4 * $group}] [expr {4 * $group + 1}] [expr {4 * $group + 2}] [expr {4 * $group + 3}] \
+                     [expr {16 + $group}]] {
+      lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+  }
+  return $names
 }
-foreach patterns $north gap $gaps {
-  set_io_pin_constraint -pin_names [ports $patterns] -region [format "top:%.2f-%.2f" {*}$gap]
+
+set north [list [scan_ports {0 1}] [ports {clk rst_n ring_* test_mode scan_en scan_stagger}] [scan_ports {2 3}]]
+foreach names $north gap $gaps {
+  set_io_pin_constraint -pin_names $names -region [format "top:%.2f-%.2f" {*}$gap]
 }

@@ -1,0 +1,56 @@
+# TIMING MODES
+# Each mode gets its own constraints and scenes, so that one repair works
+# on all of them together. Sourced one after the other into a single mode,
+# the functional case analysis on scan_en stayed in force in capture, so its
+# buffer tree was never timed, and the repair at capture's 20 ns period gave
+# back slack that functional use needs.
+
+# The sign-off helper at_mean_arrival takes the clock arrivals of every
+# scene in the session. While a mode's constraints are read, it is shown
+# that mode's scenes alone, because a register that another mode clocks
+# from clk can otherwise become a port's reference (in shift, a ring flop
+# on group 1's clock, whose clk latency there is nil, which put 1.6 ns of
+# false hold misses on the scan inputs).
+proc mode_scenes {} {
+  set found {}
+  foreach scene [::sta::scenes_of_all_modes] {
+    if {[::sta::scene_mode_name $scene] eq [::sta::cmd_mode_name]} {
+      lappend found $scene
+    }
+  }
+  return $found
+}
+
+# A mode that is new gets a scene at each corner, made before its
+# constraints are read so that its port delays count from its own clocks.
+# The first mode of a session takes over the session's scenes instead, and
+# drops the constraints read before.
+proc read_mode {mode sdc {new_scenes 1}} {
+  set_mode $mode
+  if {$new_scenes} {
+    define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
+    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+  }
+  rename ::sta::scenes ::sta::scenes_of_all_modes
+  rename mode_scenes ::sta::scenes
+  try {
+    source $sdc
+  } finally {
+    rename ::sta::scenes mode_scenes
+    rename ::sta::scenes_of_all_modes ::sta::scenes
+  }
+  set_propagated_clock [all_clocks]
+}
+
+# The modes of the repair after the tree: functional use, capture, and
+# shift where the level sets it. The functional mode stays the mode of
+# commands, so that the stage's SDC is the functional one.
+proc read_repair_modes {} {
+  set ::clock_tree_built 1
+  read_mode func $::env(TREE_SDC_FILE) 0
+  read_mode capture $::env(TEST_SDC_FILE)
+  if {[info exists ::env(SHIFT_SDC_FILE)] && $::env(SHIFT_SDC_FILE) ne ""} {
+    read_mode shift $::env(SHIFT_SDC_FILE)
+  }
+  set_mode func
+}
