@@ -122,20 +122,25 @@ check-stagger: $(FLAT_OUT)/ddmp_top.libraries flat-top-views
 	$(PYTHON) scripts/stagger_check.py --dir $(STAGGER_OUT) --corners $(STAGGER_CORNERS) $(STAGGER_LIMITS) \
 	  --inputs $(FLAT_INPUTS)
 
-# The self-test delays clk by 3 ns at its source, which must break the
-# latest arrival of group 3 at slow, and gives the judge a made-up table
-# in which group 1 holds 40% of the flip-flops and sits 0.5 ns after group 0.
+# The self-test delays group 3's clock by 3 ns at its source, which must
+# break its latest arrival at slow, and gives the judge a made-up table in
+# which group 1 holds 40% of the flip-flops and sits 0.5 ns after group 0,
+# and another with no lockup latch.
 STAGGER_SELFTEST = $(STAGGER_OUT)/selftest
 
 check-stagger-selftest: $(FLAT_OUT)/ddmp_top.libraries flat-top-views
 	mkdir -p $(STAGGER_SELFTEST)/made_up
-	echo 'set_clock_latency -source 3.0 [get_clocks clk]' > $(STAGGER_SELFTEST)/late.sdc
+	echo 'set_clock_latency -source 3.0 [get_clocks group3_clk]' > $(STAGGER_SELFTEST)/late.sdc
 	$(call stagger_sessions,$(FLAT_TOP_TIMING) EXTRA_SDC=$(STAGGER_SELFTEST)/late.sdc,$(STAGGER_SELFTEST)/late,slow)
 	! $(PYTHON) scripts/stagger_check.py --dir $(STAGGER_SELFTEST)/late --corners slow $(STAGGER_LIMITS)
 	grep -q '^FAIL stagger slow: group 3 clocks as late as' $(STAGGER_SELFTEST)/late/summary.txt
 	printf '%s\n' 'a 0 1.0 1.1' 'b 0 1.0 1.1' 'c 0 1.0 1.1' 'd 1 1.5 1.6' 'e 1 1.5 1.6' 'f 1 1.5 1.6' \
-	  'g 1 1.5 1.6' 'h 2 3.0 3.1' 'i 2 3.0 3.1' 'j 3 4.5 4.6' > $(STAGGER_SELFTEST)/made_up/fast.flops
+	  'g 1 1.5 1.6' 'h 2 3.0 3.1' 'i 2 3.0 3.1' 'j 3 4.5 4.6' 'k L 1.0 1.1' > $(STAGGER_SELFTEST)/made_up/fast.flops
 	! $(PYTHON) scripts/stagger_check.py --dir $(STAGGER_SELFTEST)/made_up --corners fast $(STAGGER_LIMITS)
 	grep -q '^FAIL stagger fast: group 1 has 40.0% of the flip-flops' $(STAGGER_SELFTEST)/made_up/summary.txt
 	grep -q '^FAIL stagger fast: groups 0 and 1 are' $(STAGGER_SELFTEST)/made_up/summary.txt
-	@echo "PASS stagger self-test: the late clock and the made-up table failed"
+	mkdir -p $(STAGGER_SELFTEST)/no_latch
+	grep -v ' L ' $(STAGGER_SELFTEST)/made_up/fast.flops > $(STAGGER_SELFTEST)/no_latch/slow.flops
+	! $(PYTHON) scripts/stagger_check.py --dir $(STAGGER_SELFTEST)/no_latch --corners slow $(STAGGER_LIMITS)
+	grep -q '^FAIL stagger slow: no lockup latch clock pin' $(STAGGER_SELFTEST)/no_latch/summary.txt
+	@echo "PASS stagger self-test: the late clock and the made-up tables failed"

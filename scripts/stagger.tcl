@@ -47,4 +47,15 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   puts $table "[get_full_name $instance] $group $early $late"
 }
+
+# LOCKUP LATCHES
+# They close at the rising edge of the undelayed clock and open again at
+# its falling edge, so their clock pins give the reference for group 3.
+foreach pin [get_pins -quiet scan_lockup_*/GATE_N] {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {[string is double -strict $early] && [string is double -strict $late]} {
+    puts $table "[get_full_name [get_cells -of_objects $pin]] L [format %.4f $early] [format %.4f $late]"
+  }
+}
 close $table

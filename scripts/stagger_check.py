@@ -12,6 +12,7 @@ GROUPS = range(4)
 
 def read_flops(path):
     flops = []
+    latches = []
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
@@ -19,6 +20,9 @@ def read_flops(path):
         if len(words) != 4:
             raise ValueError(f"{path}:{number}: unparsed line: {line}")
         name, group, early, late = words
+        if group == "L":
+            latches.append((name, float(early), float(late)))
+            continue
         if group == "-":
             flops.append((name, None, None, None))
             continue
@@ -29,7 +33,7 @@ def read_flops(path):
         flops.append((name, int(group), early, late))
     if not flops:
         raise ValueError(f"{path}: no flip-flops")
-    return flops
+    return flops, latches
 
 
 def main():
@@ -37,7 +41,8 @@ def main():
     parser.add_argument("--dir", required=True, type=Path)
     parser.add_argument("--corners", required=True, nargs="+")
     parser.add_argument("--latest-corner", required=True)
-    parser.add_argument("--latest-ns", required=True, type=float, help="latest arrival of group 3")
+    parser.add_argument("--latest-ns", required=True, type=float,
+                        help="latest arrival of group 3 after the earliest lockup latch's clock edge")
     parser.add_argument("--gap-corner", required=True)
     parser.add_argument("--gap-ns", required=True, type=float, help="least spacing of adjacent groups")
     parser.add_argument("--share", required=True, type=float, help="largest share of the flip-flops in one group")
@@ -60,7 +65,7 @@ def main():
             failures.append(f"{corner}: no measurement ({path}); see {corner}.log")
             continue
         try:
-            flops = read_flops(path)
+            flops, latches = read_flops(path)
         except ValueError as error:
             failures.append(f"{corner}: {error}")
             continue
@@ -73,7 +78,11 @@ def main():
             if match and group is not None and int(match.group(1)) != group:
                 strays.append(f"{name} in group {group}")
 
-        lines += ["", f"Corner {corner}: {len(flops)} flip-flops", "",
+        reference = min((early for _, early, _ in latches), default=None)
+        if reference is None:
+            failures.append(f"{corner}: no lockup latch clock pin, so group 3 has no reference edge")
+        lines += ["", f"Corner {corner}: {len(flops)} flip-flops, {len(latches)} lockup latches"
+                  + (f" clocked from {reference:.3f} ns" if reference is not None else ""), "",
                   f"{'group':5} {'flops':>6} {'top':>6} {'share':>6} {'min ns':>7} {'max ns':>7} {'mean ns':>8} "
                   f"{'mean gap':>9} {'edge gap':>9}"]
         means = {}
@@ -97,8 +106,11 @@ def main():
 
             if share > args.share:
                 failures.append(f"{corner}: group {group} has {share:.1%} of the flip-flops, over {args.share:.0%}")
-            if group == 3 and corner == args.latest_corner and latest > args.latest_ns:
-                failures.append(f"{corner}: group 3 clocks as late as {latest:.3f} ns, after {args.latest_ns} ns")
+            if group == 3 and reference is not None:
+                lines.append(f"group 3 latest edge after the earliest latch edge: {latest - reference:.3f} ns")
+                if corner == args.latest_corner and latest - reference > args.latest_ns:
+                    failures.append(f"{corner}: group 3 clocks as late as {latest - reference:.3f} ns after the "
+                                    f"lockup latches, over {args.latest_ns} ns")
             if group - 1 in means and corner == args.gap_corner and means[group] - means[group - 1] < args.gap_ns:
                 failures.append(f"{corner}: groups {group - 1} and {group} are {means[group] - means[group - 1]:.3f} ns "
                                 f"apart on average, under {args.gap_ns} ns")
