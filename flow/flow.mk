@@ -132,6 +132,7 @@ $(call stage,$(1),6_1_fill,5_route.odb,)
 $(1)_final_INPUTS = $$($(1)_RESULTS)/6_1_fill.odb $$($(1)_SETTINGS)
 $$($(1)_RESULTS)/6_final.def: $$(STAMPS)/$(1)_final.sha256
 	$$($(1)_ORFS) do-6_final.sdc do-6_report
+$$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.sdc $$($(1)_RESULTS)/6_final.v: $$($(1)_RESULTS)/6_final.def ;
 
 $(1)_gds_INPUTS = $$($(1)_RESULTS)/6_final.def $$($(1)_SETTINGS)
 $$($(1)_RESULTS)/6_final.gds: $$(STAMPS)/$(1)_gds.sha256
@@ -184,9 +185,9 @@ $(eval $(call level,TOP,ddmp_top))
 # One session a corner, so that each view gets its own corner's delays.
 # The views are written from an SDC without the partition's driving cells,
 # whose delay the model would otherwise count into every arc. They come
-# from the placed partition unless PART_VIEW_STAGE names a later stage
-# (6_final for the routed one, with its clock tree in every arc).
-PART_VIEW_STAGE ?= 3_place
+# from the routed partition, with its clock tree in every arc, unless
+# PART_VIEW_STAGE names an earlier stage (3_place for a quick top).
+PART_VIEW_STAGE ?= 6_final
 PART_views_INPUTS = $(PART_RESULTS)/$(PART_VIEW_STAGE).odb $(PART_RESULTS)/$(PART_VIEW_STAGE).sdc $(PART_SETTINGS) \
                     flow/abstract.tcl
 $(PART_WORK)/views/ddmp_part_%.lib: $(STAMPS)/PART_views.sha256
