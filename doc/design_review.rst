@@ -7,8 +7,7 @@ floorplan, timing budgets across corners and boundaries, the clock and power
 plans, and the hazards of the design itself. Each row is a case that failed
 on the plan as it then stood, with its severity, the fix now in the plan and
 the interface specification, and the test or run that covers it. Rows R1 to
-R7 come from the first round and R8 to R13 from the second. Runs marked
-planned belong to the next stage of the work.
+R7 come from the first round and R8 to R13 from the second.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +30,8 @@ planned belong to the next stage of the work.
        against the 7 mm² estimate. Accumulators and dump registers are
        17 bits, the worst case.
      - Trial-synthesis record in ``runs/`` with cells and area by
-       ``LANES``. Utilization measured on the placed partition.
+       ``LANES``. Utilization measured on the placed and final partition
+       (``make check-utilization``).
    * - R2
      - Two stacked 512x64 SRAMs turned by 90 degrees are 1,568.96 um tall,
        which leaves 11 um of a 1,580 um partition for halos and margins.
@@ -48,16 +48,18 @@ planned belong to the next stage of the work.
        ``scan_in`` fails hold. Switching ``scan_stagger`` 10 ns after the
        last falling edge can catch a delayed clock high and add an edge.
      - blocking
-     - Steps sized at slow (about 2.3 ns slow, 1.5 ns typical, 1 ns fast),
-       group 3 no later than about 8.5 ns with insertion, adjacent groups at
+     - Steps sized at slow (about 2.3 ns slow, 1 ns fast), with a short trim
+       cell on the first two, group 3 no later than about 8.5 ns after the
+       undelayed clock's edge at the lockup latches, adjacent groups at
        least 1 ns apart at fast. Chains of groups 1 to 3 start at a
        negative-level lockup latch and end at a retiming flip-flop on the
        undelayed clock. ``scan_en`` and ``scan_stagger`` change only with
        ``clk`` low, at least 20 ns after its last falling edge.
-     - Stagger script for arrival times and group shares on the final
-       layout at each corner (planned). Sign-off timing in shift mode. Scan
-       shift simulation through every chain on the final netlist
-       (planned).
+     - ``make check-stagger`` (arrival times and group shares on the final
+       layout at each corner). Sign-off timing and flat timing in shift
+       mode. Scan shift simulation through every chain on the final
+       netlists (``make gatesim-top``), with a run that delays the stagger
+       cells.
    * - R4
      - The 512x64 needs up to 1.05 ns of hold at slow on ``A_DIN`` and
        ``A_BM`` (0.85 ns on ``A_ADDR``) against about 0.3 ns of launch
@@ -67,8 +69,8 @@ planned belong to the next stage of the work.
      - serious
      - The SRAM clock pins lead the flip-flops around them by about 0.95 ns
        at slow and 0.45 ns at fast, built into the clock tree.
-     - Sign-off hold at slow and fast in every mode. Hold-buffer area
-       script.
+     - Sign-off hold at slow and fast in every mode. ``make
+       check-hold-area`` on the final layouts.
    * - R5
      - At 32 lanes, four reflections need 32 x 4,122 = 131,904 cycles of a
        126,852-cycle interval. Passes cross the strobe, replay a buffer that
