@@ -88,7 +88,8 @@
   "seconds": 40,
   "instance": "dut.u_part0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=calibration"
   ]
  },
  "spec": "doc/interface.rst",

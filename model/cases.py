@@ -23,7 +23,8 @@ COMMAND = 'python3 model/cases.py --out tests/cases'
 SLOT = 31
 PRESTART = -1e8
 BIST_WAIT = 20000         # clk cycles allowed for the March C- run of every SRAM
-BIST_PASS = 6000          # clk cycles in which the 512-word SRAMs finish March C-, unread
+BIST_PASS = 6000          # clk cycles in which the partitions' 512-word SRAMs finish March C-
+BIST_MARCH = 10 * 512     # March C- accesses of a 512-word SRAM, one per cycle, before any done
 DRAIN = 400               # cycles for the FIFO to empty once rdo_ready is high
 TRANSFER_GUARD = 64       # cycles kept between a configuration takeover and a strobe
 STALL_DELIVERY = (1, 32)  # records one partition gets through a long rdo_ready stall
@@ -297,6 +298,10 @@ class Run:
         self._command(OP_WAIT_CYCLES, cycles)
         self._advance(cycles, cycles + 1)
 
+    def wait_until(self, cycle):
+        """Wait until the earliest time of the control thread is past `cycle`."""
+        self.wait_cycles(max(0, int(cycle - self.t_lo) + 1))
+
     def wait_ring(self, cycles):
         self._command(OP_WAIT_RING, cycles)
         self._advance(cycles * RING_RATIO, (cycles + 1) * RING_RATIO)
@@ -416,6 +421,7 @@ class Run:
     def update(self):
         self._command(OP_UPDATE)
         t_lo, t_hi = self.t_lo, self.t_hi + 1.5 * RING_RATIO
+        self.last_update = (t_lo, t_hi)
         written = self.ring.update()
         self.ring_reset_pending = False
         if 'config' in written:
@@ -517,7 +523,8 @@ class Run:
                 core.release(t_lo, t_hi, *payload)
             elif kind == 'bist':
                 run, reload, reload_lo, reload_hi = payload
-                core.bist(t_lo, t_hi, run, BIST_WAIT, reload, reload_lo, reload_hi)
+                core.bist(t_lo, t_hi, run, (BIST_MARCH, BIST_PASS, BIST_WAIT), reload,
+                          reload_lo, reload_hi)
         core.finish(SLOT * len(self.slots))
         return core
 
@@ -613,12 +620,12 @@ class Run:
     # expected scan results
 
     def _partition_fields(self, partition, low, high, core):
-        values = {'product_overruns': (0, 0xFF), 'zero': (0, 0xFF), 'fail_address': None,
-                  'fail_sram': None}
-        done = core.log.value('bist_done', low, high)
-        fail = core.log.value('bist_fail', low, high)
-        values['bist_done'] = None if done is None else ((done >> (1 + partition)) & 1, 1)
+        values = {'product_overruns': (0, 0xFF), 'zero': (0, 0xFF)}
+        log = core.log
+        fail = log.value('bist_fail', low, high)
+        values['bist_done'] = log.value('bist_done_part', low, high)
         values['bist_fail'] = None if fail is None else ((fail >> (4 + 4 * partition)) & 15, 15)
+        values['fail_address'] = values['fail_sram'] = log.value('bist_first_failure', low, high)
 
         cleared = max(hold[1] for hold in core.holds if hold[0] <= high)
         if any(hold[0] <= high and hold[1] >= low for hold in core.holds):
@@ -673,7 +680,7 @@ class Run:
             values = log.snapshot([name for name, _, _ in STATUS_FIELDS], low, high)
         elif segment == 'bist':
             layout = BIST_FIELDS
-            values = {'bist_run': None, 'bist_done': log.value('bist_done', low, high),
+            values = {'bist_run': None, 'bist_done': bist_done_field(log, low, high),
                       'bist_fail': log.value('bist_fail', low, high)}
         else:
             layout = PART_FIELDS
@@ -762,6 +769,20 @@ class Run:
                     watchdog=self.watchdog())
 
 
+def bist_done_field(log, low, high):
+    """bist_done of the BIST segment: the top in bit 0, the four partitions above it."""
+    top = log.value('bist_done_top', low, high)
+    part = log.value('bist_done_part', low, high)
+    value = mask = 0
+    if top is not None:
+        value |= top
+        mask |= 1
+    if part is not None:
+        value |= 0b11110 * part
+        mask |= 0b11110
+    return (value, mask) if mask else None
+
+
 def _loads(config):
     loads = {r for r in range(4) if config.reflections[r]['load_phase']}
     if config.load_calibration:
@@ -845,9 +866,20 @@ def build_workload(lanes):
     run.start()
     run.wait_slot(len(run.slots) - 1)
     run.read(require={'part0': ['record_drops', 'records_sent']})
+
+    # The pass is read before March C- can have ended, once the partition engines must have
+    # ended, and after bist_run is cleared, which clears the results and the record counters.
     run.set_bist(1)
-    run.wait_cycles(BIST_PASS)
+    bist_hi = run.last_update[1]
+    run.wait_cycles(BIST_MARCH - 1000)
+    run.read(require={'bist': ['bist_done'], 'part0': ['bist_done', 'records_sent']})
+    run.wait_until(bist_hi + BIST_PASS + STATUS_AGE)
+    run.read(require={'bist': ['bist_done', 'bist_fail'], 'part0': ['bist_done', 'bist_fail']})
     run.set_bist(0)
+    run.wait_ring(60)
+    run.read(require={'bist': ['bist_done', 'bist_fail'],
+                      'part0': ['bist_done', 'bist_fail', 'fail_address', 'fail_sram',
+                                'record_drops', 'records_sent']})
     run.end()
     return run
 

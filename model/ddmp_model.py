@@ -759,13 +759,24 @@ class Core:
 
     # BIST
 
-    def bist(self, t_lo, t_hi, run, duration, reload, reload_lo, reload_hi):
+    def bist(self, t_lo, t_hi, run, timing, reload, reload_lo, reload_hi):
+        """bist_run written within [t_lo, t_hi].
+
+        timing gives, in cycles after the write, the earliest end of any engine, and the latest
+        ends of the partition engines and of the top engines. A run cleared before its engines
+        are done never reports done.
+        """
+        log = self.log
         if run:
+            earliest, part_done, top_done = timing
             self.hold(t_lo, t_hi)
             self.e1[:] = -1
-            self.log.set(t_lo, t_hi + duration, 'bist_done', 0b11111)
-            self.log.set(t_lo, t_hi + duration, 'bist_fail', 0)
+            for field, latest in (('bist_done_part', part_done), ('bist_done_top', top_done)):
+                log.set(t_lo, t_hi, field, 0)
+                log.set(t_lo + earliest, t_hi + latest, field, 1)
+            log.set(t_lo, t_hi, 'bist_fail', 0)
+            log.set(t_lo, t_hi + top_done, 'bist_first_failure', None)
         else:
-            self.log.set(t_lo, t_hi + STATUS_AGE, 'bist_done', 0)
-            self.log.set(t_lo, t_hi + STATUS_AGE, 'bist_fail', 0)
+            for field in ('bist_done_part', 'bist_done_top', 'bist_fail', 'bist_first_failure'):
+                log.set(t_lo, t_hi + STATUS_AGE, field, 0)
             self.release(t_lo, t_hi, reload, reload_lo, reload_hi)

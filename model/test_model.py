@@ -121,6 +121,22 @@ def test_ring_closed_length_and_config_reset():
     assert ring.is_open('config') and ring.length() == 8 + 414
 
 
+
+def test_bist_done_only_after_march():
+    core = model.Core(28)
+    core.power_on(Configuration())
+    timing = (cases.BIST_MARCH, cases.BIST_PASS, cases.BIST_WAIT)
+    core.bist(1000, 1010, 1, timing, Configuration(), 1010, 1200)
+    log = core.log
+    assert log.value('bist_done_part', 1100, 1000 + cases.BIST_MARCH - 1) == 0
+    assert log.value('bist_done_part', 1010 + cases.BIST_PASS + 1, 8000) == 1
+    assert log.value('bist_done_top', 1010 + cases.BIST_PASS + 1, 8000) is None
+    assert log.value('bist_first_failure', 1100, 8000) is None
+    core.bist(9000, 9010, 0, timing, Configuration(), 9010, 9200)
+    settled = 9010 + model.STATUS_AGE + 1
+    for field in ('bist_done_part', 'bist_done_top', 'bist_fail', 'bist_first_failure'):
+        assert log.value(field, settled, settled + 100) == 0
+
 if __name__ == '__main__':
     tests = [value for name, value in sorted(globals().items()) if name.startswith('test_')]
     failed = 0
