@@ -98,6 +98,13 @@ if {$block ne ""} {
 }
 puts "carried over from the block's SDC: $carried pins"
 
+# Constraints of the top that only a flat run can apply, on the blocks'
+# inner registers
+set flat_sdc [file join [file dirname $sdc_file] flat.tcl]
+if {[file exists $flat_sdc]} {
+  source $flat_sdc
+}
+
 if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
   source $::env(EXTRA_SDC)
 }

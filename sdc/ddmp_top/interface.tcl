@@ -124,9 +124,4 @@ if {$mode eq "shift"} {
   set_false_path -hold -from $group0 -to [get_clocks {group1_clk group2_clk group3_clk}]
   set_false_path -hold -from [all_registers -rise_clock group1_clk] -to [get_clocks {group2_clk group3_clk}]
   set_false_path -hold -from [all_registers -rise_clock group2_clk] -to [get_clocks group3_clk]
-
-  # The ring pins are timed on group 1, where the top's ring runs in test
-  # mode, but they also reach the ring segments of partitions 2 and 3. Those
-  # flip-flops take their scan inputs in shift, so the same hold cut applies.
-  set_false_path -hold -from $ring_inputs -to [get_clocks {group2_clk group3_clk}]
 }
