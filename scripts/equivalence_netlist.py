@@ -11,6 +11,8 @@ parser.add_argument("--drop-output", action="append", default=[], metavar="PORT"
                     help="output of the top module that becomes a plain wire")
 parser.add_argument("--tie-open", action="append", default=[], metavar="CELLS:PIN",
                     help="input PIN of cells matching the CELLS expression, tied low where it is open")
+parser.add_argument("--bypass", action="append", default=[], metavar="CELLS:NAMES",
+                    help="instances of cells matching CELLS whose names match NAMES, replaced by a wire from D to Q")
 args = parser.parse_args()
 
 text = open(args.netlist).read()
@@ -49,5 +51,26 @@ for rule in args.tie_open:
 
     module = re.sub(rf"^(\s*(?:{cells})\S*\s+)(\S+\s*)\((.*?\);)", tie, module, flags=re.M | re.S)
 
+# SCAN LOCKUP LATCHES
+# The lockup latches that start the chains of the later stagger groups sit
+# between a scan_in port and a partition's scan input, which the RTL joins
+# directly. With scan_en held at 0 they carry nothing, so each becomes a
+# wire from D to Q and the partition's pins compare as in the RTL.
+bypassed = 0
+for rule in args.bypass:
+    cells, names = rule.rsplit(":", 1)
+
+    def bypass(match):
+        global bypassed
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+        if "D" not in pins or "Q" not in pins:
+            sys.exit(f"{match.group(2).strip()} has no D or Q pin")
+        bypassed += 1
+        head = match.group(1)
+        indent = head[:len(head) - len(head.lstrip())]
+        return f"{indent}assign {pins['Q'].strip()} = {pins['D'].strip()};"
+
+    module = re.sub(rf"^(\s*(?:{cells})\S*\s+)((?:{names})\S*\s*)\((.*?\);)", bypass, module, flags=re.M | re.S)
+
 open(args.output, "w").write(text[:start.end()] + module + text[end:])
-print(f"{args.output}: {len(args.drop_output)} outputs dropped, {tied} open inputs tied low")
+print(f"{args.output}: {len(args.drop_output)} outputs dropped, {tied} open inputs tied low, {bypassed} latches bypassed")
