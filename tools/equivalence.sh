@@ -38,12 +38,13 @@ gatesyn ref --top "$design" "${options[@]}" -o "$folder/in/ref.v" --findings "$f
   $(value VERILOG_FILES) > "$folder/ref.log" 2>&1 || { tail -20 "$folder/ref.log"; exit 1; }
 
 # CANDIDATE
-# A copy of the placed netlist without the scan outputs, and with the open
-# scan inputs tied low until the chains are stitched.
+# A copy of the placed netlist without the scan outputs, with the open scan
+# inputs tied low until the chains are stitched, and with the scan lockup
+# latches as wires, since the RTL joins the scan inputs to the partitions.
 options=()
 for port in $SCAN_OUTPUTS; do options+=(--drop-output "$port"); done
 python3 scripts/equivalence_netlist.py "$NETLIST" "$folder/in/net.v" --top "$design" "${options[@]}" \
-  --tie-open 'sg13g2_sdf:SCD'
+  --tie-open 'sg13g2_sdf:SCD' --bypass 'sg13g2_dllrq:scan_lockup_'
 
 # JOB
 quoted() { printf "'%s', " "$@" | sed 's/, $//'; }
