@@ -64,3 +64,42 @@ reached or the figure was not measured.
      - -
      - -
      - 661,768
+   * - Partition, whole sign-off (``signoff-ddmp_part``)
+     - 40cdde6
+     - GDS, sign-off
+     - +0.629
+     - 0
+     - +0.0001
+     - -
+     - 0
+     - -
+   * - Top, clock tree before the timing modes (``first-full-pass``)
+     - e898a10
+     - clock tree
+     - -1.153
+     - -1,382.2
+     - +0.100
+     - -
+     - -
+     - 740,511
+   * - Partition, first full pass (``first-full-pass``)
+     - ea2c776
+     - GDS, sign-off
+     - +0.646
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 634,614
+   * - Top, first full pass (``first-full-pass``)
+     - ea2c776
+     - GDS, sign-off
+     - -0.036
+     - -0.208
+     - +0.093
+     - 0
+     - 0
+     - 730,252
+
+The sign-off figures of the whole runs are in ``runs/signoff.csv``, written
+by ``signoff run --record``.
