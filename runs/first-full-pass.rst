@@ -43,7 +43,9 @@ Results
      - 0, clean, clean
      - 0, see below
    * - Sign-off verdict
-     - FAIL: only mutants (23 of 30, 7 of 20 in control)
+     - FAIL at ea2c776, only mutants (23 of 30, 7 of 20 in control); OPEN
+       on the same layout with the bench of be7130e (27 of 30, 12 of 20,
+       pending)
      - see below
    * - Functional power, static IR (sign-off)
      - 25.18 mW, 0.039% VDD (limit 0.6%)
@@ -51,6 +53,22 @@ Results
    * - Gate-level bench (sign-off gatesim)
      - passed
      - see below
+
+The top's whole run (commit ea2c776) reported, before its DRC had ended:
+slack failed by 0.036 ns in func and bist at slow on 11 paths from
+``rdo_ready`` to the readout output registers (0.208 ns in all), which the
+flow's own extraction had met; exceptions failed on the shift-mode cut from
+the ring pins into groups 2 and 3, which matches no path while the
+partitions are timed by their views (moved to flat timing in commit
+a361ff7); lvs could not show the partition clean while the partition's run
+said FAIL; mutants 25 of 30 (pending). Bench 15 of 15, coverage, gatesim
+(22 of 22), power, ir, rtl, equiv, structure, crossings, routing, antenna,
+macros, electrical, clocks, sdc and constrained passed. A second run of
+lvs, levels and exceptions at commit a361ff7, against the partition's OPEN
+run, passed lvs (14 items, the partition shown clean by its own run) and
+exceptions, with levels open on the partition's mutants. The top's DRC,
+whose extra rule decks run on one core, had not ended after two hours and
+is not reported here.
 
 Flat timing
 -----------
