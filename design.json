@@ -97,7 +97,8 @@
    "+test=period_cut",
    "+test=imbalance",
    "+test=ring",
-   "+test=mbist"
+   "+test=mbist",
+   "+test=bist_fault"
   ]
  },
  "spec": "doc/interface.rst",

@@ -89,7 +89,8 @@
   "instance": "dut.u_part0",
   "plusargs": [
    "+test=workload",
-   "+test=calibration"
+   "+test=calibration",
+   "+test=bist_fault"
   ]
  },
  "spec": "doc/interface.rst",

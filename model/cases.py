@@ -8,8 +8,8 @@ from decimal import ROUND_HALF_EVEN, Decimal, localcontext
 import numpy as np
 
 from ddmp_model import (
-    ABANDONED, CODE_LENGTH, G2_TAPS, MASK24, RING_RATIO, STATUS_AGE, Core, ModelError, admit,
-    bin_frequency, ca_replica, e1_replica, pass_deadline,
+    ABANDONED, BIST_FAIL_FIELDS, CODE_LENGTH, G2_TAPS, MASK24, RING_RATIO, STATUS_AGE, Core,
+    ModelError, SramFault, admit, bin_frequency, ca_replica, e1_replica, pass_deadline,
 )
 from ring import (
     BIST_FIELDS, PART_FIELDS, SEGMENT_LENGTH, SIB_ORDER, STATUS_FIELDS, Capture,
@@ -32,7 +32,7 @@ STALL_DELIVERY = (1, 32)  # records one partition gets through a long rdo_ready 
 OP_START, OP_WAIT_SLOT, OP_WAIT_CYCLES, OP_WAIT_RING = 0x01, 0x02, 0x03, 0x04
 OP_CAPTURE, OP_SHIFT, OP_UPDATE, OP_CHECK = 0x10, 0x11, 0x12, 0x13
 OP_READY, OP_DROPS, OP_ORDER = 0x20, 0x21, 0x22
-OP_RESET, OP_RESET_ASYNC, OP_FIGURE, OP_END = 0x30, 0x31, 0x40, 0x7F
+OP_RESET, OP_RESET_ASYNC, OP_FIGURE, OP_FAULT, OP_END = 0x30, 0x31, 0x40, 0x50, 0x7F
 CLK_NS = 7.883
 
 
@@ -238,6 +238,8 @@ class Run:
         self.ring_reset_pending = False
         self.intent = {'config': Configuration(), 'e1': 0, 'bist': 0}
         self.bist_state = 0
+        self.bist_started = False
+        self.faults = []
         self.last_scan = []
         self.core = None
         self.other_core = None
@@ -328,6 +330,13 @@ class Run:
         self._command(OP_ORDER, int(on))
         self.order_on = bool(on)
         self._advance(0, 1)
+
+    def fault(self, sram, address, bit, value):
+        """Bit `bit` of word `address` of SRAM `sram` reads as `value` from now on."""
+        if self.bist_started:
+            raise BuildError('a fault must be in place before the first BIST run')
+        self.faults.append(SramFault(sram, address, bit, value))
+        self._command(OP_FAULT, sram | (bit << 8) | (value << 16) | (address << 32))
 
     def figure(self, reflections):
         self._command(OP_FIGURE, reflections)
@@ -436,6 +445,7 @@ class Run:
             run = self.ring.update_reg['bist'][0]
             if run != self.bist_state:
                 self.bist_state = run
+                self.bist_started = True
                 reload = self.ring.configuration()
                 self._event(t_lo, t_hi, 'bist', run, reload, t_hi, t_hi + 30 * RING_RATIO)
         self._advance(RING_RATIO, 2 * RING_RATIO + 1)
@@ -524,7 +534,7 @@ class Run:
             elif kind == 'bist':
                 run, reload, reload_lo, reload_hi = payload
                 core.bist(t_lo, t_hi, run, (BIST_MARCH, BIST_PASS, BIST_WAIT), reload,
-                          reload_lo, reload_hi)
+                          reload_lo, reload_hi, self.faults)
         core.finish(SLOT * len(self.slots))
         return core
 
@@ -622,10 +632,10 @@ class Run:
     def _partition_fields(self, partition, low, high, core):
         values = {'product_overruns': (0, 0xFF), 'zero': (0, 0xFF)}
         log = core.log
-        fail = log.value('bist_fail', low, high)
         values['bist_done'] = log.value('bist_done_part', low, high)
-        values['bist_fail'] = None if fail is None else ((fail >> (4 + 4 * partition)) & 15, 15)
-        values['fail_address'] = values['fail_sram'] = log.value('bist_first_failure', low, high)
+        values['bist_fail'] = log.value(BIST_FAIL_FIELDS[1 + partition], low, high)
+        first = log.value('bist_first_failure%d' % partition, low, high)
+        values['fail_address'], values['fail_sram'] = (None, None) if first is None else first
 
         cleared = max(hold[1] for hold in core.holds if hold[0] <= high)
         if any(hold[0] <= high and hold[1] >= low for hold in core.holds):
@@ -681,7 +691,7 @@ class Run:
         elif segment == 'bist':
             layout = BIST_FIELDS
             values = {'bist_run': None, 'bist_done': bist_done_field(log, low, high),
-                      'bist_fail': log.value('bist_fail', low, high)}
+                      'bist_fail': bist_fail_field(log, low, high)}
         else:
             layout = PART_FIELDS
             values = self._partition_fields(int(segment[4:]), low, high, core)
@@ -780,6 +790,17 @@ def bist_done_field(log, low, high):
     if part is not None:
         value |= 0b11110 * part
         mask |= 0b11110
+    return (value, mask) if mask else None
+
+
+def bist_fail_field(log, low, high):
+    """bist_fail of the BIST segment: four bits for the top, then four for each partition."""
+    value = mask = 0
+    for group, field in enumerate(BIST_FAIL_FIELDS):
+        item = log.value(field, low, high)
+        if item is not None:
+            value |= item << (4 * group)
+            mask |= 15 << (4 * group)
     return (value, mask) if mask else None
 
 
@@ -1362,6 +1383,41 @@ def build_mbist(lanes):
     return run
 
 
+def build_bist_fault(lanes):
+    run = Run('bist_fault', lanes)
+    run.empty_slots(1)
+    run.wait_ring(16)
+    run.start()
+
+    # Stuck bits in map SRAM 2 of partition 0, map SRAM 1 of partition 1 and sample buffer 1.
+    # The addresses set the high and low bits of the first-failure field in turn.
+    run.fault(4 + 4 * 0 + 2, 0x14A, 45, 0)
+    run.fault(4 + 4 * 1 + 1, 0x0B5, 12, 1)
+    run.fault(1, 0x04D, 3, 1)
+    parts = ['part0', 'part1']
+    results = ['bist_done', 'bist_fail', 'fail_address', 'fail_sram']
+    run.set_sibs('bist', *parts)
+
+    # first pass, read once every engine must be done
+    run.set_bist(1)
+    run.wait_cycles(BIST_WAIT + 1000)
+    run.read(require=dict({'bist': ['bist_done', 'bist_fail']}, **{part: results for part in parts}))
+    run.set_bist(0)
+    run.wait_ring(80)
+    run.read(require=dict({'bist': ['bist_done', 'bist_fail']}, **{part: results for part in parts}))
+
+    # second pass, read once the partition engines must be done
+    run.set_bist(1)
+    bist_hi = run.last_update[1]
+    run.wait_until(bist_hi + BIST_PASS + STATUS_AGE)
+    run.read(require=dict({'bist': ['bist_done', 'bist_fail']}, **{part: results for part in parts}))
+    run.set_bist(0)
+    run.wait_ring(80)
+    run.read(require=dict({'bist': ['bist_done', 'bist_fail']}, **{part: results for part in parts}))
+    run.end()
+    return run
+
+
 RUNS = [
     ('workload', build_workload),
     ('mixed', build_mixed),
@@ -1374,6 +1430,7 @@ RUNS = [
     ('imbalance', build_imbalance),
     ('ring', build_ring),
     ('mbist', build_mbist),
+    ('bist_fault', build_bist_fault),
 ]
 
 

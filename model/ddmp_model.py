@@ -29,6 +29,12 @@ RING_RATIO = 50.0 / 7.883           # clk cycles per ring_clk cycle
 STATUS_AGE = 16 * RING_RATIO + 40   # oldest core state a status capture can show
 STATUS_SETTLE = 600                  # cycles after an interval start for its status changes
 
+# SRAMs in the order of the BIST segment: sample buffers 0 and 1, E1 code store, readout FIFO,
+# then the four map SRAMs of each partition (words, bits)
+SRAM_SHAPES = ((512, 64), (512, 64), (256, 64), (256, 32)) + ((512, 64),) * 16
+BIST_FAIL_FIELDS = ('bist_fail_top', 'bist_fail_part0', 'bist_fail_part1', 'bist_fail_part2',
+                    'bist_fail_part3')
+
 
 class ModelError(Exception):
     pass
@@ -759,12 +765,12 @@ class Core:
 
     # BIST
 
-    def bist(self, t_lo, t_hi, run, timing, reload, reload_lo, reload_hi):
+    def bist(self, t_lo, t_hi, run, timing, reload, reload_lo, reload_hi, faults=()):
         """bist_run written within [t_lo, t_hi].
 
         timing gives, in cycles after the write, the earliest end of any engine, and the latest
         ends of the partition engines and of the top engines. A run cleared before its engines
-        are done never reports done.
+        are done never reports done. faults are the stuck bits that the run has put into SRAMs.
         """
         log = self.log
         if run:
@@ -774,9 +780,61 @@ class Core:
             for field, latest in (('bist_done_part', part_done), ('bist_done_top', top_done)):
                 log.set(t_lo, t_hi, field, 0)
                 log.set(t_lo + earliest, t_hi + latest, field, 1)
-            log.set(t_lo, t_hi, 'bist_fail', 0)
-            log.set(t_lo, t_hi + top_done, 'bist_first_failure', None)
+            masks, first = bist_failures(faults)
+            for group, mask in enumerate(masks):
+                latest = part_done if group else top_done
+                log.set(t_lo, t_hi, BIST_FAIL_FIELDS[group], 0)
+                if mask:
+                    log.set(t_lo, t_hi + latest, BIST_FAIL_FIELDS[group], mask)
+            for partition, failure in enumerate(first):
+                field = 'bist_first_failure%d' % partition
+                if failure is None:
+                    log.set(t_lo, t_hi + top_done, field, None)
+                else:
+                    log.set(t_lo, t_hi + part_done, field, failure)
         else:
-            for field in ('bist_done_part', 'bist_done_top', 'bist_fail', 'bist_first_failure'):
+            for field in ('bist_done_part', 'bist_done_top') + BIST_FAIL_FIELDS:
                 log.set(t_lo, t_hi + STATUS_AGE, field, 0)
+            for partition in range(PARTITIONS):
+                log.set(t_lo, t_hi + STATUS_AGE, 'bist_first_failure%d' % partition, (0, 0))
             self.release(t_lo, t_hi, reload, reload_lo, reload_hi)
+
+
+# MEMORY BIST
+
+class SramFault:
+    """Bit `bit` of word `address` of SRAM `sram` (BIST segment numbering) reads as `value`."""
+
+    def __init__(self, sram, address, bit, value):
+        if not 0 <= sram < len(SRAM_SHAPES):
+            raise ModelError('SRAM %d does not exist' % sram)
+        words, width = SRAM_SHAPES[sram]
+        if not (0 <= address < words and 0 <= bit < width and value in (0, 1)):
+            raise ModelError('SRAM %d has no bit %d of word %d to hold at %s' % (sram, bit, address, value))
+        self.sram = sram
+        self.address = address
+        self.bit = bit
+        self.value = value
+
+
+def bist_failures(faults):
+    """bist_fail of the top and of each partition, and each partition's first failure.
+
+    March C- reads every word once as written with 0 and once as written with 1 before its
+    first descending element, so a stuck bit always fails, and only at its own word. The first
+    failure of an engine with one faulty SRAM is therefore that word, in element 1 or 2. With
+    two faulty SRAMs in one engine the order would depend on the data background, which the
+    specification leaves open.
+    """
+    masks = [0] * (1 + PARTITIONS)
+    first = [None] * PARTITIONS
+    for fault in faults:
+        group, index = divmod(fault.sram, 4)
+        if (masks[group] >> index) & 1:
+            raise ModelError('SRAM %d holds two faults' % fault.sram)
+        masks[group] |= 1 << index
+        if group:
+            if first[group - 1] is not None:
+                raise ModelError('partition %d has two faulty SRAMs, whose order is open' % (group - 1))
+            first[group - 1] = (fault.address, index)
+    return masks, first

@@ -131,11 +131,47 @@ def test_bist_done_only_after_march():
     assert log.value('bist_done_part', 1100, 1000 + cases.BIST_MARCH - 1) == 0
     assert log.value('bist_done_part', 1010 + cases.BIST_PASS + 1, 8000) == 1
     assert log.value('bist_done_top', 1010 + cases.BIST_PASS + 1, 8000) is None
-    assert log.value('bist_first_failure', 1100, 8000) is None
+    assert log.value('bist_first_failure0', 1100, 8000) is None
+    assert all(log.value(field, 1100, 8000) == 0 for field in model.BIST_FAIL_FIELDS)
     core.bist(9000, 9010, 0, timing, Configuration(), 9010, 9200)
     settled = 9010 + model.STATUS_AGE + 1
-    for field in ('bist_done_part', 'bist_done_top', 'bist_fail', 'bist_first_failure'):
+    for field in ('bist_done_part', 'bist_done_top') + model.BIST_FAIL_FIELDS:
         assert log.value(field, settled, settled + 100) == 0
+    assert log.value('bist_first_failure3', settled, settled + 100) == (0, 0)
+
+
+def test_bist_fault_reports_its_sram_and_word():
+    core = model.Core(28)
+    core.power_on(Configuration())
+    timing = (cases.BIST_MARCH, cases.BIST_PASS, cases.BIST_WAIT)
+    faults = [model.SramFault(4 + 4 * 2 + 3, 300, 63, 1), model.SramFault(0, 5, 0, 0)]
+    core.bist(1000, 1010, 1, timing, Configuration(), 1010, 1200, faults)
+    log = core.log
+    part_done = 1010 + cases.BIST_PASS + 1
+    assert log.value('bist_fail_part2', 1100, 1200) is None
+    assert log.value('bist_fail_part2', part_done, part_done + 100) == 0b1000
+    assert log.value('bist_fail_part1', part_done, part_done + 100) == 0
+    assert log.value('bist_fail_top', part_done, part_done + 100) is None
+    assert log.value('bist_fail_top', 1010 + cases.BIST_WAIT + 1, 30000) == 0b0001
+    assert log.value('bist_first_failure2', part_done, part_done + 100) == (300, 3)
+    assert log.value('bist_first_failure1', part_done, 30000) is None
+    fail, mask = cases.bist_fail_field(log, 1010 + cases.BIST_WAIT + 1, 30000)
+    assert (fail, mask) == (1 | (0b1000 << 12), (1 << 20) - 1)
+
+
+def test_bist_fault_limits():
+    for sram, address, bit in ((20, 0, 0), (2, 256, 0), (3, 0, 32), (4, 512, 0)):
+        try:
+            model.SramFault(sram, address, bit, 1)
+        except model.ModelError:
+            continue
+        raise AssertionError((sram, address, bit))
+    try:
+        model.bist_failures([model.SramFault(4, 1, 0, 1), model.SramFault(5, 2, 0, 1)])
+    except model.ModelError:
+        pass
+    else:
+        raise AssertionError('two faulty SRAMs in one partition')
 
 if __name__ == '__main__':
     tests = [value for name, value in sorted(globals().items()) if name.startswith('test_')]

@@ -101,11 +101,6 @@ reason = "Negative-level lockup latches on clk start the scan chains of stagger 
 
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
-module = "ddmp_bist_engine"
-text = ["if (mismatch_register[index])", "end else if (first_failure)", "end else if (clear_results)"]
-reason = "These branches follow a BIST read that differs from the pattern written, which needs a faulty SRAM. The SRAM models never fail, and the test pins that could disturb them are held at 0 during BIST"
-
-[[coverage.exclude]]
 module = "ddmp_part_code"
 text = ["assign rotate1 = offset[0]", "assign rotate2 = offset[1]"]
 reason = "The pass offset is (p L) mod 64, a multiple of 4 at LANES = 28, so the two lowest rotation stages never shift"

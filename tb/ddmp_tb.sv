@@ -1,5 +1,147 @@
 `timescale 1ns / 1ps
 
+// SRAM FAULTS
+// Shared between the control thread, which arms a fault, and the SRAM shells below.
+package ddmp_tb_faults;
+
+  localparam int Srams = 20;
+
+  // Every entry starts cleared, since gate-level runs fill what has no initial value at random.
+  bit hooked [Srams] = '{default: 1'b0};   // a shell that takes faults stands at this number
+  string place [Srams];
+  bit armed [Srams] = '{default: 1'b0};
+  int address [Srams] = '{default: 0};
+  int bit_index [Srams] = '{default: 0};
+  bit value [Srams] = '{default: 1'b0};
+
+  // instance below the top of each SRAM, numbered as in the BIST segment
+  function automatic string place_of(input int number);
+    case (number)
+      0: return "u_stream.u_buffers.u_buffer0.u_macro";
+      1: return "u_stream.u_buffers.u_buffer1.u_macro";
+      2: return "u_stream.u_replica.u_code_store.u_macro";
+      3: return "u_readout.u_fifo.u_sram.u_macro";
+      default: return $sformatf("u_part%0d.g_sram[%0d].u_sram.u_macro", number / 4 - 1, number % 4);
+    endcase
+  endfunction
+
+  // Netlists keep the hierarchy in escaped names, and the gate-level runs also put u_ before each
+  // instance name. Paths are compared without escapes and without u_ at the start of a level.
+  function automatic string plain(input string path);
+    string result;
+    bit level_start;
+    result = "";
+    level_start = 1'b1;
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "\\" || path[i] == " ") continue;
+      if (level_start && path[i] == "u" && i + 1 < path.len() && path[i + 1] == "_") begin
+        i++;
+        continue;
+      end
+      level_start = path[i] == ".";
+      result = {result, string'(path[i])};
+    end
+    return result;
+  endfunction
+
+  function automatic int number_of(input string path);
+    string name;
+    string tail;
+    name = plain(path);
+    for (int number = 0; number < Srams; number++) begin
+      tail = {".", plain(place_of(number))};
+      if (name.len() >= tail.len() && name.substr(name.len() - tail.len(), name.len() - 1) == tail)
+        return number;
+    end
+    return -1;
+  endfunction
+
+endpackage
+
+// The bench's own shell of the 512x64 SRAM, around the kit's core model, so that a run can make
+// one word read back with a bit stuck. The fault acts on the read data alone and leaves the
+// core's contents as written.
+module RM_IHPSG13_1P_512x64_c2_bm_bist (
+  input         A_CLK,
+  input         A_MEN,
+  input         A_WEN,
+  input         A_REN,
+  input  [8:0]  A_ADDR,
+  input  [63:0] A_DIN,
+  input         A_DLY,
+  output [63:0] A_DOUT,
+  input  [63:0] A_BM,
+  input         A_BIST_CLK,
+  input         A_BIST_EN,
+  input         A_BIST_MEN,
+  input         A_BIST_WEN,
+  input         A_BIST_REN,
+  input  [8:0]  A_BIST_ADDR,
+  input  [63:0] A_BIST_DIN,
+  input  [63:0] A_BIST_BM
+);
+
+  wire [63:0] core_data;
+
+  SRAM_1P_behavioral_bm_bist #(
+    .P_DATA_WIDTH (64),
+    .P_ADDR_WIDTH (9)
+  ) i_SRAM_1P_behavioral_bm_bist (
+    .A_CLK       (A_CLK),
+    .A_MEN       (A_MEN),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_ADDR      (A_ADDR),
+    .A_DLY       (A_DLY),
+    .A_DIN       (A_DIN),
+    .A_DOUT      (core_data),
+    .A_BM        (A_BM),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_DIN  (A_BIST_DIN),
+    .A_BIST_BM   (A_BIST_BM)
+  );
+
+  // SRAM NUMBER
+  string path;
+  int number = -1;
+
+  initial begin
+    path = $sformatf("%m");
+    number = ddmp_tb_faults::number_of(path);
+    if (number >= 0) begin
+      ddmp_tb_faults::hooked[number] = 1'b1;
+      ddmp_tb_faults::place[number] = path;
+    end
+  end
+
+  // STUCK BIT
+  // The port selection follows the core's BIST multiplexer.
+  wire clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  wire read = A_BIST_EN ? A_BIST_MEN & A_BIST_REN : A_MEN & A_REN;
+  wire [8:0] address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  logic [63:0] stuck_mask = '0;
+  logic [63:0] stuck_value = '0;
+
+  always @(posedge clock) begin
+    if (read) begin
+      stuck_mask <= '0;
+      stuck_value <= '0;
+      if (number >= 0 && ddmp_tb_faults::armed[number] && int'(address) == ddmp_tb_faults::address[number]) begin
+        stuck_mask <= 64'd1 << ddmp_tb_faults::bit_index[number];
+        stuck_value <= {64{ddmp_tb_faults::value[number]}};
+      end
+    end
+  end
+
+  assign A_DOUT = (core_data & ~stuck_mask) | (stuck_value & stuck_mask);
+
+endmodule
+
 module ddmp_tb;
 
   // SIZES AND LIMITS
@@ -36,6 +178,7 @@ module ddmp_tb;
   localparam logic [7:0] OpReset = 8'h30;
   localparam logic [7:0] OpResetAsync = 8'h31;
   localparam logic [7:0] OpFigure = 8'h40;
+  localparam logic [7:0] OpFault = 8'h50;
   localparam logic [7:0] OpEnd = 8'h7F;
 
   // DUT PORTS
@@ -576,6 +719,26 @@ module ddmp_tb;
     if (!on_clk) @(negedge clk);
   endtask
 
+  // SRAM FAULTS
+  function automatic void arm_fault(input logic [55:0] argument);
+    int number;
+    number = int'(argument[7:0]);
+    if (number >= ddmp_tb_faults::Srams || argument[15:8] > 63 || argument[47:32] > 511) begin
+      report_error($sformatf("FAULT argument %h out of range", argument));
+      return;
+    end
+    if (!ddmp_tb_faults::hooked[number]) begin
+      report_error($sformatf("FAULT: no shell that takes faults stands at SRAM %0d in this build", number));
+      return;
+    end
+    ddmp_tb_faults::address[number] = int'(argument[47:32]);
+    ddmp_tb_faults::bit_index[number] = int'(argument[15:8]);
+    ddmp_tb_faults::value[number] = argument[16];
+    ddmp_tb_faults::armed[number] = 1'b1;
+    $display("FAULT SRAM %0d (%s): bit %0d of word %0d reads %0d", number, ddmp_tb_faults::place[number],
+             argument[15:8], argument[47:32], argument[16]);
+  endfunction
+
   // CONTROL THREAD
   initial begin : control_thread
     int pc;
@@ -658,6 +821,8 @@ module ddmp_tb;
           figure_asked = 1'b1;
           figure_value = longint'(argument);
         end
+
+        OpFault: arm_fault(argument);
 
         OpEnd: begin
           if (sample_started) wait (sample_done);
