@@ -10,6 +10,9 @@ EQUIV = eqcheck
 ORFS_TOOLS = OPENROAD_EXE=$(shell command -v $(PNR))
 SYNTH_RUN = run-yosys YOSYS_EXE=$(shell command -v $(SYNTH)) RUN_YOSYS_ARGS=tools/synth.tcl
 
+# Repair of the routed layout, in the router's own command
+ROUTE_REPAIR_TCL = tools/route_repair.tcl
+
 # Simulation and equivalence
 SIM_RUN = $(SIM) sim
 EQUIV_RUN = tools/equivalence.sh
