@@ -105,7 +105,7 @@ $(call stage,$(1),1_synth,1_2_yosys.v,flow/kept_cells.tcl)
 $(call stage,$(1),2_1_floorplan,1_synth.odb,flow/$(2)/outline.tcl flow/scan_cells.tcl flow/tracks.tcl flow/fastroute.tcl)
 $(call stage,$(1),2_2_floorplan_macro,2_1_floorplan.odb,flow/$(2)/macros.tcl)
 $(call stage,$(1),2_3_floorplan_tapcell,2_2_floorplan_macro.odb,flow/rows.tcl)
-$(call stage,$(1),2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,flow/$(2)/pdn.tcl flow/after_grid.tcl $(wildcard flow/$(2)/taps.tcl))
+$(call stage,$(1),2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,flow/$(2)/pdn.tcl flow/after_grid.tcl $(wildcard flow/$(2)/taps.tcl flow/$(2)/partition_feeds.tcl))
 $(call stage,$(1),2_floorplan,2_4_floorplan_pdn.odb,)
 	$$($(1)_ORFS) do-2_floorplan.sdc
 $(call stage,$(1),3_1_place_gp_skip_io,2_floorplan.odb,flow/scan_chains.tcl)

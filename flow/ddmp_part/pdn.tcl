@@ -54,9 +54,11 @@ set mesh_spacing [expr {$row_height - $mesh_width}]
 
 # CORE GRID
 # TopMetal1 straps carry the supply pins that the top reaches from TopMetal2.
+# They run to the north and south edges, where the top also joins them.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $pitch -offset $offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $pitch -offset $offset \
+  -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # METAL5 STRAPS

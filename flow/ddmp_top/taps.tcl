@@ -30,4 +30,5 @@ foreach net_name {VDD VSS} {
   }
 }
 
+source flow/ddmp_top/partition_feeds.tcl
 source flow/after_grid.tcl
