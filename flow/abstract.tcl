@@ -14,10 +14,8 @@ if {$stage ne "3_place"} {
 if {[string match {[34]_*} $stage]} {
   estimate_parasitics -placement
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/abstract_$::env(CORNERS).spef
-  read_spef $::env(RESULTS_DIR)/abstract_$::env(CORNERS).spef
+  source flow/corner_spef.tcl
+  write_corner_spef $::env(RESULTS_DIR)/abstract_$::env(CORNERS).spef $::env(CORNERS)
 }
 
 # The top derates the block's arcs itself, and its own tree sets the latency

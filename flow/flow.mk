@@ -189,7 +189,7 @@ $(eval $(call level,TOP,ddmp_top))
 # PART_VIEW_STAGE names an earlier stage (3_place for a quick top).
 PART_VIEW_STAGE ?= 6_final
 PART_views_INPUTS = $(PART_RESULTS)/$(PART_VIEW_STAGE).odb $(PART_RESULTS)/$(PART_VIEW_STAGE).sdc $(PART_SETTINGS) \
-                    flow/abstract.tcl
+                    flow/abstract.tcl flow/corner_spef.tcl
 $(PART_WORK)/views/ddmp_part_%.lib: $(STAMPS)/PART_views.sha256
 	grep -v '^set_driving_cell' $(PART_RESULTS)/$(PART_VIEW_STAGE).sdc > $(PART_RESULTS)/abstract.sdc
 	$(PART_ORFS) run RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* CORNERS=$* ABSTRACT_DIR=$(PART_WORK)/views \

@@ -33,7 +33,7 @@ $$($(1)_HANDOFF)/$(2).sdc: $$($(1)_WORK)/final/$(2).def
 	mkdir -p $$(@D)
 	cp $$($(1)_RESULTS)/6_final.sdc $$@
 
-$$($(1)_HANDOFF)/$(2)_%.lib $$($(1)_HANDOFF)/$(2)_%.spef: $$($(1)_WORK)/final/$(2).def flow/handoff.tcl $(4)
+$$($(1)_HANDOFF)/$(2)_%.lib $$($(1)_HANDOFF)/$(2)_%.spef: $$($(1)_WORK)/final/$(2).def flow/handoff.tcl flow/corner_spef.tcl $(4)
 	mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $$($(1)_RESULTS)/6_final.sdc > $$($(1)_RESULTS)/handoff_$$*.sdc
 	$$($(1)_ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$* CORNERS=$$* $(5) \

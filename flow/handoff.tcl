@@ -8,24 +8,8 @@ set folder $::env(HANDOFF_DIR)
 file mkdir $folder
 
 # PARASITICS
-# The kit's extraction rules are nominal. The slow corner takes 12% more
-# wire capacitance and the fast corner 12% less, as sign-off does, so each
-# corner has its own SPEF.
-set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $folder/${name}_$corner.raw
-set channel [open $folder/${name}_$corner.raw]
-set text [read $channel]
-close $channel
-if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
-  error "no capacitance unit line in the extracted SPEF"
-}
-set channel [open $folder/${name}_$corner.spef w]
-puts -nonewline $channel $text
-close $channel
-file delete $folder/${name}_$corner.raw
-read_spef $folder/${name}_$corner.spef
+source flow/corner_spef.tcl
+write_corner_spef $folder/${name}_$corner.spef $corner
 
 # TIMING VIEW
 # The level above derates these arcs itself, and its own tree sets the
