@@ -123,7 +123,13 @@ $(call stage,$(1),5_1_grt,4_cts.odb,$(wildcard flow/$(2)/port_buffers.tcl) \
   $(wildcard $(dir $($(1)_SDC))*.sdc $(dir $($(1)_SDC))*.tcl)))
 $(call stage,$(1),5_2_route,5_1_grt.odb,)
 $(call stage,$(1),5_3_fillcell,5_2_route.odb,)
-$(call stage,$(1),5_route,5_3_fillcell.odb,)
+
+# The last setup and hold misses of every mode are repaired on the routed
+# database, on extracted wires, before fill.
+$(1)_5_route_INPUTS = $$($(1)_RESULTS)/5_3_fillcell.odb $$($(1)_SETTINGS) flow/route_repair.tcl flow/timing_modes.tcl \
+  $(ROUTE_REPAIR_TCL) $(wildcard $(dir $($(1)_SDC))*.sdc $(dir $($(1)_SDC))*.tcl)
+$$($(1)_RESULTS)/5_route.odb: $$(STAMPS)/$(1)_5_route.sha256
+	$$($(1)_ORFS) run RUN_SCRIPT=flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair ROUTE_REPAIR_TCL=$(ROUTE_REPAIR_TCL)
 	$$($(1)_ORFS) do-5_route.sdc
 $(call stage,$(1),6_1_fill,5_route.odb,)
 	$$($(1)_ORFS) do-6_1_fill.sdc

@@ -51,3 +51,10 @@ check_placement
 # REPAIR IN ALL MODES
 source flow/timing_modes.tcl
 read_repair_modes
+
+# Setup alone here. Hold is repaired on the routed layout, whose extraction
+# is close to sign-off's: on global-route estimates one lockup latch that
+# could not be closed drew some 1,700 hold cells onto ends that met.
+proc ::repair_timing_helper {args} {
+  log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose {*}$args
+}

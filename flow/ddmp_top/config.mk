@@ -34,6 +34,13 @@ export PRE_GLOBAL_PLACE_TCL = flow/ddmp_top/scan_ends.tcl
 # latches meet the delayed groups.
 export SHIFT_SDC_FILE := $(dir $(SDC_FILE))shift.sdc
 
+# Hold is padded to 0.03 ns after the tree, against 0.1 ns in the partition,
+# and closed on the routed layout, whose extraction is close to sign-off's.
+# With 0.1 ns and hold repair at global route, 2,036 hold cells went into the
+# top (2.8% of its cell area), though all but about 50 ends met hold without
+# them on the routed layout.
+export HOLD_SLACK_MARGIN = 0.03
+
 # Global routing
-# Diodes at the partition pins, then repair in every mode as after the tree
+# Diodes at the partition pins, then setup repair in every mode
 export PRE_GLOBAL_ROUTE_TCL = flow/ddmp_top/antennas.tcl
