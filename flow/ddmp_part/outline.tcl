@@ -2,6 +2,12 @@
 # the core area less the SRAMs and their halos, counting every flop at the
 # area of the scan flop that replaces it after the floorplan.
 set utilization 0.62
+
+# The clock tree, repair, hold and antenna cells add to the synthesized area
+# after the floorplan: an outline sized at 62% for the synthesized cells
+# ended at 68.0% after routing (first full pass), so the cell area is taken
+# 10% larger.
+set growth 1.10
 set least_width 800.0
 set core_margin 5.0
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
@@ -31,7 +37,7 @@ foreach inst [$block getInsts] {
 # Each SRAM stands in a corner of the core, so its halo adds one halo width to
 # each side. The core (W - 2m) x (2W - 2m) must hold the cells and the macros:
 # 2W^2 - 6mW + 4m^2 - (cells / utilization + macros) = 0.
-set needed [expr {$cell_area / $utilization + $macro_area}]
+set needed [expr {$cell_area * $growth / $utilization + $macro_area}]
 set m $core_margin
 set width [expr {(6 * $m + sqrt(36 * $m ** 2 - 8 * (4 * $m ** 2 - $needed))) / 4}]
 set width [expr {max($least_width, ceil($width / 4.8) * 4.8)}]

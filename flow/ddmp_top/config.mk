@@ -18,6 +18,11 @@ export POST_PDN_TCL = flow/ddmp_top/taps.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Sign-off reads routed wires at 1.12 times the nominal capacitance at the
+# slow corner, where an SRAM output of the readout FIFO came to 66 fF against
+# its limit of 64, so the repairs keep 20% under every capacitance limit.
+export CAP_MARGIN = 20
+
 # Scan
 # One chain for each stagger group, of the flops behind that group's clock.
 # The chains of groups 1 to 3, four through each partition and one at the
