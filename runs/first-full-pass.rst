@@ -67,8 +67,28 @@ macros, electrical, clocks, sdc and constrained passed. A second run of
 lvs, levels and exceptions at commit a361ff7, against the partition's OPEN
 run, passed lvs (14 items, the partition shown clean by its own run) and
 exceptions, with levels open on the partition's mutants. The top's DRC,
-whose extra rule decks run on one core, had not ended after two hours and
-is not reported here.
+whose extra rule decks run on one core, had not ended after two hours.
+
+Whole run with DRC (commit 618a93a)
+-----------------------------------
+
+The whole runs were repeated from a clean checkout of commit 618a93a, whose
+layout is that of ea2c776 with the flat-timing cut of a361ff7: first the
+partition (SIGNOFF OPEN, 28 passed, open only on mutants), then the top with
+``--record`` against that run, on 8 jobs. The top's run took 5,180 s to its
+DRC. Its verdict was SIGNOFF FAIL, with 26 checks passed:
+
+- drc passed (front, back, well and the six extra rule decks, no marker),
+  and lvs passed with the partition shown clean by its own run;
+- ir failed. With each partition drawing its own run's 25.0 mW, the top's
+  drop is 2.08% on VDD (25 mV at ``u_part3``) and 1.56% on VSS, against the
+  top's 1%. The first run had given the partitions almost no power, which is
+  why it passed;
+- slack stayed open on the 11 ``rdo_ready`` paths (-0.036 ns), mutants on
+  25 of 30, and levels on the partition's mutants.
+
+The figures went to ``runs/signoff.csv``, and the excerpts are in
+``runs/excerpts/ddmp_top/``. The fixes are in ``runs/layout-closure.rst``.
 
 Flat timing
 -----------
