@@ -6,8 +6,10 @@ import tomllib
 from dataclasses import dataclass, field
 
 # FLOORPLAN AND SCAN TARGETS
-UTILIZATION_PCT = 62.0
-# The outline is sized for 62% of the synthesized cells at scan-flop area.
+# The outline is sized for 62% of the synthesized cells at scan-flop area,
+# taken 10% larger for the cells that the tree and repairs add later, so the
+# placed figure before those cells is 62 / 1.10 = 56.4%.
+UTILIZATION_PCT = 62.0 / 1.10
 # Rounding the width up to the 4.8 um step, the buffers removed at the
 # floorplan and the cells that placement resizes move the placed figure by
 # up to about 1.5 points, so 2 points are allowed either way. Cells that
@@ -291,7 +293,7 @@ def check_level(level, def_path, settings, limits, report):
     total = 100 * cell_area / row_area
     if level == "partition":
         report.check("utilization", abs(base - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                     f"{base:.1f}% before repair growth (target {UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE_PCT:.0f}), "
+                     f"{base:.1f}% before repair growth (target {UTILIZATION_PCT:.1f} +/- {UTILIZATION_TOLERANCE_PCT:.0f}), "
                      f"{cell_area - added_area:.0f} of {row_area:.0f} um2 of rows")
     report.info("utilization_placed", f"{total:.1f}% with the {sum(c.timing for c in cells)} cells "
                 f"({added_area:.0f} um2) that placement added")
