@@ -651,7 +651,8 @@ along the west and east edges and the logic in the centre column.
   800 x 1,600 um.
 - Width: the SRAM columns take 2 x (191.34 + 10) = 402.68 um. The centre
   column takes the rest, and its width follows the measured cell area at 62%
-  utilization. At 800 x 1,600 um the centre column is 397.32 x 1,600 um and
+  utilization. The cell area is taken 10% over the synthesized one, for the
+  clock tree, repair and antenna cells added in layout. At 800 x 1,600 um the centre column is 397.32 x 1,600 um and
   holds 0.394 mm² of cells at 62%.
 - Metal1 to Metal4 are closed over the SRAM columns. The centre column holds,
   from north to south, the ingress registers, the NCOs and code delay lines,
@@ -791,6 +792,12 @@ Grids:
   straps running east-west across the whole die. Where a TopMetal2 strap
   crosses a partition it lands on the TopMetal1 pins of that partition. The
   north SRAMs are reached through stacked vias from the top grid.
+- The partitions' TopMetal1 straps are the only north-south metal over the
+  partitions, so they run to the partition's north and south edges, and the
+  top joins each end with a short TopMetal1 stub: to the ring below the
+  partitions and to the first TopMetal2 strap of the top band. Without them
+  the south taps' current reached the partitions through the channel straps
+  alone.
 - TopMetal2 is used at the top only, and signals stay on Metal1 to Metal5.
 
 Taps:

@@ -100,6 +100,42 @@ reached or the figure was not measured.
      - 0
      - 0
      - 730,252
+   * - Top, whole run with DRC (``first-full-pass``)
+     - 618a93a
+     - GDS, sign-off
+     - -0.036
+     - -0.208
+     - +0.018
+     - 0
+     - 0
+     - 730,252
+   * - Top, feeds and routed repair (``layout-closure``)
+     - 878af6b
+     - GDS, sign-off in part
+     - 0.000 (latch)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 723,145
+   * - Partition, wider outline (``layout-closure``)
+     - 07774bd
+     - GDS, sign-off PASS
+     - +0.608
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 635,368
+   * - Top, wider partitions (``layout-closure``)
+     - 07774bd
+     - GDS, sign-off in part
+     - 0.000 (latch)
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 724,216
 
 The sign-off figures of the whole runs are in ``runs/signoff.csv``, written
 by ``signoff run --record``.
