@@ -138,8 +138,15 @@ and 0.35% on VSS (limit 1%), against 2.08% at 618a93a, and the project's
 IR check reads 0.68% for the top alone in func at 1.25 times its load. The
 row was removed.
 
-What was not run
-----------------
+Whole run of the top
+--------------------
 
-- The top's DRC and mutants on the new layout, and its whole run with
-  ``--record``, are not in this record.
+The top's whole run with ``--record`` at commit 8948d93 (the layout of
+07774bd, pending list empty), against the partition's PASS run, ended
+SIGNOFF FAIL with 29 checks passed: DRC (no marker in any deck, 78 minutes),
+LVS, slack, ir and the rest pass. Mutants failed at 25 of 30 (bar 26): the
+proof that the buffer reader's ``wait_start`` reset changes no output did not
+finish within its minute while DRC ran beside it, so that mutant counted as a
+survivor; in the CI run of the same commit it was proved and the top caught
+26. Verdicts are in ``runs/excerpts/ddmp_top/verdicts-8948d93.txt`` and the
+figures in ``runs/signoff.csv``.

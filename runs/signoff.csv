@@ -16,16 +16,16 @@ ddmp_part,timed_endpoints,60067
 ddmp_part,wire_length_um,1.75787e+06
 ddmp_top,bench_cycles,219220
 ddmp_top,bench_reflections,3
-ddmp_top,cell_area_um2,730252
-ddmp_top,core_area_um2,8.59053e+06
-ddmp_top,die_area_um2,8.83525e+06
-ddmp_top,excepted_endpoints,19139
+ddmp_top,cell_area_um2,724216
+ddmp_top,core_area_um2,9.132e+06
+ddmp_top,die_area_um2,9.38426e+06
+ddmp_top,excepted_endpoints,19395
 ddmp_top,exceptions,23
-ddmp_top,hold_slack_ns,0.017593
+ddmp_top,hold_slack_ns,0.044018
 ddmp_top,max_delays_ns,37.883
 ddmp_top,period_ns,7.883
-ddmp_top,power_mw,120.629
-ddmp_top,setup_slack_ns,-0.036223
-ddmp_top,synth_cells,25809
+ddmp_top,power_mw,121.69
+ddmp_top,setup_slack_ns,0
+ddmp_top,synth_cells,25785
 ddmp_top,timed_endpoints,80583
-ddmp_top,wire_length_um,2.38266e+06
+ddmp_top,wire_length_um,2.49384e+06
