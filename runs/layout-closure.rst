@@ -143,7 +143,7 @@ Whole run of the top
 
 The top's whole run with ``--record`` at commit 8948d93 (the layout of
 07774bd, pending list empty), against the partition's PASS run, ended
-SIGNOFF FAIL with 29 checks passed: DRC (no marker in any deck, 78 minutes),
+SIGNOFF FAIL with 29 checks passed: DRC (no marker in any deck, about an hour),
 LVS, slack, ir and the rest pass. Mutants failed at 25 of 30 (bar 26): the
 proof that the buffer reader's ``wait_start`` reset changes no output did not
 finish within its minute while DRC ran beside it, so that mutant counted as a
