@@ -436,6 +436,11 @@ At most one of ``ring_ce``, ``ring_se`` and ``ring_ue`` may be high. With
 ``ring_sel`` low, or with none of them high, nothing changes. ``ring_so`` is
 the last register of the path and changes only after rising edges.
 
+While ``test_mode`` is high the ring runs on ``clk`` instead, at the top and in
+every partition, each partition's segment on its stagger group's clock: the
+ring pins are sampled at rising edges of ``clk`` and ``ring_so`` changes after
+them, with the same operations.
+
 Segment insertion bits
 ~~~~~~~~~~~~~~~~~~~~~~
 

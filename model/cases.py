@@ -32,7 +32,7 @@ STALL_DELIVERY = (1, 32)  # records one partition gets through a long rdo_ready 
 OP_START, OP_WAIT_SLOT, OP_WAIT_CYCLES, OP_WAIT_RING = 0x01, 0x02, 0x03, 0x04
 OP_CAPTURE, OP_SHIFT, OP_UPDATE, OP_CHECK = 0x10, 0x11, 0x12, 0x13
 OP_READY, OP_DROPS, OP_ORDER = 0x20, 0x21, 0x22
-OP_RESET, OP_RESET_ASYNC, OP_FIGURE, OP_FAULT, OP_END = 0x30, 0x31, 0x40, 0x50, 0x7F
+OP_RESET, OP_RESET_ASYNC, OP_FIGURE, OP_FAULT, OP_TEST_PINS, OP_END = 0x30, 0x31, 0x40, 0x50, 0x60, 0x7F
 CLK_NS = 7.883
 
 
@@ -247,6 +247,8 @@ class Run:
         self.drops_level = 0
         self.ordered = False      # the run checks the partition order of records
         self.order_on = False
+        self.test_mode = False
+        self.test_windows = []    # [start, end] of each stretch in test mode, end None while open
 
     # samples
 
@@ -338,6 +340,27 @@ class Run:
         self.faults.append(SramFault(sram, address, bit, value))
         self._command(OP_FAULT, sram | (bit << 8) | (value << 16) | (address << 32))
 
+    def test_pins(self, test_mode, stagger):
+        """test_mode and scan_stagger from now on.
+
+        The testbench changes them at a falling edge of clk while ring_clk is low. In test mode
+        the ring runs on clk; the testbench keeps each ring operation in the ring_clk cycle that
+        it takes in functional use and holds the ring controls high for one clk cycle of it, so
+        the control timeline is unchanged. Only ring operations are modelled in test mode: no
+        sample, reset or BIST may fall there.
+        """
+        if self.bist_state:
+            raise BuildError('%s: test pins changed while bist_run is set' % self.name)
+        if stagger and not test_mode:
+            raise BuildError('%s: scan_stagger is used only in test mode' % self.name)
+        self._command(OP_TEST_PINS, int(test_mode) | (int(stagger) << 1))
+        if test_mode and not self.test_mode:
+            self.test_windows.append([self.t_lo, None])
+        elif self.test_mode and not test_mode:
+            self.test_windows[-1][1] = self.t_hi + RING_RATIO + 2
+        self.test_mode = bool(test_mode)
+        self._advance(0, RING_RATIO + 2)
+
     def figure(self, reflections):
         self._command(OP_FIGURE, reflections)
 
@@ -350,6 +373,8 @@ class Run:
         With `delay_ns` the reset is asserted that many ns after the command, at no clock edge.
         The testbench takes the delay from the low four bits of the length.
         """
+        if self.test_mode:
+            raise BuildError('%s: a reset in test mode is not modelled' % self.name)
         if which & 1:
             self.order(0)
         if delay_ns is None:
@@ -497,6 +522,8 @@ class Run:
     def set_bist(self, run):
         if not self.ring.is_open('bist'):
             raise BuildError('BIST SIB closed')
+        if self.test_mode:
+            raise BuildError('%s: the test pins must be 0 during memory BIST' % self.name)
         self.intent['bist'] = run
         self.shift(self.ring.vector({}, self.segments()))
         self.update()
@@ -539,6 +566,10 @@ class Run:
         return core
 
     def simulate(self):
+        for slot, (_, _, empty) in enumerate(self.slots):
+            for start, end in self.test_windows:
+                if not empty and SLOT * slot >= start - 2 and (end is None or SLOT * slot <= end + 2):
+                    raise BuildError('%s: sample slot %d falls in test mode' % (self.name, slot))
         self.core = self._run_core()
         for text, test in self.claims:
             if not test(self.core):
@@ -1357,6 +1388,22 @@ def build_ring(lanes):
     run.set_sibs(*SIB_ORDER)
     run.read(require={'status': ['interval_count']})
     run.set_sibs()
+    run.capture()
+    run.shift(pattern[::-1])
+    run.check()
+
+    # test mode: the ring runs on clk and passes every stagger group, first on the plain
+    # group clocks, then on the staggered ones
+    parts = ['part%d' % p for p in range(4)]
+    for stagger in (0, 1):
+        run.test_pins(1, stagger)
+        run.capture()
+        run.shift(pattern)
+        run.check()
+        run.set_sibs(*parts)
+        run.read(require={part: ['record_drops', 'records_sent', 'zero'] for part in parts})
+        run.set_sibs()
+    run.test_pins(0, 0)
     run.capture()
     run.shift(pattern[::-1])
     run.check()

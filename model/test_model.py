@@ -184,3 +184,41 @@ if __name__ == '__main__':
             print('FAIL %s %s' % (test.__name__, error))
     print('%d passed, %d failed' % (len(tests) - failed, failed))
     sys.exit(1 if failed else 0)
+
+
+def test_test_mode_keeps_to_ring_operations():
+    def expect_refusal(build, text):
+        try:
+            build()
+        except cases.BuildError:
+            return
+        raise AssertionError(text)
+
+    def bist_in_test_mode():
+        run = cases.Run('test_mode_bist', 28)
+        run.empty_slots(1)
+        run.wait_ring(16)
+        run.start()
+        run.set_sibs('bist')
+        run.test_pins(1, 0)
+        run.set_bist(1)
+
+    def sample_in_test_mode():
+        run = cases.Run('test_mode_sample', 28)
+        run.empty_slots(1)
+        run.wait_ring(16)
+        run.start()
+        run.test_pins(1, 1)
+        run.epoch([0] * 4)
+        run.end()
+        run.simulate()
+
+    def stagger_alone():
+        run = cases.Run('stagger_alone', 28)
+        run.test_pins(0, 1)
+
+    expect_refusal(bist_in_test_mode, 'BIST accepted in test mode')
+    expect_refusal(sample_in_test_mode, 'sample accepted in test mode')
+    expect_refusal(stagger_alone, 'scan_stagger accepted outside test mode')
+    ring = cases.build_ring(28)
+    assert [start for start, _ in ring.test_windows] and all(end for _, end in ring.test_windows)

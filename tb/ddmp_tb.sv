@@ -179,6 +179,7 @@ module ddmp_tb;
   localparam logic [7:0] OpResetAsync = 8'h31;
   localparam logic [7:0] OpFigure = 8'h40;
   localparam logic [7:0] OpFault = 8'h50;
+  localparam logic [7:0] OpTestPins = 8'h60;
   localparam logic [7:0] OpEnd = 8'h7F;
 
   // DUT PORTS
@@ -644,11 +645,21 @@ module ddmp_tb;
     end
   end
 
+  // In test mode the ring runs on clk. Each operation keeps the ring_clk cycle that it takes in
+  // functional use, and its controls are high for the one rising edge of clk that follows the
+  // first falling edge of clk in that cycle; ring_so is read at that falling edge.
   task automatic ring_operation(input bit capture, input bit update);
     @(negedge ring_clk);
+    if (test_mode) @(negedge clk);
     ring_sel = 1'b1;
     ring_ce = capture;
     ring_ue = update;
+    if (test_mode) begin
+      @(negedge clk);
+      ring_sel = 1'b0;
+      ring_ce = 1'b0;
+      ring_ue = 1'b0;
+    end
     @(negedge ring_clk);
     ring_sel = 1'b0;
     ring_ce = 1'b0;
@@ -662,10 +673,16 @@ module ddmp_tb;
     for (int i = 0; i < length; i++) begin
       if (i % 64 == 0) data = control_mem[first_word + i / 64];
       @(negedge ring_clk);
+      if (test_mode) @(negedge clk);
       scan_result[i] = ring_so;
       ring_si = data[i % 64];
       ring_sel = 1'b1;
       ring_se = 1'b1;
+      if (test_mode) begin
+        @(negedge clk);
+        ring_sel = 1'b0;
+        ring_se = 1'b0;
+      end
     end
     @(negedge ring_clk);
     ring_sel = 1'b0;
@@ -823,6 +840,19 @@ module ddmp_tb;
         end
 
         OpFault: arm_fault(argument);
+
+        // Both clocks are low when the pins change, so the ring's clock mux makes no edge. The
+        // interface asks for clk to be held low for 20 ns before scan_stagger changes, against a
+        // delayed group clock that is still high; in these delay-free simulations none is, so clk
+        // keeps running.
+        OpTestPins: begin
+          if (argument > 3 || argument == 2)
+            report_error($sformatf("TEST_PINS argument %0d out of range", argument));
+          @(negedge ring_clk);
+          @(negedge clk);
+          test_mode = argument[0];
+          scan_stagger = argument[1];
+        end
 
         OpEnd: begin
           if (sample_started) wait (sample_done);
