@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 : "${SETTINGS:?}"       # the level's flow variables, as NAME: value lines
-: "${NETLIST:?}"        # the placed netlist
+: "${NETLIST:?}"        # the netlist of the layout
 : "${STAGES:?}"         # the synthesis stages, as hints
 : "${CLOCKS:?}"         # every clock port
 : "${HOLD:?}"           # inputs held at 0
@@ -38,7 +38,7 @@ gatesyn ref --top "$design" "${options[@]}" -o "$folder/in/ref.v" --findings "$f
   $(value VERILOG_FILES) > "$folder/ref.log" 2>&1 || { tail -20 "$folder/ref.log"; exit 1; }
 
 # CANDIDATE
-# A copy of the placed netlist without the scan outputs, with the open scan
+# A copy of the netlist without the scan outputs, with the open scan
 # inputs tied low until the chains are stitched, and with the scan lockup
 # latches as wires, since the RTL joins the scan inputs to the partitions.
 options=()

@@ -25,7 +25,7 @@ tools-check:
 	done
 
 # EQUIVALENCE
-# The placed netlist of each level, with its scan flops, against the RTL.
+# The final netlist of each level, with its scan flops, against the RTL.
 # scan_en is held at 0 and the scan outputs are taken off both sides. The
 # top keeps ddmp_part as a black box, compared at its pins.
 EQUIV_VARIABLES = $(addprefix print-,DESIGN_NAME VERILOG_FILES SLOW_LIB_FILES SYNTH_BLACKBOXES)
@@ -34,16 +34,16 @@ EQUIV_SETTINGS = HOLD=scan_en SCAN_OUTPUTS=scan_out THREADS=$(THREADS)
 .PHONY: equivalence equivalence-part equivalence-top
 equivalence: equivalence-part equivalence-top
 
-equivalence-part: part-netlist
+equivalence-part: part-gds
 	mkdir -p $(PART_WORK)
 	$(PART_ORFS) $(EQUIV_VARIABLES) > $(PART_WORK)/equivalence.settings
-	SETTINGS=$(PART_WORK)/equivalence.settings NETLIST=$(PART_RESULTS)/3_place.v STAGES=$(PART_WORK)/synth/stages \
+	SETTINGS=$(PART_WORK)/equivalence.settings NETLIST=$(PART_RESULTS)/6_final.v STAGES=$(PART_WORK)/synth/stages \
 	  CLOCKS="$(call design_clocks,$(PART_JSON))" FOLDER=$(PART_WORK)/equivalence $(EQUIV_SETTINGS) $(EQUIV_RUN)
 
-equivalence-top: top-netlist
+equivalence-top: top-gds
 	mkdir -p $(TOP_WORK)
 	$(TOP_ORFS) $(EQUIV_VARIABLES) > $(TOP_WORK)/equivalence.settings
-	SETTINGS=$(TOP_WORK)/equivalence.settings NETLIST=$(TOP_RESULTS)/3_place.v STAGES=$(TOP_WORK)/synth/stages \
+	SETTINGS=$(TOP_WORK)/equivalence.settings NETLIST=$(TOP_RESULTS)/6_final.v STAGES=$(TOP_WORK)/synth/stages \
 	  CLOCKS="$(call design_clocks,$(TOP_JSON))" FOLDER=$(TOP_WORK)/equivalence $(EQUIV_SETTINGS) $(EQUIV_RUN)
 
 # FOUR-STATE BENCH RUNS
