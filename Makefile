@@ -12,7 +12,7 @@ include flow/handoff.mk
 SIGNOFF = signoff
 CHECK_OUT = $(BUILD_DIR)/checks
 
-.PHONY: all model test-model check-cases bench coverage mutants early check-floorplan check-floorplan-selftest check-slack equivalence ci clean
+.PHONY: all model test-model check-cases bench coverage mutants early check-floorplan check-floorplan-selftest check-slack check-routed check-slack-selftest equivalence ci signoff clean
 
 all: part-place top-place
 
@@ -71,23 +71,58 @@ check-floorplan-selftest: $(PART_RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan_selftest.py --def $(PART_RESULTS)/3_place.def \
 	  --settings $(FLOORPLAN_OUT)/ddmp_part.settings --limits signoff/ddmp_part.limits.toml --work $(FLOORPLAN_OUT)/selftest
 
-# PLACED SLACK
-# Negative placed setup slack fails unless signoff/pending lists it. The
-# self-test feeds the script a report with negative slack and one with no
-# figures, and expects both to fail.
+# PLACED AND ROUTED SLACK
+# Negative placed setup slack fails unless signoff/pending lists it, and so
+# do negative setup or hold slack in any mode, router violations and unrouted
+# nets in the routed stage summaries. The self-test feeds the script a placed
+# report with negative slack, one with no figures, and copies of the
+# partition's routed summary with one fault each, and expects all to fail.
+PART_ROUTED = $(PART_REPORTS)/6_final_summary.rpt
+TOP_ROUTED = $(TOP_REPORTS)/6_final_summary.rpt
+SLACK_OUT = $(CHECK_OUT)/slack
+
 check-slack: $(PART_REPORTS)/3_place_timing.rpt $(TOP_REPORTS)/3_place_timing.rpt
 	$(PYTHON) scripts/check_slack.py ddmp_part=$(PART_REPORTS)/3_place_timing.rpt ddmp_top=$(TOP_REPORTS)/3_place_timing.rpt
 
-check-slack-selftest:
-	mkdir -p $(CHECK_OUT)/slack
-	printf 'setup_wns_ns     -0.500\nsetup_tns_ns     -3.000\n' > $(CHECK_OUT)/slack/negative.rpt
-	printf 'outline_um 1 x 1\n' > $(CHECK_OUT)/slack/empty.rpt
-	! $(PYTHON) scripts/check_slack.py ddmp_part=$(CHECK_OUT)/slack/negative.rpt
-	! $(PYTHON) scripts/check_slack.py ddmp_part=$(CHECK_OUT)/slack/empty.rpt
+check-routed: $(PART_ROUTED) $(TOP_ROUTED)
+	$(PYTHON) scripts/check_slack.py ddmp_part=$(PART_ROUTED) ddmp_top=$(TOP_ROUTED)
+
+check-slack-selftest: $(PART_ROUTED)
+	mkdir -p $(SLACK_OUT)
+	printf 'setup_wns_ns     -0.500\nsetup_tns_ns     -3.000\n' > $(SLACK_OUT)/negative.rpt
+	printf 'outline_um 1 x 1\n' > $(SLACK_OUT)/empty.rpt
+	sed 's/^hold_wns_ns .*/hold_wns_ns      -0.020/' $(PART_ROUTED) > $(SLACK_OUT)/hold.rpt
+	sed 's/^router_drc .*/router_drc       3/' $(PART_ROUTED) > $(SLACK_OUT)/drc.rpt
+	sed 's/^unrouted_nets .*/unrouted_nets    2/' $(PART_ROUTED) > $(SLACK_OUT)/unrouted.rpt
+	sed '/^unrouted_nets /d' $(PART_ROUTED) > $(SLACK_OUT)/no_unrouted.rpt
+	sed 's/^\(capture  *[-0-9.]*  *[-0-9.]*  *\)[-0-9.]*/\1-0.010/' $(PART_ROUTED) > $(SLACK_OUT)/capture_hold.rpt
+	sed '/^mode /,$$d' $(PART_ROUTED) > $(SLACK_OUT)/no_modes.rpt
+	$(PYTHON) scripts/check_slack.py ddmp_part=$(PART_ROUTED)
+	for fault in negative empty hold drc unrouted no_unrouted capture_hold no_modes; do \
+	    ! $(PYTHON) scripts/check_slack.py ddmp_part=$(SLACK_OUT)/$$fault.rpt || exit 1; \
+	done
 
 # CONTINUOUS INTEGRATION
 ci: tools-check
 	bash scripts/ci.sh
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command on the partition and then on the
+# top, which reads the partition's run in build/signoff/ddmp_part, and the
+# project's checks of the targets that the command does not measure. Every
+# step runs, and the target fails if any of them failed.
+SIGNOFF_OUT = $(BUILD_DIR)/signoff
+SIGNOFF_CHECKS = check-routed check-flat-timing check-stagger check-hold-area check-utilization \
+                 check-tm2-spacing check-ir-modes gatesim
+
+signoff: part-gds top-gds handoff
+	status=0; \
+	$(SIGNOFF) run signoff/ddmp_part.toml -D build=$(BUILD_DIR) -j $(THREADS) --out $(SIGNOFF_OUT)/ddmp_part || status=1; \
+	$(SIGNOFF) run signoff/ddmp_top.toml -D build=$(BUILD_DIR) -j $(THREADS) --out $(SIGNOFF_OUT)/ddmp_top || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)/ddmp_part $(BUILD_DIR)/ddmp_top $(BUILD_DIR)/stamps $(CHECK_OUT)

@@ -71,6 +71,24 @@ if {$routed} {
   }
 }
 
+# UNROUTED NETS
+# Signal and clock nets with two or more pins and no routed wire.
+set unrouted ""
+if {$routed} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+}
+
 set report [open $::env(REPORTS_DIR)/${stage}_summary.rpt w]
 puts $report [format "stage            %s" $stage]
 puts $report [format "setup_wns_ns     %.3f" [sta::worst_slack -max -corner [sta::find_corner slow]]]
@@ -87,6 +105,9 @@ puts $report [format "filler_area_um2  %.0f" $filler_area]
 puts $report [format "antenna_diodes   %d" $diodes]
 if {$violations ne ""} {
   puts $report [format "router_drc       %s" $violations]
+}
+if {$unrouted ne ""} {
+  puts $report [format "unrouted_nets    %d" $unrouted]
 }
 
 # SRAM CLOCK LEAD

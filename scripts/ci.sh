@@ -24,8 +24,8 @@ step() {
     fi
 }
 
-# LAYOUT, BOTH LEVELS, IN THE BACKGROUND
-( make part-place top-place > "$LOGS/layout.log" 2>&1; echo $? > "$LOGS/layout.rc" ) &
+# LAYOUT, BOTH LEVELS TO GDS, IN THE BACKGROUND
+( make part-gds top-gds > "$LOGS/layout.log" 2>&1; echo $? > "$LOGS/layout.rc" ) &
 layout=$!
 
 # MODEL, CASES AND BENCHES
@@ -48,7 +48,7 @@ else
     tail -n 25 "$LOGS/layout.log" | sed 's/^/      /'
 fi
 step floorplan make check-floorplan-selftest check-floorplan
-step slack make check-slack-selftest check-slack
+step slack make check-slack-selftest check-slack check-routed
 step early make early
 step equivalence make equivalence
 
