@@ -7,7 +7,11 @@ floorplan, timing budgets across corners and boundaries, the clock and power
 plans, and the hazards of the design itself. Each row is a case that failed
 on the plan as it then stood, with its severity, the fix now in the plan and
 the interface specification, and the test or run that covers it. Rows R1 to
-R7 come from the first round and R8 to R13 from the second.
+R7 come from the first round and R8 to R13 from the second. Rows R14 to R22
+come from a third round on the changes made during layout (outline sizing,
+halos, supply grid, stagger trim cells, the ring in test mode), worked
+against the plan as it then stood; figures marked as built come from the
+layout of commit 07774bd.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +182,94 @@ R7 come from the first round and R8 to R13 from the second.
        The first interval, the period count and the phase stepping start at
        the second strobe.
      - Testbench run ``resets``, with a core reset that ends in mid-epoch.
+   * - R14
+     - The plan takes the cell area 10% over the synthesized area, but its
+       width table was worked at 62% without it. At 0.468 mm² a 848 um
+       partition sits at 62% x 1.1 = 68.2% after layout.
+     - serious
+     - The table is worked with the allowance (839 to 876 um for 0.41 to
+       0.47 mm²). The floorplan script sizes the outline from the
+       synthesized cells, each flip-flop counted as its scan flip-flop, with
+       the allowance, the halos and the core margin: 936.0 x 1,872.0 um as
+       built.
+     - Utilization check on the final layout (61.2% as built); floorplan
+       check in CI on the placed layout.
+   * - R15
+     - Every die in the plan's table beyond the smallest is over the
+       requirements' 7 mm² estimate, and the plan did not say so.
+     - minor
+     - The plan and the README give the die as built, 3,875.0 x 2,421.7 um
+       (9.38 mm²), over the estimate because the partition's cells came out
+       about 40% larger than estimated (0.581 mm² with scan flip-flops).
+     - Floorplan script output; README table of targets.
+   * - R16
+     - The halo is planned around each SRAM but counted only on the centre
+       side, and the two stacked map SRAMs of a column fill 1,600 um with
+       no room for a halo between them.
+     - minor
+     - The outline script counts a halo on both sides of every SRAM, and the
+       partition height as built (1,872 um) leaves 303 um beyond the stack.
+       The halo is 20 um in the partition and 10 um at the top (plan,
+       Floorplan).
+     - Floorplan check in CI (macros in the core with their keep-outs).
+   * - R17
+     - Step 3 of the delay chain has no trim cell, so groups 2 and 3 are
+       1.0 ns apart at fast before the group trees, which moved other gaps
+       by up to 40 ps on the first routed top.
+     - serious
+     - No change. As built the trees give groups 2 and 3 a gap of 1.086 ns
+       at fast, and the smallest gap is 1.021 ns, between groups 1 and 2,
+       whose step has a trim cell. The gap is a target for the supply
+       current, taken at the fast corner without timing derates.
+     - Stagger check at every corner on the final layout (smallest mean gap
+       1.022 ns).
+   * - R18
+     - The plan gives the same delay cell 0.55 to 0.6 ns at slow in the
+       stagger chain and 0.71 ns for the SRAM hold. At 0.71 ns group 3
+       would clock 9.04 ns after the latches, past 8.5 ns.
+     - serious
+     - The figures hold for different loads (the next delay cell, and a
+       flip-flop input with its wire). The chain is judged by its routed
+       arrivals: the latest group 3 flip-flop clocks 8.029 ns after the
+       earliest lockup latch at slow, with the 5% derates.
+     - Stagger check at every corner; shift-mode sign-off timing of the
+       lockup latches.
+   * - R19
+     - The plan gives no insertion delay, so group 3's edge measured from
+       the port would be about 9.1 ns, not 8.5 ns.
+     - minor
+     - The edge is measured from the undelayed clock at the lockup latches,
+       which reopen 10 ns after it, so the insertion up to the latches is
+       common and does not count. From the port the latest group 3
+       flip-flop clocks at 9.80 ns at slow, inside the 10 ns half period.
+     - Stagger check (from the latches); stage summary of the final top
+       (from the port).
+   * - R20
+     - With the 1,700 ring flip-flops group 1 holds about 9,200
+       flip-flops (29%, 310 under the limit), and one top chain per group
+       makes group 1's top chain 2,100 to 2,600 flip-flops long, not 1,650.
+     - minor
+     - No change to the chain count. As built the largest group share is
+       29.5%, and the top chains of groups 0 to 3 hold 620, 3,121, 3,333
+       and 360 flip-flops against 1,565 or 1,566 in each partition chain,
+       so a load takes 3,333 shift cycles (67 us at 50 MHz).
+     - Stagger check (group shares); scan chain report; scan shift
+       simulation through every chain.
+   * - R21
+     - The band above partition 1 holds about 0.104 mm² of cells at 62%,
+       less than the ring's 1,700 flip-flops, so group 1 cannot be the
+       flip-flops placed above partition 1.
+     - minor
+     - A group is defined by the clock its units take in the RTL, and
+       placement is free to spread the ring. Shares are measured by clock
+       connection.
+     - Stagger check (shares by clock pin).
+   * - R22
+     - Nothing said when ``test_mode`` may change. It switches the ring's
+       clock mux between ``ring_clk`` and ``clk``, and a change while either
+       is high can cut a pulse.
+     - minor
+     - The interface and the integration notes let ``test_mode`` change only
+       while both clocks are low.
+     - Testbench run ``ring``, which enters and leaves test mode with both
+       clocks low.

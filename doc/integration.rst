@@ -80,6 +80,8 @@ Test modes
   partition ``k`` and bits 19 to 16 for the top's own chains.
 - ``scan_en`` and ``scan_stagger`` may change only while ``clk`` is held
   low, at least 20 ns after its last falling edge.
+- ``test_mode`` may change only while ``clk`` and ``ring_clk`` are both low,
+  because it switches the ring's clock between them.
 - With ``scan_stagger`` high, the four groups are clocked in turn within the
   first half of the 20 ns shift period.
 

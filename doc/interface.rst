@@ -439,7 +439,8 @@ the last register of the path and changes only after rising edges.
 While ``test_mode`` is high the ring runs on ``clk`` instead, at the top and in
 every partition, each partition's segment on its stagger group's clock: the
 ring pins are sampled at rising edges of ``clk`` and ``ring_so`` changes after
-them, with the same operations.
+them, with the same operations. ``test_mode`` may change only while ``clk``
+and ``ring_clk`` are both low, so that the ring's clock mux cuts no pulse.
 
 Segment insertion bits
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -637,7 +637,9 @@ Floorplan
 
 Utilization here is standard-cell area over the core area left after the
 macros and their halos. We plan halos of 10 um around each SRAM and keep
-30 um between a partition and anything placed at the top.
+30 um between a partition and anything placed at the top. As built, the
+partition keeps 20 um on every side of its SRAMs and the top 10 um (see
+Partition).
 
 Partition
 ~~~~~~~~~
@@ -652,8 +654,9 @@ along the west and east edges and the logic in the centre column.
 - Width: the SRAM columns take 2 x (191.34 + 10) = 402.68 um. The centre
   column takes the rest, and its width follows the measured cell area at 62%
   utilization. The cell area is taken 10% over the synthesized one, for the
-  clock tree, repair and antenna cells added in layout. At 800 x 1,600 um the centre column is 397.32 x 1,600 um and
-  holds 0.394 mm² of cells at 62%.
+  clock tree, repair and antenna cells added in layout. At 800 x 1,600 um
+  the centre column is 397.32 x 1,600 um and holds 0.394 mm² of placed
+  cells at 62%, which is 0.358 mm² synthesized.
 - Metal1 to Metal4 are closed over the SRAM columns. The centre column holds,
   from north to south, the ingress registers, the NCOs and code delay lines,
   the lanes and the product unit. The map update logic runs along the SRAM
@@ -665,32 +668,45 @@ along the west and east edges and the logic in the centre column.
   and no bus crosses an SRAM.
 
 The partition width is to be set from trial synthesis. With the estimated
-0.41 to 0.47 mm² of cells per partition (24,000 cells at 17 to 19.5 um²
-each), the width comes to about 813 to 848 um (estimate).
+0.41 to 0.47 mm² of synthesized cells per partition (24,000 cells at 17 to
+19.5 um² each) and the 10% allowance, the width comes to about 839 to 876 um
+(estimate). Every die in the table but the smallest is over the 7 mm²
+estimate of the requirements.
 
-.. list-table:: Partition and die by cell area per partition (estimate)
+.. list-table:: Partition and die by synthesized cell area per partition (estimate)
    :header-rows: 1
 
    * - Cell area (mm²)
      - Partition (um)
      - Die (um)
      - Die area (mm²)
-   * - 0.394 or less
+   * - 0.358 or less
      - 800 x 1,600
      - 3,330 x 2,081
      - 6.93
    * - 0.413
-     - 813 x 1,625
-     - 3,380 x 2,113
-     - 7.14
+     - 839 x 1,679
+     - 3,487 x 2,179
+     - 7.60
    * - 0.440
-     - 830 x 1,660
-     - 3,451 x 2,157
-     - 7.44
+     - 858 x 1,716
+     - 3,561 x 2,226
+     - 7.93
    * - 0.468
-     - 848 x 1,696
-     - 3,521 x 2,201
-     - 7.75
+     - 876 x 1,753
+     - 3,636 x 2,272
+     - 8.26
+
+As built, at ``LANES`` = 28, the synthesized partition has 24,399 cells and
+0.581 mm² once each flip-flop is counted as the scan flip-flop that replaces
+it, about 24 um² a cell. The floorplan script sizes the outline from that
+area with the 10% allowance, the halos and a 5 um core margin, and gives
+936.0 x 1,872.0 um. The partition ended at 61.2% after routing.
+
+The partition keeps 20 um halos on every side of its SRAMs, twice the 10 um
+planned. A trial with 10 um (run record Partition halo trial) gave a 921.6 um wide
+partition, but at global route it needed 2.65% of its cell area in hold
+buffers against 0.58%, over the 2% limit, and lost 0.16 ns of setup slack.
 
 Die
 ~~~
@@ -709,6 +725,10 @@ takes the band above them.
   trial synthesis together with the partition width. The height at 1.6:1
   grows faster than the stack, so a wider partition only makes the band
   taller.
+- As built, with 936 um partitions and the spacings rounded to the routing
+  tracks (20.16 and 30.24 um), the die is 3,875.0 x 2,421.7 um, 9.38 mm².
+  That is over the requirements' estimate of 7 mm² for the whole outline,
+  because the partition's cells came out about 40% larger than estimated.
 - Channels between partitions carry routing and the TopMetal1 straps of the
   top grid, and no logic.
 
@@ -841,8 +861,10 @@ Chains
 - 20 chains: four in each partition and four at the top, one top chain per
   stagger group. ``scan_in`` and ``scan_out`` are ports of both levels, tied
   off in RTL and stitched after synthesis.
-- Group ``k`` is partition ``k`` plus the top flip-flops placed in the band
-  above it, five chains in all.
+- Group ``k`` is partition ``k`` plus the top flip-flops of the units that
+  take group ``k``'s clock in the RTL, five chains in all. Placement keeps
+  those units above partition ``k`` where they fit, and the ring of group 1
+  spreads beyond it.
 - No chain leaves its group except through the lockup latch and retiming
   flip-flop described below.
 

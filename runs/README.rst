@@ -136,6 +136,15 @@ reached or the figure was not measured.
      - 0
      - 0
      - 724,216
+   * - Partition, 10 um SRAM halos (``halo-trial``)
+     - 32372f3
+     - global route
+     - +0.504
+     - 0
+     - +0.101
+     - 0
+     - -
+     - 646,238
 
 The sign-off figures of the whole runs are in ``runs/signoff.csv``, written
 by ``signoff run --record``.
