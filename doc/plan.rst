@@ -820,6 +820,47 @@ Grids:
   alone.
 - TopMetal2 is used at the top only, and signals stay on Metal1 to Metal5.
 
+As built:
+
+.. list-table:: Supply grid as built
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Shapes
+   * - Partition
+     - Metal1
+     - Row rails, 0.44 um
+   * - Partition
+     - Metal5
+     - Straps 2 um wide every 16 rows (60.48 um), each on a rail of its
+       own net, stopped at the SRAM grids
+   * - Partition
+     - TopMetal1
+     - VDD and VSS straps 4 um wide and 6 um apart, in pairs about 58 um
+       apart so that a VDD strap lies on each SRAM column's VDD! zone, from
+       the south edge to the north edge; these are the supply pins
+   * - Top
+     - TopMetal2
+     - Core ring 5 um wide, 5 um apart; straps 5 um wide every 80 um, VDD
+       and VSS 5 um apart, across the whole die
+   * - Top
+     - TopMetal1
+     - Straps 4 um wide and 6 um apart, in pairs about 74 um apart, one
+       pair down the middle of each channel, in the band and the channels
+   * - Top
+     - TopMetal1 stubs
+     - At both ends of each partition strap: south to its rail's side of
+       the ring, north to the first TopMetal2 strap of its rail (56 stubs
+       a rail at the south ends, 40 at the north ends)
+   * - Top
+     - Metal5
+     - Straps 2 um wide, pitch 24 um, over the top's SRAMs
+
+The TopMetal2 lines are 5 um wide and 5 um apart, which meets the kit's
+TM2.bR spacing whichever side of its width threshold a line is taken to be,
+and the project's spacing check measures it on the final layout.
+
 Taps:
 
 - Each rail has six taps on TopMetal2, three on the north edge and three on
@@ -832,7 +873,7 @@ TopMetal2 spacing (the kit's TM2.bR):
 - Two TopMetal2 lines need 5 um between them where one is wider than 5 um
   and they run side by side for more than 50 um. Straps, taps and any ring
   are included.
-- Our TopMetal2 straps are wider than 5 um and run the width of the die, so
+- Our TopMetal2 straps are about 5 um wide and run the width of the die, so
   each TopMetal2 neighbour, VDD to VSS included, is kept at least 5 um away.
 - The technology LEF carries the width rule but not the 50 um run length, so
   we measure the spacing on the final layout ourselves.
