@@ -239,9 +239,11 @@ layout of commit 07774bd.
        the port would be about 9.1 ns, not 8.5 ns.
      - minor
      - The edge is measured from the undelayed clock at the lockup latches,
-       which reopen 10 ns after it, so the insertion up to the latches is
-       common and does not count. From the port the latest group 3
-       flip-flop clocks at 9.80 ns at slow, inside the 10 ns half period.
+       which reopen 10 ns after it, so the insertion up to the latches
+       (2.26 ns at slow) is common and does not count: it delays the
+       falling edge as much. From the port the latest group 3 flip-flop
+       clocks at 9.80 ns at slow without derates and 10.29 ns with the 5%
+       late derate.
      - Stagger check (from the latches); stage summary of the final top
        (from the port).
    * - R20

@@ -136,6 +136,24 @@ reached or the figure was not measured.
      - 0
      - 0
      - 724,216
+   * - Partition, whole run (``sign-off``)
+     - b339a10
+     - GDS, sign-off PASS
+     - +0.608
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 635,368
+   * - Top, whole run (``sign-off``)
+     - b339a10
+     - GDS, sign-off PASS
+     - 0.000 (latch)
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 724,216
    * - Partition, 10 um SRAM halos (``halo-trial``)
      - 32372f3
      - global route
