@@ -8,14 +8,18 @@ floorplan, clocks and budgets in the design plan.
 Block outline and pins
 ----------------------
 
-- ``ddmp_top`` is a rectangle of 3,779.0 x 2,362.1 um at ``LANES`` = 28
-  (placed run of commit 10df444). The outline is not frozen yet.
+- ``ddmp_top`` is a rectangle of 3,875.0 x 2,421.7 um (9.38 mm²) at
+  ``LANES`` = 28, as signed off at commit b339a10.
 - The sample port is on the west edge, the readout port on the east edge,
   and the clocks, resets, ring and test pins on the north edge between the
   SRAMs.
 - Signals use Metal1 to Metal5. The block's supply is on TopMetal2, with
   three taps per rail on the north edge and three on the south edge, at
   about one sixth, one half and five sixths of the width.
+- The GDS holds filler cells but no metal or active fill. The kit's density
+  rules are left to the chip's fill: on the partition alone the density deck
+  reads Activ 33.8% (minimum 35%), Metal1 to Metal5 8.3 to 30.9% (35%) and
+  TopMetal1 12.8% (25%).
 
 Clocks and resets
 -----------------

@@ -101,4 +101,10 @@ Not checked
 -----------
 
 - The sign-off DRC notes that the kit's density rules were not run, since
-  the configuration does not ask for them.
+  the configuration does not ask for them. The layout has no metal or
+  active fill. We ran the density deck once on the partition alone
+  (``signoff run --only drc`` with density on, b339a10's layout): it fails
+  with Activ at 33.8% (minimum 35%), Metal1 to Metal5 at 30.9, 18.3, 20.6,
+  23.3 and 8.3% (35%), TopMetal1 at 12.8% (25%) and no TopMetal2, and the
+  fill-specific rules (M2Fil.h to M5Fil.h, AFil.g) mark the missing fill.
+  The top's density was not run.
