@@ -2,9 +2,9 @@ Sign-off of both levels
 =======================
 
 Both levels end SIGNOFF PASS in whole runs from a clean checkout of commit
-b339a10, with ``../shared`` beside it: ``make part-gds top-gds
-routed-images``, the partition's run with ``--record`` (``-j 6``), then the
-top's with ``--record`` (``-j 8``) against it. The layout is the one of
+b339a10, with the specification's locked limits in place: ``make part-gds
+top-gds routed-images``, the partition's run with ``--record`` (``-j 6``),
+then the top's with ``--record`` (``-j 8``) against it. The layout is the one of
 07774bd, rebuilt from the checkout: both final DEFs are byte for byte those
 of the earlier builds.
 
