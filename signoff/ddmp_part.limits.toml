@@ -34,3 +34,9 @@ uncertainty_ns = [0.05, 0.23]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# OUTLINE
+# Cells at 62% of the core left after the SRAMs and their halos, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 1761000

@@ -74,3 +74,9 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_reflections"
 min = 3
+
+# OUTLINE
+# Partitions at 62%, four along the south edge, whole outline 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 9430000
