@@ -69,9 +69,12 @@ $(STAMPS)/%.sha256: $$($$*_INPUTS) stamp-check
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $* changed"; fi
 
 # SETTINGS
-# Every stage reads the level's variables, so each stamp holds these files.
-PART_SETTINGS = flow/common.mk flow/design.mk flow/ddmp_part/config.mk
-TOP_SETTINGS = flow/common.mk flow/design.mk flow/ddmp_top/config.mk
+# Every stage reads the level's variables and writes out its constraints, so
+# each stamp holds these files and the level's constraint files. A stage's
+# SDC is written from what the stage read, so a constraint that changes
+# nothing else must still rerun the stages after it.
+PART_SETTINGS = flow/common.mk flow/design.mk flow/ddmp_part/config.mk $(sort $(wildcard sdc/ddmp_part/*))
+TOP_SETTINGS = flow/common.mk flow/design.mk flow/ddmp_top/config.mk $(sort $(wildcard sdc/ddmp_top/*))
 
 # SYNTHESIS
 PART_synth_INPUTS = $(PART_JSON) $(call design_files,$(PART_JSON)) $(PART_SDC) $(wildcard $(dir $(PART_SDC))*.tcl) \
