@@ -12,7 +12,7 @@ FLAT_STAGE ?= 6_final
 # Stagger limits (design plan, section Stagger)
 STAGGER_LATEST_NS = 8.5
 STAGGER_GAP_NS = 1.0
-STAGGER_SHARE = 0.30
+STAGGER_SHARE = 0.27
 
 FLAT_OUT = $(CHECK_OUT)/flat_timing
 STAGGER_OUT = $(CHECK_OUT)/stagger
@@ -144,3 +144,87 @@ check-stagger-selftest: $(FLAT_OUT)/ddmp_top.libraries flat-top-views
 	! $(PYTHON) scripts/stagger_check.py --dir $(STAGGER_SELFTEST)/no_latch --corners slow $(STAGGER_LIMITS)
 	grep -q '^FAIL stagger slow: no lockup latch clock pin' $(STAGGER_SELFTEST)/no_latch/summary.txt
 	@echo "PASS stagger self-test: the late clock and the made-up tables failed"
+
+# CLOCK SLEW
+# The slew at every pin of the clock network, in sessions like those of the
+# flat timing: the partition alone and the top linked with the partitions.
+# The limit is the one that the constraints set on clock paths (design
+# plan, section Clock slew).
+CLOCK_SLEW_NS = 0.20
+CLOCK_SLEW_MODES = $(FLAT_MODES)
+CLOCK_SLEW_CORNERS = slow fast
+CLOCK_SLEW_OUT = $(CHECK_OUT)/clock_slew
+
+# $(1) level, $(2) its timing settings, $(3) output folder, $(4) modes,
+# $(5) corners
+define clock_slew_sessions
+	mkdir -p $(3)
+	rm -f $(3)/*.slews $(3)/*.slews.part
+	for mode in $(4); do for corner in $(5); do \
+	  echo "clock slew $(1) $$mode $$corner"; \
+	  THREADS=$(THREADS) CORNER=$$corner SDC=sdc/$(1)/$$mode.sdc LIB_SETTINGS=$(FLAT_OUT)/$(1).libraries REPORT_DIR=$(3) \
+	    $(2) $(TIMING_RUN) scripts/clock_slew.tcl > $(3)/$${mode}_$$corner.log 2>&1 \
+	    || tail -3 $(3)/$${mode}_$$corner.log; \
+	done; done
+endef
+CLOCK_SLEW_JUDGE = $(PYTHON) scripts/check_clock_slew.py --limit-ns $(CLOCK_SLEW_NS)
+
+.PHONY: check-clock-slew check-clock-slew-part check-clock-slew-top check-clock-slew-selftest
+
+check-clock-slew: check-clock-slew-part check-clock-slew-top
+
+check-clock-slew-part: $(FLAT_OUT)/ddmp_part.libraries
+	$(call clock_slew_sessions,ddmp_part,$(FLAT_PART_TIMING),$(CLOCK_SLEW_OUT)/ddmp_part,$(CLOCK_SLEW_MODES),$(CLOCK_SLEW_CORNERS))
+	$(CLOCK_SLEW_JUDGE) --dir $(CLOCK_SLEW_OUT)/ddmp_part --level ddmp_part --modes $(CLOCK_SLEW_MODES) \
+	  --corners $(CLOCK_SLEW_CORNERS) --sdc $(addprefix sdc/ddmp_part/,$(addsuffix .sdc,$(CLOCK_SLEW_MODES))) \
+	  --inputs $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef
+
+check-clock-slew-top: $(FLAT_OUT)/ddmp_top.libraries flat-top-views
+	$(call clock_slew_sessions,ddmp_top,$(FLAT_TOP_TIMING),$(CLOCK_SLEW_OUT)/ddmp_top,$(CLOCK_SLEW_MODES),$(CLOCK_SLEW_CORNERS))
+	$(CLOCK_SLEW_JUDGE) --dir $(CLOCK_SLEW_OUT)/ddmp_top --level ddmp_top --modes $(CLOCK_SLEW_MODES) \
+	  --corners $(CLOCK_SLEW_CORNERS) --sdc $(addprefix sdc/ddmp_top/,$(addsuffix .sdc,$(CLOCK_SLEW_MODES))) \
+	  --inputs $(FLAT_INPUTS)
+
+# The self-test times the partition in func at slow with 0.3 pF on the
+# output of one clock gate, far more than a clock gate can drive within the
+# limit. The judge then gets made-up tables: one pin over the limit, a mode
+# without a table, an empty table, a slew the timer left unset, a table
+# without register clock pins, and constraints with another limit. A sound
+# table must pass first, so that each failure is its fault's own.
+CLOCK_SLEW_SELFTEST = $(CLOCK_SLEW_OUT)/selftest
+CLOCK_SLEW_MADE_UP = '\# pin cell kind clocks rise_ns fall_ns' 'clk port port clk 0.0500 0.0400' \
+                     'clkbuf_1/A sg13g2_buf_2 buffer clk 0.0900 0.0800' 'clkbuf_1/X sg13g2_buf_2 buffer clk 0.1000 0.0900' \
+                     'flop_1/CLK sg13g2_sdfrbpq_1 register clk 0.1000 0.0900'
+CLOCK_SLEW_FAULTS = over missing empty unset no_register other_limit
+
+check-clock-slew-selftest: $(FLAT_OUT)/ddmp_part.libraries
+	mkdir -p $(CLOCK_SLEW_SELFTEST)
+	echo 'set_load 0.3 [get_nets -of_objects [get_pins u_accumulate_gate.u_gate/GCLK]]' > $(CLOCK_SLEW_SELFTEST)/load.sdc
+	$(call clock_slew_sessions,ddmp_part,$(FLAT_PART_TIMING) EXTRA_SDC=$(CLOCK_SLEW_SELFTEST)/load.sdc,$(CLOCK_SLEW_SELFTEST)/loaded,func,slow)
+	! $(CLOCK_SLEW_JUDGE) --dir $(CLOCK_SLEW_SELFTEST)/loaded --level ddmp_part --modes func --corners slow
+	grep -q '^FAIL ddmp_part func slow: .* pins over .* u_accumulate_gate.u_gate/GCLK' $(CLOCK_SLEW_SELFTEST)/loaded/summary.txt
+	for fault in sound $(CLOCK_SLEW_FAULTS); do \
+	  mkdir -p $(CLOCK_SLEW_SELFTEST)/$$fault && rm -f $(CLOCK_SLEW_SELFTEST)/$$fault/*.slews || exit 1; \
+	  printf '%s\n' $(CLOCK_SLEW_MADE_UP) > $(CLOCK_SLEW_SELFTEST)/$$fault/func_slow.slews; \
+	done
+	sed -i 's/^\(clkbuf_1\/X .*\) 0.0900$$/\1 '"$$(awk 'BEGIN { print $(CLOCK_SLEW_NS) + 0.001 }')"'/' \
+	  $(CLOCK_SLEW_SELFTEST)/over/func_slow.slews
+	sed -i '/^[^#]/d' $(CLOCK_SLEW_SELFTEST)/empty/func_slow.slews
+	sed -i 's/^\(flop_1\/CLK .*\) 0.0900$$/\1 none/' $(CLOCK_SLEW_SELFTEST)/unset/func_slow.slews
+	sed -i '/ register /d' $(CLOCK_SLEW_SELFTEST)/no_register/func_slow.slews
+	echo 'set_max_transition -clock_path 9.9 [all_clocks]' > $(CLOCK_SLEW_SELFTEST)/other_limit/limit.sdc
+	$(CLOCK_SLEW_JUDGE) --dir $(CLOCK_SLEW_SELFTEST)/sound --level made_up --modes func --corners slow
+	! $(CLOCK_SLEW_JUDGE) --dir $(CLOCK_SLEW_SELFTEST)/over --level made_up --modes func --corners slow
+	grep -q '^FAIL made_up func slow: 1 of 4 pins over .* clkbuf_1/X' $(CLOCK_SLEW_SELFTEST)/over/summary.txt
+	! $(CLOCK_SLEW_JUDGE) --dir $(CLOCK_SLEW_SELFTEST)/missing --level made_up --modes func bist --corners slow
+	grep -q '^FAIL made_up bist slow: no measurement' $(CLOCK_SLEW_SELFTEST)/missing/summary.txt
+	! $(CLOCK_SLEW_JUDGE) --dir $(CLOCK_SLEW_SELFTEST)/empty --level made_up --modes func --corners slow
+	grep -q '^FAIL made_up func slow: func_slow.slews: no pins' $(CLOCK_SLEW_SELFTEST)/empty/summary.txt
+	! $(CLOCK_SLEW_JUDGE) --dir $(CLOCK_SLEW_SELFTEST)/unset --level made_up --modes func --corners slow
+	grep -q '^FAIL made_up func slow: func_slow.slews:5: unparsed line' $(CLOCK_SLEW_SELFTEST)/unset/summary.txt
+	! $(CLOCK_SLEW_JUDGE) --dir $(CLOCK_SLEW_SELFTEST)/no_register --level made_up --modes func --corners slow
+	grep -q '^FAIL made_up func slow: .* no register clock pin' $(CLOCK_SLEW_SELFTEST)/no_register/summary.txt
+	! $(CLOCK_SLEW_JUDGE) --dir $(CLOCK_SLEW_SELFTEST)/other_limit --level made_up --modes func --corners slow \
+	  --sdc $(CLOCK_SLEW_SELFTEST)/other_limit/limit.sdc
+	grep -q '^FAIL made_up constraints: clock-path limit 9.900 ns differs' $(CLOCK_SLEW_SELFTEST)/other_limit/summary.txt
+	@echo "PASS clock slew self-test: the loaded clock gate and every faulty table failed"

@@ -25,6 +25,12 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# CLOCK SLEW
+# Clock edges of at most 0.2 ns keep every SRAM clock pin inside its
+# characterized range at every corner and the SRAM hold figures of the plan
+# valid (design plan, section Clock slew).
+set_max_transition -clock_path 0.20 [all_clocks]
+
 # DRIVE AND LOAD
 # Each input is driven by a buffer at the top, and each output sees the top's
 # wire and buffer.
