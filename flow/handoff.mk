@@ -1,24 +1,52 @@
 # HAND-OFF VIEWS
 # Each level's routed database gives the views that a level above, or the
-# next team, builds on: GDS, LEF, netlist, the functional SDC, and Liberty
-# and SPEF for each corner. Liberty is written in a session of its own for
-# each corner, since a session with several corners gives every view the
-# slow corner's clock-to-output. It is written from the SDC without the
-# set_driving_cell lines, whose delay would otherwise go into every arc.
+# next team, builds on: GDS, LEF, netlist, the functional SDC and the SDC
+# of every mode, and Liberty and SPEF for each corner. Liberty is written in
+# a session of its own for each corner, since a session with several
+# corners gives every view the slow corner's clock-to-output. It is written
+# from the SDC without the set_driving_cell lines, whose delay would
+# otherwise go into every arc.
+#
+# The reports beside them: timing of every mode at slow and fast, the top
+# flat with the partitions' netlists, the scan chains of each level as
+# traced on the final layout, the stagger groups, and static IR of every
+# mode. The stagger and IR reports take the outputs of their project checks,
+# which run again first where the final layout is newer. A manifest lists
+# every file with its checksum, the commit and the run.
 HANDOFF = $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func bist capture shift
+HANDOFF_TIMING_CORNERS = slow fast
+HANDOFF_SESSIONS ?= 4
+HANDOFF_THREADS ?= 3
+HANDOFF_EXCERPTS ?= runs/excerpts/handoff
 
-.PHONY: handoff handoff-part handoff-top
-handoff: handoff-part handoff-top
+.PHONY: handoff handoff-views handoff-part handoff-top handoff-excerpts
+
+# Sessions run side by side, HANDOFF_SESSIONS at a time.
+handoff:
+	$(MAKE) --no-print-directory -j$(HANDOFF_SESSIONS) handoff-views
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --build $(BUILD_DIR) --goals "$(or $(MAKECMDGOALS),handoff)" \
+	  --layout $(PART_WORK)/final/ddmp_part.def --layout $(TOP_WORK)/final/ddmp_top.def
+
+handoff-views: handoff-part handoff-top $(HANDOFF)/scan_stagger.rpt $(HANDOFF)/ir_static.rpt
+
+# 0 when an output of $(1) is missing or older than an input of $(2)
+handoff_stale = ( for output in $(1); do [ -s $$output ] || exit 0; \
+                  for input in $(2); do [ $$output -nt $$input ] || exit 0; done; done; exit 1 )
 
 # $(1) level, $(2) design name, $(3) target suffix, $(4) views that the
-# level's timing reads, $(5) settings that point the flow at them
+# level's timing reads, $(5) settings that point the flow at them, $(6) the
+# flat timing settings of the level, $(7) other files that they name
 define handoff
 $(1)_HANDOFF = $$(HANDOFF)/$(2)
-$(1)_HANDOFF_FILES = $$(addprefix $$($(1)_HANDOFF)/$(2),.gds .lef .v .sdc \
+$(1)_HANDOFF_FILES = $$(addprefix $$($(1)_HANDOFF)/$(2),.gds .lef .v .sdc $$(HANDOFF_MODES:%=_%.sdc) _scan_chains.tsv \
                        $$(foreach corner,$$(HANDOFF_CORNERS),_$$(corner).lib _$$(corner).spef))
+$(1)_HANDOFF_TIMING = $$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(HANDOFF_TIMING_CORNERS), \
+                        $$($(1)_HANDOFF)/timing/$(2)_$$(mode)_$$(corner).rpt))
+$(1)_HANDOFF_SDC_FILES = $$(wildcard $$(dir $$($(1)_SDC))*.sdc $$(dir $$($(1)_SDC))*.tcl)
 
-handoff-$(3): $$($(1)_HANDOFF_FILES)
+handoff-$(3): $$($(1)_HANDOFF_FILES) $$($(1)_HANDOFF)/timing/$(2)_timing_summary.rpt
 
 $$($(1)_HANDOFF)/$(2).gds: $$($(1)_WORK)/final/$(2).gds
 	mkdir -p $$(@D)
@@ -36,14 +64,82 @@ $$($(1)_HANDOFF)/$(2).sdc: $$($(1)_WORK)/final/$(2).def
 $$($(1)_HANDOFF)/$(2)_%.lib $$($(1)_HANDOFF)/$(2)_%.spef: $$($(1)_WORK)/final/$(2).def flow/handoff.tcl flow/corner_spef.tcl $(4)
 	mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $$($(1)_RESULTS)/6_final.sdc > $$($(1)_RESULTS)/handoff_$$*.sdc
-	$$($(1)_ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$* CORNERS=$$* $(5) \
+	$$($(1)_ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$* CORNERS=$$* $(5) NUM_CORES=$$(HANDOFF_THREADS) \
 	  HANDOFF_DIR=$$(abspath $$(@D)) HANDOFF_SDC=handoff_$$*.sdc > $$($(1)_WORK)/handoff_$$*.log 2>&1 \
 	  || { tail -30 $$($(1)_WORK)/handoff_$$*.log; exit 1; }
 	test -s $$($(1)_HANDOFF)/$(2)_$$*.lib
 
 $$($(1)_HANDOFF)/$(2).lef: $$($(1)_HANDOFF)/$(2)_slow.lib
+
+# MODE CONSTRAINTS
+$$($(1)_HANDOFF)/$(2)_%.sdc: $$($(1)_WORK)/final/$(2).def scripts/handoff_sdc.tcl flow/timing_modes.tcl $$($(1)_HANDOFF_SDC_FILES)
+	mkdir -p $$(@D)
+	$$($(1)_ORFS) run RUN_SCRIPT=scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$* NUM_CORES=$$(HANDOFF_THREADS) \
+	  HANDOFF_MODE=$$* HANDOFF_SDC_OUT=$$(abspath $$@).new > $$($(1)_WORK)/handoff_sdc_$$*.log 2>&1 \
+	  || { tail -30 $$($(1)_WORK)/handoff_sdc_$$*.log; exit 1; }
+	grep -q '^create_clock' $$@.new
+	mv $$@.new $$@
+
+# SCAN CHAINS
+$$($(1)_HANDOFF)/$(2)_scan_chains.tsv: $$($(1)_WORK)/final/$(2).def scripts/handoff_chains.tcl
+	mkdir -p $$(@D)
+	$$($(1)_ORFS) run RUN_SCRIPT=scripts/handoff_chains.tcl RUN_LOG_NAME_STEM=handoff_chains NUM_CORES=$$(HANDOFF_THREADS) \
+	  HANDOFF_CHAINS=$$(abspath $$@).new > $$($(1)_WORK)/handoff_chains.log 2>&1 \
+	  || { tail -30 $$($(1)_WORK)/handoff_chains.log; exit 1; }
+	mv $$@.new $$@
+
+# TIMING
+# One session of the flat timing's own linking for each mode and corner,
+# on the hand-off SPEF of that corner. A session that fails leaves no
+# report, and the summary then fails.
+$$($(1)_HANDOFF)/timing/$(2)_%.rpt: $$($(1)_WORK)/final/$(2).def $$($(1)_HANDOFF)/$(2)_slow.spef $$($(1)_HANDOFF)/$(2)_fast.spef \
+    $$$$(FLAT_OUT)/$(2).libraries scripts/handoff_timing.tcl scripts/flat_design.tcl $$($(1)_HANDOFF_SDC_FILES) $(7)
+	mkdir -p $$(@D) $$($(1)_WORK)/handoff_timing
+	rm -f $$@
+	mode=$$(word 1,$$(subst _, ,$$*)); corner=$$(word 2,$$(subst _, ,$$*)); \
+	THREADS=$$(HANDOFF_THREADS) CORNER=$$$$corner SDC=$$(dir $$($(1)_SDC))$$$$mode.sdc LIB_SETTINGS=$$(FLAT_OUT)/$(2).libraries \
+	  $(6) HANDOFF_REPORT=$$@.new $$(TIMING_RUN) scripts/handoff_timing.tcl > $$($(1)_WORK)/handoff_timing/$$*.log 2>&1 \
+	  || { tail -30 $$($(1)_WORK)/handoff_timing/$$*.log; exit 1; }
+	mv $$@.new $$@
+
+$$($(1)_HANDOFF)/timing/$(2)_timing_summary.rpt: $$($(1)_HANDOFF_TIMING) scripts/handoff_summary.py
+	$$(PYTHON) scripts/handoff_summary.py --design $(2) --modes $$(HANDOFF_MODES) --corners $$(HANDOFF_TIMING_CORNERS) \
+	  --dir $$(@D) --out $$@
 endef
 
-$(eval $(call handoff,PART,ddmp_part,part))
-# The top is timed with the routed partition's own hand-off Liberty.
-$(eval $(call handoff,TOP,ddmp_top,top,$$(PART_HANDOFF)/ddmp_part_%.lib,HARD_BLOCK_VIEWS=$$(PART_HANDOFF)/ddmp_part))
+$(eval $(call handoff,PART,ddmp_part,part,,,$$(FLAT_PART_TIMING) SPEF=$$(PART_HANDOFF)/ddmp_part_$$$$corner.spef))
+# The top is timed with the routed partition's own hand-off Liberty, and
+# flat with the partition's netlist and hand-off SPEF.
+$(eval $(call handoff,TOP,ddmp_top,top,$$(PART_HANDOFF)/ddmp_part_%.lib,HARD_BLOCK_VIEWS=$$(PART_HANDOFF)/ddmp_part,$$(FLAT_TOP_TIMING) \
+  NETLIST=$$(TOP_RESULTS)/6_final.v SPEF=$$(TOP_HANDOFF)/ddmp_top_$$$$corner.spef BLOCK_SPEF=$$(PART_HANDOFF)/ddmp_part_$$$$corner.spef, \
+  $$(PART_HANDOFF)/ddmp_part_slow.spef $$(PART_HANDOFF)/ddmp_part_fast.spef $$(PART_RESULTS)/6_final.v))
+
+# STAGGER AND CHAINS
+STAGGER_FLOPS = $(STAGGER_CORNERS:%=$(STAGGER_OUT)/%.flops)
+HANDOFF_FLAT_INPUTS = $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+                      scripts/stagger.tcl scripts/flat_design.tcl sdc/ddmp_top/shift.sdc
+
+$(HANDOFF)/scan_stagger.rpt: $(PART_HANDOFF)/ddmp_part_scan_chains.tsv $(TOP_HANDOFF)/ddmp_top_scan_chains.tsv scripts/handoff_scan.py
+	if $(call handoff_stale,$(STAGGER_FLOPS),$(HANDOFF_FLAT_INPUTS)); then \
+	  $(MAKE) --no-print-directory check-stagger || echo "stagger check failed, see $(STAGGER_OUT)/summary.txt"; \
+	fi
+	$(PYTHON) scripts/handoff_scan.py --top $(TOP_HANDOFF)/ddmp_top_scan_chains.tsv \
+	  --partition $(PART_HANDOFF)/ddmp_part_scan_chains.tsv --stagger $(STAGGER_OUT) --corners $(STAGGER_CORNERS) \
+	  --verdict $(STAGGER_OUT)/summary.txt --out $@
+
+# STATIC IR
+HANDOFF_IR_INPUTS = $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.odb \
+                    $(TOP_RESULTS)/6_final.spef scripts/ir_mode.tcl
+
+$(HANDOFF)/ir_static.rpt: $(PART_WORK)/final/ddmp_part.def $(TOP_WORK)/final/ddmp_top.def scripts/handoff_ir.py
+	if $(call handoff_stale,$(IR_OUT)/report.txt,$(HANDOFF_IR_INPUTS)); then \
+	  $(MAKE) --no-print-directory check-ir-modes || echo "IR check failed, see $(IR_OUT)/report.txt"; \
+	fi
+	$(PYTHON) scripts/handoff_ir.py --top ddmp_top $(IR_OUT)/ddmp_top --partition ddmp_part $(IR_OUT)/ddmp_part \
+	  --modes $(IR_MODES) --supply-v $(IR_SUPPLY_V) --verdict $(IR_OUT)/report.txt --out $@
+
+# EXCERPTS
+# A few lines of each report, with the commit and build, for the run
+# records. Nothing is rebuilt here.
+handoff-excerpts:
+	$(PYTHON) scripts/handoff_excerpts.py --folder $(HANDOFF) --out $(HANDOFF_EXCERPTS)
