@@ -12,7 +12,7 @@ include flow/handoff.mk
 SIGNOFF = signoff
 CHECK_OUT = $(BUILD_DIR)/checks
 
-.PHONY: all model test-model check-cases bench coverage mutants early check-floorplan check-floorplan-selftest check-slack check-routed check-slack-selftest equivalence ci signoff clean
+.PHONY: all model test-model check-cases bench coverage mutants early check-floorplan check-floorplan-selftest check-slack check-routed check-slack-selftest equivalence ci signoff release clean
 
 all: part-place top-place
 
@@ -40,6 +40,7 @@ coverage:
 	$(SIGNOFF) run signoff/ddmp_top.toml --only coverage -j $(THREADS) --out $(CHECK_OUT)/coverage_top
 
 mutants:
+	$(SIGNOFF) run signoff/ddmp_part.toml --only mutants -j $(THREADS) --out $(CHECK_OUT)/mutants_part
 	$(SIGNOFF) run signoff/ddmp_top.toml --only mutants -j $(THREADS) --out $(CHECK_OUT)/mutants_top
 
 # CONSTRAINTS BEFORE ROUTING
@@ -108,27 +109,42 @@ ci: tools-check
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on the partition and then on the
-# top, which reads the partition's run in build/signoff/ddmp_part, and the
-# project's checks of the targets that the command does not measure. Every
-# step runs, and the target fails if any of them failed.
+# top, which reads the partition's run in build/signoff/ddmp_part, the
+# project's checks of the targets that the command does not measure, and the
+# hand-off views, whose reports reuse the checks' sessions. Every step runs,
+# and the target fails if any of them failed. The whole runs renew
+# runs/signoff.csv; RECORD= leaves it as it is.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
-SIGNOFF_CHECKS = check-routed check-flat-timing check-stagger check-hold-area check-utilization \
-                 check-tm2-spacing check-ir-modes gatesim
+SIGNOFF_CHECKS = check-routed check-flat-timing check-stagger check-clock-slew check-hold-area check-utilization \
+                 check-tm2-spacing check-ir-modes check-icl gatesim
+RECORD ?= --record
 
-signoff: part-gds top-gds handoff
+signoff: part-gds top-gds
 	status=0; \
-	$(SIGNOFF) run signoff/ddmp_part.toml -D build=$(BUILD_DIR) -j $(THREADS) --out $(SIGNOFF_OUT)/ddmp_part || status=1; \
-	$(SIGNOFF) run signoff/ddmp_top.toml -D build=$(BUILD_DIR) -j $(THREADS) --out $(SIGNOFF_OUT)/ddmp_top || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
+	$(SIGNOFF) run signoff/ddmp_part.toml -D build=$(BUILD_DIR) -j $(THREADS) $(RECORD) --out $(SIGNOFF_OUT)/ddmp_part || status=1; \
+	$(SIGNOFF) run signoff/ddmp_top.toml -D build=$(BUILD_DIR) -j $(THREADS) $(RECORD) --out $(SIGNOFF_OUT)/ddmp_top || status=1; \
+	for check in $(SIGNOFF_CHECKS) handoff; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
 	done; \
+	exit $$status
+
+# RELEASE
+# The release bars of the sign-off command at both levels, on the views that
+# make signoff built; nothing may be open.
+release:
+	status=0; \
+	$(SIGNOFF) run signoff/ddmp_part.toml -D build=$(BUILD_DIR) -j $(THREADS) --release --out $(SIGNOFF_OUT)/release_ddmp_part || status=1; \
+	$(SIGNOFF) run signoff/ddmp_top.toml -D build=$(BUILD_DIR) -j $(THREADS) --release --out $(SIGNOFF_OUT)/release_ddmp_top || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)/ddmp_part $(BUILD_DIR)/ddmp_top $(BUILD_DIR)/stamps $(CHECK_OUT)
 
-# FLAT TIMING AND STAGGER
+# FLAT TIMING, STAGGER AND CLOCK SLEW
 include scripts/checks.mk
+
+# RING DESCRIPTION AGAINST THE RTL
+include scripts/icl.mk
 
 # PHYSICAL CHECKS
 include scripts/physical.mk

@@ -34,6 +34,7 @@ step cases-current make check-cases
 step bench make bench
 step coverage make coverage
 step bench-four-state make sim-bench
+step ring-description make check-icl-selftest check-icl
 step mutants make mutants
 
 # LAYOUT CHECKS
