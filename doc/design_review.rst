@@ -11,7 +11,10 @@ R7 come from the first round and R8 to R13 from the second. Rows R14 to R22
 come from a third round on the changes made during layout (outline sizing,
 halos, supply grid, stagger trim cells, the ring in test mode), worked
 against the plan as it then stood; figures marked as built come from the
-layout of commit 07774bd.
+layout of commit 07774bd. Row R23 is the reading of the signed-off layout
+that led to the new assignment of the top's units to stagger groups, and
+rows R24 to R32 come from a fourth round on that assignment, the split ring
+clocks and the clock slew limit.
 
 .. list-table::
    :header-rows: 1
@@ -251,10 +254,11 @@ layout of commit 07774bd.
        flip-flops (29%, 310 under the limit), and one top chain per group
        makes group 1's top chain 2,100 to 2,600 flip-flops long, not 1,650.
      - minor
-     - No change to the chain count. As built the largest group share is
-       29.5%, and the top chains of groups 0 to 3 hold 620, 3,121, 3,333
+     - No change to the chain count. As built the largest group share was
+       29.5%, and the top chains of groups 0 to 3 held 620, 3,121, 3,333
        and 360 flip-flops against 1,565 or 1,566 in each partition chain,
-       so a load takes 3,333 shift cycles (67 us at 50 MHz).
+       so a load took 3,333 shift cycles (67 us at 50 MHz). The top's units
+       were later assigned anew (R23).
      - Stagger check (group shares); scan chain report; scan shift
        simulation through every chain.
    * - R21
@@ -275,3 +279,108 @@ layout of commit 07774bd.
        while both clocks are low.
      - Testbench run ``ring``, which enters and leaves test mode with both
        clocks low.
+   * - R23
+     - As built at b339a10 the groups held 21.2, 28.9, 29.5 and 20.4% of the
+       flip-flops, so an ECO of about 160 flip-flops in group 2 breaks the
+       30% limit, and the top's chain of group 2 (3,333) made a load twice
+       an even split (1,624).
+     - major
+     - The top's units are assigned to the four group clocks by their
+       measured flip-flop counts, with the ring split between two test-mode
+       clocks and the scheduler's configuration bank on a clock of its own
+       (plan, sections Clocks and modes and Chains). Each group is held to
+       27% and each chain to 1,950.
+     - Stagger check (shares, 27%); floorplan check (chain length,
+       1,950); gate-level shift through all 20 chains; flat timing in
+       shift and capture.
+   * - R24
+     - The plan gave the ports' budgets in functional use only. In shift
+       the readout and ring ports lead to or from delayed groups, and the
+       reference for each was not stated.
+     - major
+     - The plan states the reference of each port in capture (``clk``) and
+       in shift (the mean clock arrival of the group behind the port, the
+       undelayed clock for the scan ports), as the constraints apply it.
+     - Sign-off port budgets in capture and shift; flat timing in both
+       modes.
+   * - R25
+     - Transfers between groups share no clock path below the group muxes,
+       so the 5% derate on the whole tree comes off their hold slack (about
+       0.1 ns at fast, 0.2 ns at slow). The plan listed one wide transfer
+       and gave no estimate of the hold cells against the top's own 2%.
+     - major
+     - The plan lists the wide transfers that stay between groups and keeps
+       the others inside one group. Hold is repaired to zero after the tree
+       and closed on the routed layout, where the extraction is close to
+       sign-off's.
+     - Hold-area check on the final top; sign-off hold in every mode at
+       both corners.
+   * - R26
+     - With ``test_mode`` high, ``scan_en`` low and ``scan_stagger`` high
+       (a capture or a ring access with the stagger left on), a later group
+       clocks up to 4.9 ns after an earlier one at slow, so a transfer or a
+       ring bit from an earlier group into a later one is taken from the
+       same edge. No timed mode covers this state.
+     - major
+     - The interface specification and the integration notes allow
+       ``scan_stagger`` high only while ``scan_en`` is high, and ring
+       access in test mode with ``scan_stagger`` low. The design does not
+       enforce it: the stagger select is ``scan_stagger`` alone.
+     - Not covered by a run. The RTL testbench also reads the ring in test
+       mode with ``scan_stagger`` high, which in zero-delay RTL shows only
+       that the group clocks pass edges.
+   * - R27
+     - The ring's segments in groups 1 and 3 are clocked through a ring mux
+       after their group mux, which adds a cell to group 3's latest edge
+       (8.03 ns of 8.5 as built at b339a10). "1 ns apart" was not defined.
+     - major
+     - The gap is defined on the groups' mean clock arrivals at fast. The
+       tree builder balances the ring's segments with their group, and the
+       stagger check counts them with it.
+     - Stagger check at slow, typical and fast.
+   * - R28
+     - The top's memory BIST engines run in group 0 but drive the BIST
+       inputs of the code store (group 2) and the FIFO (group 3), where the
+       SRAMs need 0.85 to 1.11 ns of hold at slow.
+     - minor
+     - No change: the engines stay together with the sample buffers. The
+       hold into the SRAMs' BIST pins is repaired and signed off in the
+       ``bist`` mode.
+     - Sign-off hold in ``bist`` at both corners; hold-area check.
+   * - R29
+     - With the top's ring on the group 1 and group 3 clocks in test mode,
+       ``test_mode`` changing a few nanoseconds after ``clk`` falls can cut
+       a pulse of the delayed group 3 clock at its ring mux.
+     - minor
+     - ``test_mode`` may change only with both clocks low and the group
+       clocks settled low: ``scan_stagger`` low, or one shift period after
+       the last falling edge of ``clk``.
+     - Not covered by a run: the rule is stated for the tester in the
+       interface specification and the integration notes.
+   * - R30
+     - The chain limit of 1,950 had no stated basis, the share had to be
+       traced through the ring muxes in test mode, and two rows of the
+       assignment table did not add up.
+     - minor
+     - 1,950 is 1.2 times an even split over 20 chains (1,624). Shares are
+       taken in shift mode, through the muxes as they select there. The
+       table is the stitched netlist's.
+     - Stagger check (shares in shift mode); scan chain report.
+   * - R31
+     - The clock slew derivation claimed that a 0.35 ns edge would take the
+       SRAM clock lead's hold margin, which has no derate in it, and left out
+       the muxes and delay cells, which drive like a ``sg13g2_buf_1``.
+     - minor
+     - The derivation rests on the SRAM's characterized range and the cells'
+       tables, and states that muxes and delay cells each drive one nearby
+       cell and that the check reads nominal RC.
+     - Clock-slew check at every mode and corner; sign-off hold into the
+       SRAMs.
+   * - R32
+     - The lockup latches reopen at the falling edge, so the shift clock's
+       high time, not only its period, bounds group 3. No minimum high time
+       was given.
+     - minor
+     - The integration notes ask for a high time of at least 9 ns, against
+       group 3's latest edge of about 8.3 ns after the latches at slow.
+     - Stagger check (group 3 after the latches at slow).

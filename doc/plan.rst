@@ -509,6 +509,12 @@ We therefore clock the SRAMs early:
   about 1.9 ns at slow instead of about 0.95 ns.
 - Hold on the read data is safe, because the shortest read (1.85 ns at
   fast) is far longer than the lead.
+- The lead is built by moving each SRAM's clock pins up the tree. A move
+  that would take the clock slew of the net above past 0.18 ns at
+  placement is not made (the limit is 0.2 ns, section Clock slew, and
+  routing adds to the estimate). An SRAM on a long tree net then keeps a
+  shorter lead, and the hold repair covers its inputs. In the partition as
+  built the leads are 0.46 to 0.88 ns at slow.
 
 Clocks and modes
 ----------------
@@ -555,11 +561,17 @@ own, defined at the output of its stagger mux.
      - All three
 
 - Ring clock muxes select ``clk`` while ``test_mode`` is high, at the top and
-  in each partition, so that all flip-flops are scanned from ``clk``. At the
-  top the mux takes the clock of group 1, so the ring segments of the top
-  (about 1,700 flip-flops, estimate) join group 1. The ring logic is
-  therefore placed above partition 1, near the ring pins, and the share of
-  group 1 is the one to watch (see the scan plan).
+  in each partition, so that all flip-flops are scanned from ``clk``. The
+  ring-side registers of the top's ring are about 1,810 flip-flops, more than
+  one group's top chain can take beside the group's own stream and readout
+  registers. The top therefore has two ring clock muxes. In test mode the
+  configuration SIB and segment with its holding register take the clock of
+  group 1, and the E1, status and BIST SIBs and segments with the ring side of
+  the status snapshot take the clock of group 3. In functional use both pass
+  ``ring_clk``, so the ring is one clock domain there. The core end of each
+  transfer runs in the group of its ring side where it fits: the
+  configuration's in group 1, the status snapshot's in group 3, and the E1
+  word's in group 2 beside the code store (see the scan plan).
 - Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with their test
   enable on ``scan_en``. Among others they gate the lanes, the dump
   registers, the record buffer, the configuration and status registers, and
@@ -590,6 +602,134 @@ own, defined at the output of its stagger mux.
 The readout port is the tight one. The output stage drives data and valid
 from registers at the east edge and registers ready, so neither the FIFO nor
 the arbiter is on a port path.
+
+In the scan modes every port is timed on the 20 ns clock with half a period
+outside. In capture all groups clock together on ``clk``, so every port
+counts from ``clk``. In shift each port counts from the mean clock arrival
+of the group behind it: the sample port from group 0, the ring inputs from
+group 1 (the top's configuration segment), ``ring_so`` and the readout port
+from group 3 (partition 3 and the output stage beside the FIFO), and the
+scan ports from the undelayed clock, on which the lockup latches and
+retiming flip-flops run. Hold from the ring inputs into the segments of
+later groups is not checked in shift, for the reason given for the paths
+between groups (section Crossing between groups).
+
+Clock slew
+~~~~~~~~~~
+
+Every pin of the clock network is held to 0.20 ns of transition, in all four
+modes, at every corner and at both levels. The constraints set it once for
+all clocks, next to the margins:
+
+.. code-block:: tcl
+
+   set_max_transition -clock_path 0.20 [all_clocks]
+
+Without it a clock pin would be held only to the library's data limit of
+2.5 ns. Slow clock edges add OCV and move the falling edge on which the
+lockup latches open. An edge beyond the SRAM's characterized range makes the
+timer extrapolate.
+
+The value comes from the SRAM Liberty and the tree's cells at slow:
+
+- The SRAMs characterize their clock pins up to 0.5952 ns at slow, 0.476 ns
+  at typical and 0.38 ns at fast (``max_transition`` and the last table
+  index). One limit serves every corner, so the fast range counts.
+- SRAM input hold grows with clock slew, by about 0.9 ns per ns at slow.
+  ``A_ADDR`` of the 512x64 needs 0.94 ns at a clock slew of 0.107 ns,
+  1.02 ns at 0.192 ns and 1.16 ns at 0.350 ns. The hold figures in section
+  SRAM clock lead were read at clock slews up to 0.19 ns, so a slower edge
+  raises the hold that the lead and the hold repair must cover (0.14 ns
+  more at 0.35 ns). The hold itself is signed off with the 5% derate.
+- The tree is built of ``sg13g2_buf_1`` to ``sg13g2_buf_16`` with at most
+  8 loads on a net (Liberty's fanout limit), and the clock gates are
+  ``sg13g2_slgcp_1``. The table gives their output slew at slow with 0.1 ns
+  at the input and 8 flip-flop clock pins (22 fF) as the load. The inner
+  tree nets with 6 to 8 loads on the signed-off layout carry a median of
+  24 fF of wire, so 25 fF is the usual case and 50 fF a long net.
+
+.. list-table:: Output slew at slow, 8 clock pins (ns)
+   :header-rows: 1
+
+   * - Driver
+     - Pins only
+     - With 25 fF of wire
+     - With 50 fF of wire
+   * - ``sg13g2_buf_1``
+     - 0.15
+     - 0.31
+     - 0.46
+   * - ``sg13g2_buf_2``
+     - 0.09
+     - 0.16
+     - 0.24
+   * - ``sg13g2_buf_4``
+     - 0.06
+     - 0.10
+     - 0.13
+   * - ``sg13g2_buf_8``
+     - 0.04
+     - 0.06
+     - 0.08
+   * - ``sg13g2_buf_16``
+     - 0.03
+     - 0.04
+     - 0.05
+   * - ``sg13g2_slgcp_1``
+     - 0.15
+     - 0.31
+     - 0.46
+
+We take 0.20 ns:
+
+- It is a third of the SRAM's range at slow and about half of it at fast,
+  and close to the 0.19 ns up to which the SRAM hold figures hold.
+- A ``sg13g2_buf_2`` with 8 loads and the usual wire meets it with 25% to
+  spare, and ``sg13g2_buf_4`` and larger meet it on a long net too.
+- A ``sg13g2_buf_1`` or a clock gate driving a full cluster (0.31 ns), or a
+  ``sg13g2_buf_2`` on a long net (0.24 ns), does not. Such a net must be
+  split or its driver sized up.
+- The stagger and ring muxes (``sg13g2_mux2_2``) and the delay cells drive
+  about like a ``sg13g2_buf_1`` (0.18 to 0.19 ns into 25 fF at slow), so
+  each drives one tree buffer or the next delay cell nearby.
+- The check reads one parasitics file, at nominal RC, for every corner.
+
+The clock-slew check writes the slew of every clock network pin (ports,
+tree buffers, clock gates, muxes, delay cells, and the clock pins of
+flip-flops, latches and SRAMs) in the sessions of the flat timing, for each
+mode and corner. The partition is timed alone, and the top flat with the
+partitions' netlists and parasitics. The check fails on a pin over the
+limit, and on a missing, empty or unreadable table. One parasitics file
+serves every corner, as in the flat timing.
+
+On the signed-off layout of commit b339a10 every clock pin meets the limit.
+The worst pins are the same in all four modes, because case analysis only
+turns off mux arcs and leaves every pin in the network.
+
+.. list-table:: Worst clock slew on the layout of b339a10 (ns)
+   :header-rows: 1
+
+   * - Level
+     - Slow
+     - Typical
+     - Fast
+     - Pin
+   * - Partition
+     - 0.167
+     - 0.111
+     - 0.082
+     - At slow and typical ``clkbuf_6_58__f__00267_/X`` (``sg13g2_buf_2``,
+       7 loads, 32 fF of wire); at fast ``clkbuf_2_0_0_clk/A``
+   * - Top, flat
+     - 0.180
+     - 0.141
+     - 0.120
+     - ``clkbuf_2_2__f_ring_clk/A``, at the end of the ``ring_clk`` trunk
+       (``sg13g2_buf_16`` with 286 fF of wire)
+
+At slow the SRAM clock pins reach at most 0.147 ns (``A_BIST_CLK`` of the
+readout FIFO) and the flip-flop clock pins 0.086 ns. The ``ring_clk`` trunk
+is mostly wire, so it gains least at the fast corner.
 
 Resets
 ------
@@ -903,31 +1043,69 @@ Chains
   stagger group. ``scan_in`` and ``scan_out`` are ports of both levels, tied
   off in RTL and stitched after synthesis.
 - Group ``k`` is partition ``k`` plus the top flip-flops of the units that
-  take group ``k``'s clock in the RTL, five chains in all. Placement keeps
-  those units above partition ``k`` where they fit, and the ring of group 1
-  spreads beyond it.
+  take group ``k``'s clock in the RTL, five chains in all. A group is defined
+  by clock connection, and placement is free to spread a group's top units.
 - No chain leaves its group except through the lockup latch and retiming
   flip-flop described below.
+- No group may hold more than 27% of the flip-flops (see Stagger), and no
+  chain more than 1,950, which is 1.2 times an even split of the 32,482
+  flip-flops over 20 chains (1,624), so that a scan load stays near the even
+  split's time. The partition's four chains hold 1,565 or 1,566 each, so the
+  top's 7,434 flip-flops are split into four chains of 1,584 to 1,950.
+- The distribution and readout input registers of partition ``k`` (155) stay
+  in group ``k``, beside the partition they serve. The rest of the top is
+  assigned by unit from the flip-flop counts of the stitched netlist.
+- A register-to-register transfer between two groups shares no clock path
+  below the group muxes, so the 5% derate on about 1.1 ns of tree at fast
+  comes off its hold slack, about 0.1 ns. A wide transfer between groups
+  therefore costs a hold cell or two per bit. The wide transfers (the
+  configuration word through the ring, its holding register, the core
+  register and the configuration bank, the status snapshot, and the E1 word
+  into the code store) are kept inside one group where the sizes allow.
+- The configuration pipeline from the ring's shift register to the applied
+  registers is about 2,480 flip-flops, too many for one group, so one wide
+  transfer stays between groups: from the ring's core register (group 1)
+  into the configuration bank (group 3). The E1 word crosses from the ring
+  (group 3) to its core register beside the code store (group 2), 72 bits.
+- Two units are too large to share a group with anything of size: the
+  scheduler gives its configuration bank a clock of its own, and the top's
+  ring is split between two test-mode clocks (see Clocks and modes).
 
-.. list-table:: Flip-flops by group at LANES = 32 (estimate)
+.. list-table:: Top flip-flops by group (stitched netlist of the first
+   layout with this assignment)
    :header-rows: 1
 
-   * - Item
-     - Flip-flops
-   * - Partition (lanes 4,352, the rest about 2,250)
-     - about 6,600
-   * - Top, all groups
-     - about 5,300
-   * - Design
-     - about 31,700
-   * - One group (partition and a quarter of the top)
-     - about 7,900, 25%
-   * - Group 1 with all of the ring at the top
-     - about 8,700, 27%
-   * - 30% limit for one group
-     - about 9,500
-   * - Longest chain
-     - about 1,650, 33 us of shift per load at 50 MHz
+   * - Group
+     - Top units
+     - Top chain
+     - Group share
+   * - 0
+     - Calibration (1,240), sample capture (180), sample buffers (128),
+       buffer reader (42), memory BIST of the top (115)
+     - 1,860
+     - 25.0%
+   * - 1
+     - Ring configuration SIB, segment, holding register and transfer
+       (1,257), core end of the configuration transfer (422)
+     - 1,834
+     - 24.9%
+   * - 2
+     - Scheduler without its configuration bank (1,163), replica generator
+       and code store (482), core end of the E1 transfer (76)
+     - 1,878
+     - 25.0%
+   * - 3
+     - Configuration bank (773), ring E1, status and BIST SIBs and segments
+       with the ring side of the status snapshot (563), core end of the
+       status snapshot (168), readout FIFO (163) and arbiter (42)
+     - 1,862
+     - 25.0%
+
+- Each group also holds its 155 distribution and readout input registers and
+  partition ``k``'s 6,262 flip-flops. Groups 1 and 2 hold the two reset
+  synchronizers. The design has 32,482 flip-flops, so 27% is 8,770.
+- A scan load takes 1,878 shift cycles, 38 us at 50 MHz. An ECO can add
+  about 70 flip-flops to group 2 before its top chain reaches 1,950.
 
 Stagger
 ~~~~~~~
@@ -952,11 +1130,15 @@ so in shift the clock reaches the four groups at staggered times.
   the partitions, so only the steps and the differences between the group
   trees count. Group 3 then clocks about 3 x 2.3 + 2 x 0.26 = 7.4 ns after
   the latches at slow, and must land no later than about 8.5 ns.
-- Adjacent groups stay at least 1 ns apart at fast, so their current peaks
-  do not overlap.
-- No group may clock more than 30% of the flip-flops. The share is measured
-  on the final netlist, and top flip-flops move between regions if a group
-  is over.
+- The mean clock arrivals of adjacent groups stay at least 1 ns apart at
+  fast, so their current peaks do not overlap.
+- The top's ring segments of groups 1 and 3 are clocked through a ring mux
+  after their group mux, one cell more than the rest of their group. The
+  tree builder balances them with their group, and the stagger check counts
+  them with it, so group 3's latest edge includes them.
+- No group may clock more than 30% of the flip-flops. We hold each group to
+  27%, so that an ECO has room, and measure the share on the final netlist
+  by clock connection.
 
 Crossing between groups
 ~~~~~~~~~~~~~~~~~~~~~~~

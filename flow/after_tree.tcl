@@ -1,4 +1,5 @@
 source flow/sram_clock_lead.tcl
+source flow/clock_slew_repair.tcl
 source flow/timing_modes.tcl
 read_repair_modes
 

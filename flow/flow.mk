@@ -118,7 +118,7 @@ $(call stage,$(1),3_4_place_resized,3_3_place_gp.odb,flow/keep_freed_cells.tcl)
 $(call stage,$(1),3_5_place_dp,3_4_place_resized.odb,)
 $(call stage,$(1),3_place,3_5_place_dp.odb,)
 	$$($(1)_ORFS) do-3_place.sdc
-$(call stage,$(1),4_1_cts,3_place.odb,flow/after_tree.tcl flow/timing_modes.tcl flow/sram_clock_lead.tcl flow/sram_clocks.tcl \
+$(call stage,$(1),4_1_cts,3_place.odb,flow/after_tree.tcl flow/timing_modes.tcl flow/sram_clock_lead.tcl flow/sram_clocks.tcl flow/clock_slew_repair.tcl \
   $(wildcard $(dir $($(1)_SDC))*.sdc $(dir $($(1)_SDC))*.tcl))
 $(call stage,$(1),4_cts,4_1_cts.odb,)
 $(call stage,$(1),5_1_grt,4_cts.odb,$(wildcard flow/$(2)/port_buffers.tcl) \

@@ -335,11 +335,22 @@ if {[llength $lockup_ports]} {
       $iterm disconnect
       $iterm connect $latched
     }
-    [$latch findITerm D] connect $input_net
     [$latch findITerm GATE_N] connect $clock_net
     [$latch findITerm Q] connect $latched
     place_on $latch [lindex $loads 0]
     tie_high $latch RESET_B scan_tie_lockup_$port
+
+    # The scan input reaches the latch through a delay cell. The port counts
+    # from the mean clock arrival, which in a flat analysis takes in the
+    # partitions' flip-flops, about 0.3 ns before these latches clock, and
+    # the level's own repair cannot see that.
+    set delayed [odb::dbNet_create $block scan_lockup_${port}_in]
+    set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd2_1] scan_delay_$port]
+    [$delay findITerm A] connect $input_net
+    [$delay findITerm X] connect $delayed
+    [$latch findITerm D] connect $delayed
+    place_on $delay [lindex $loads 0]
+    $delay setDoNotTouch 1
 
     # The port's own net from the RTL is renamed, or the netlist would drive
     # the port from both ends of the flop.
@@ -362,5 +373,5 @@ if {[llength $lockup_ports]} {
     place_on $flop [$chain_end getFirstOutput]
     tie_high $flop RESET_B scan_tie_retime_$port
   }
-  puts "Lockup latches and retiming flops: [llength $lockup_ports] each, on $::env(SCAN_LOCKUP_CLOCK)"
+  puts "Lockup latches, their delay cells and retiming flops: [llength $lockup_ports] each, on $::env(SCAN_LOCKUP_CLOCK)"
 }

@@ -11,6 +11,9 @@ set tolerance 0.05
 # Liberty's fanout limit, on clocks too
 set max_fanout 8
 set delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8}
+# Below the constraints' clock-path limit of 0.2 ns, since routing adds to
+# the estimate
+set max_slew 0.18
 set block [ord::get_db_block]
 
 proc load_count {net} {
@@ -27,6 +30,19 @@ proc tree_buffer {net} {
     return [$driver getInst]
   }
   return ""
+}
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [sta::db_to_sta_pin $iterm]
+      foreach property {slew_max_rise slew_max_fall} {
+        set worst [expr {max($worst, [get_property $pin $property])}]
+      }
+    }
+  }
+  return $worst
 }
 
 proc move_pins {pins net} {
@@ -80,7 +96,14 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
     while {[load_count $parent] + [llength $pins] > $max_fanout && [tree_buffer $parent] ne ""} {
       set parent [[[tree_buffer $parent] findITerm A] getNet]
     }
+    # A parent whose clock slew the long wire to the macro would push past
+    # the limit keeps its loads, and the lead stays short.
     move_pins $pins $parent
+    estimate_parasitics -placement
+    if {[net_slew $parent] > $max_slew} {
+      move_pins $pins $net
+      break
+    }
     incr moves
     while {$buffer ne "" && [load_count $net] == 0} {
       set parent [[$buffer findITerm A] getNet]

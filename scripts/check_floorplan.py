@@ -28,6 +28,7 @@ FLOP_PATTERN = r"sg13g2_s?df"
 SCAN_FLOP_PATTERN = r"sg13g2_sdf"
 BUFFER_PATTERN = r"sg13g2_buf_"
 INVERTER_PATTERN = r"sg13g2_inv_"
+DELAY_PATTERN = r"sg13g2_dlygate"
 TIE_PATTERN = r"sg13g2_tie"
 TIE_HIGH_PATTERN = r"sg13g2_tiehi"
 # Chains of stagger groups 1 to 3 start at a negative-level lockup latch and
@@ -37,6 +38,8 @@ LOCKUP_MASTER = r"sg13g2_dllrq_"
 RETIMING_NAME = r"scan_retime_"
 LOCKUP_CLOCK = "clk"
 SCAN_END_DISTANCE_UM = 60.0
+# Longest chain, in flip-flops (design plan, section Scan and stagger)
+SCAN_CHAIN_MAX_FLOPS = 1950
 # Synchronizer stages are registers stage1 and stage2 inside their module.
 SYNCHRONIZER_FIRST_STAGE = r"\.stage1\b"
 
@@ -252,7 +255,7 @@ def layer_rank(layers, name):
     return layers.index(name)
 
 
-def check_level(level, def_path, settings, limits, report):
+def check_level(level, def_path, settings, limits, report, max_chain_flops=SCAN_CHAIN_MAX_FLOPS):
     tech = [settings["TECH_LEF"]] + settings["SC_LEF"].split() + settings["ADDITIONAL_LEFS"].split()
     layers, vias, sites, macros = read_lef(tech)
     die, rows, components, pins, special, nets = read_def(def_path, vias)
@@ -420,8 +423,9 @@ def check_level(level, def_path, settings, limits, report):
     report.info("scan_unstitched", f"{len(unstitched)} of {len(scan)} scan flops have no scan input")
 
     # CHAINS
-    # Each chain is traced from its scan_in port, through repair buffers and
-    # inverters, from scan input to output, until it reaches a scan_out port.
+    # Each chain is traced from its scan_in port, through repair buffers,
+    # inverters and delay cells, from scan input to output, until it reaches
+    # a scan_out port.
     # It passes a lockup latch or a retiming flop from D to Q, and a
     # partition from its scan_in[j] pin to its scan_out[j] pin.
     masters = {c.name: c.master for c in cells}
@@ -429,7 +433,7 @@ def check_level(level, def_path, settings, limits, report):
     lockups = {c.name for c in cells if re.match(LOCKUP_NAME, c.name)}
     retimers = {c.name for c in cells if re.match(RETIMING_NAME, c.name)}
     partition_names = {c.name for c in partitions}
-    outputs = [(BUFFER_PATTERN, "X"), (INVERTER_PATTERN, "Y")]
+    outputs = [(BUFFER_PATTERN, "X"), (INVERTER_PATTERN, "Y"), (DELAY_PATTERN, "X")]
 
     def stops(net):
         found, seen, queue = [], {net}, [net]
@@ -491,6 +495,11 @@ def check_level(level, def_path, settings, limits, report):
     report.check("scan_chains", chains and not faults,
                  f"{len(on_flops)} of {len(scan)} scan flops on {len(chains)} chains ({lengths})"
                  + (f"; {faults[0]}" if faults else ""))
+    long_chains = [(port, sum(kind == "flop" for kind, _ in path)) for port, _, path in chains]
+    long_chains = [(port, count) for port, count in long_chains if count > max_chain_flops]
+    report.check("scan_chain_length", chains and not long_chains,
+                 f"no chain holds more than {max_chain_flops} flip-flops"
+                 + (f"; {long_chains[0][0]} holds {long_chains[0][1]}" if long_chains else ""))
     first_stages = []
     for port, _, path in chains:
         ends = [name for kind, name in path if kind != "retime"][-1:]
@@ -555,6 +564,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
     parser.add_argument("--settings", required=True, help="the level's flow variables, as NAME: value lines")
     parser.add_argument("--limits", required=True, help="the level's sign-off limits (TOML)")
+    parser.add_argument("--max-chain-flops", type=int, default=SCAN_CHAIN_MAX_FLOPS,
+                        help="longest chain allowed; lowered only by the self-test")
     args = parser.parse_args()
 
     report = Report(args.level)
@@ -562,7 +573,7 @@ def main():
         settings = read_settings(args.settings)
         with open(args.limits, "rb") as stream:
             limits = tomllib.load(stream)
-        check_level(args.level, args.def_path, settings, limits, report)
+        check_level(args.level, args.def_path, settings, limits, report, args.max_chain_flops)
     except (OSError, KeyError, ValueError, AttributeError, tomllib.TOMLDecodeError) as error:
         report.check("run", False, f"the check could not run: {error!r}")
     print(f"{report.level}: {'FAIL' if report.failed else 'PASS'} ({report.failed} failed)")

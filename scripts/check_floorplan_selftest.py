@@ -78,9 +78,9 @@ CASES = [
 ]
 
 
-def run(level, design, settings, limits):
+def run(level, design, settings, limits, extra=()):
     result = subprocess.run([sys.executable, str(CHECKER), "--level", level, "--def", str(design),
-                             "--settings", str(settings), "--limits", limits],
+                             "--settings", str(settings), "--limits", limits, *extra],
                             capture_output=True, text=True)
     verdicts = {name: verdict for verdict, name in re.findall(rf"^(PASS|FAIL) {level}:(\S+)", result.stdout, re.M)}
     return result.returncode, verdicts, result.stdout
@@ -125,6 +125,18 @@ def main():
         else:
             print(f"FAILED {name}: exit {code}, {check} {verdicts.get(check, 'not reported')}")
             failed += 1
+
+    # A limit below the real chains, since no edit of the DEF lengthens a chain
+    # without breaking it
+    code, verdicts, output = run(args.level, args.def_path, args.settings, args.limits, ("--max-chain-flops", "100"))
+    (work / "short_chain_limit.log").write_text(output)
+    if code == 1 and verdicts.get("scan_chain_length") == "FAIL" and reference.get("scan_chain_length") == "PASS":
+        line = next(l for l in output.splitlines() if l.startswith(f"FAIL {args.level}:scan_chain_length "))
+        print(f"ok short_chain_limit: {line}")
+        passed += 1
+    else:
+        print(f"FAILED short_chain_limit: exit {code}, scan_chain_length {verdicts.get('scan_chain_length', 'not reported')}")
+        failed += 1
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

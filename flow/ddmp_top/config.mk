@@ -39,12 +39,14 @@ export PRE_GLOBAL_PLACE_TCL = flow/ddmp_top/scan_ends.tcl
 # latches meet the delayed groups.
 export SHIFT_SDC_FILE := $(dir $(SDC_FILE))shift.sdc
 
-# Hold is padded to 0.03 ns after the tree, against 0.1 ns in the partition,
+# Hold is repaired to zero after the tree, against 0.1 ns in the partition,
 # and closed on the routed layout, whose extraction is close to sign-off's.
-# With 0.1 ns and hold repair at global route, 2,036 hold cells went into the
-# top (2.8% of its cell area), though all but about 50 ends met hold without
-# them on the routed layout.
-export HOLD_SLACK_MARGIN = 0.03
+# Paths between stagger groups share no clock path below the group muxes, so
+# the 5% derate on the whole tree counts against their hold. With a margin of
+# 0.03 ns after the tree, 1,054 hold cells went in there and 642 more on the
+# routed layout (2.46% of the cell area). With none, 739 went in after the
+# tree and none at route, where hold had 0.034 ns left.
+export HOLD_SLACK_MARGIN = 0
 
 # Global routing
 # Diodes at the partition pins, then setup repair in every mode

@@ -1,6 +1,7 @@
 // Top-level part of the control ring with the configuration, E1, status and BIST segments.
 module ddmp_ring (
     input          ring_clock,
+    input          ring_clock_tail,       // E1, status and BIST segments
     input          ring_reset_n,
     input          ring_sel,
     input          ring_ce,
@@ -8,7 +9,9 @@ module ddmp_ring (
     input          ring_ue,
     input          ring_si,
     output         parts_si,
-    input          clk,
+    input          clk,                   // core end of the configuration transfer
+    input          e1_clk,                // core end of the E1 transfer
+    input          status_clk,            // core end of the status snapshot
     input          core_rst_n,
     input          scan_en,
     output [413:0] config_data,
@@ -80,7 +83,7 @@ module ddmp_ring (
     );
 
     ddmp_sib u_sib_e1 (
-        .ring_clock   (ring_clock),
+        .ring_clock   (ring_clock_tail),
         .ring_reset_n (ring_reset_n),
         .ring_sel     (ring_sel),
         .ring_ce      (ring_ce),
@@ -93,7 +96,7 @@ module ddmp_ring (
     );
 
     ddmp_sib u_sib_status (
-        .ring_clock   (ring_clock),
+        .ring_clock   (ring_clock_tail),
         .ring_reset_n (ring_reset_n),
         .ring_sel     (ring_sel),
         .ring_ce      (ring_ce),
@@ -106,7 +109,7 @@ module ddmp_ring (
     );
 
     ddmp_sib u_sib_bist (
-        .ring_clock   (ring_clock),
+        .ring_clock   (ring_clock_tail),
         .ring_reset_n (ring_reset_n),
         .ring_sel     (ring_sel),
         .ring_ce      (ring_ce),
@@ -272,14 +275,14 @@ module ddmp_ring (
     wire e1_update_clock;
 
     ddmp_clock_gate u_e1_shift_gate (
-        .clk     (ring_clock),
+        .clk     (ring_clock_tail),
         .enable  (e1_capture | e1_step | ring_resetting),
         .scan_en (scan_en),
         .gclk    (e1_shift_clock)
     );
 
     ddmp_clock_gate u_e1_update_gate (
-        .clk     (ring_clock),
+        .clk     (ring_clock_tail),
         .enable  (e1_update | ring_resetting),
         .scan_en (scan_en),
         .gclk    (e1_update_clock)
@@ -313,7 +316,7 @@ module ddmp_ring (
     wire unused_e1_done;
 
     ddmp_handshake_tx u_e1_tx (
-        .clk         (ring_clock),
+        .clk         (ring_clock_tail),
         .rst_n       (ring_reset_n),
         .start       (e1_pending),
         .acknowledge (e1_acknowledge),
@@ -322,7 +325,7 @@ module ddmp_ring (
         .done        (unused_e1_done)
     );
 
-    always @(posedge ring_clock or negedge ring_reset_n) begin
+    always @(posedge ring_clock_tail or negedge ring_reset_n) begin
         if (!ring_reset_n) begin
             e1_pending <= 1'b0;
         end else if (e1_update) begin
@@ -335,7 +338,7 @@ module ddmp_ring (
     wire e1_holding_clock;
 
     ddmp_clock_gate u_e1_holding_gate (
-        .clk     (ring_clock),
+        .clk     (ring_clock_tail),
         .enable  (e1_load),
         .scan_en (scan_en),
         .gclk    (e1_holding_clock)
@@ -352,7 +355,7 @@ module ddmp_ring (
     wire e1_arrive;
 
     ddmp_handshake_rx u_e1_rx (
-        .clk         (clk),
+        .clk         (e1_clk),
         .rst_n       (core_rst_n),
         .request     (e1_ring_request),
         .ready       (ring_ready),
@@ -364,7 +367,7 @@ module ddmp_ring (
     wire e1_core_clock;
 
     ddmp_clock_gate u_e1_core_gate (
-        .clk     (clk),
+        .clk     (e1_clk),
         .enable  (e1_arrive),
         .scan_en (scan_en),
         .gclk    (e1_core_clock)
@@ -376,7 +379,7 @@ module ddmp_ring (
         e1_core <= e1_holding;
     end
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge e1_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             e1_request_register <= 1'b0;
         end else if (e1_arrive) begin
@@ -398,9 +401,9 @@ module ddmp_ring (
     ddmp_status_snapshot #(
         .WIDTH (161)
     ) u_snapshot (
-        .ring_clock   (ring_clock),
+        .ring_clock   (ring_clock_tail),
         .ring_reset_n (ring_reset_n),
-        .clk          (clk),
+        .clk          (status_clk),
         .core_rst_n   (core_rst_n),
         .scan_en      (scan_en),
         .ready        (ring_ready),
@@ -414,7 +417,7 @@ module ddmp_ring (
     wire status_shift_clock;
 
     ddmp_clock_gate u_status_shift_gate (
-        .clk     (ring_clock),
+        .clk     (ring_clock_tail),
         .enable  (status_capture | status_step | ring_resetting),
         .scan_en (scan_en),
         .gclk    (status_shift_clock)
@@ -437,7 +440,7 @@ module ddmp_ring (
     wire bist_shift_clock;
 
     ddmp_clock_gate u_bist_shift_gate (
-        .clk     (ring_clock),
+        .clk     (ring_clock_tail),
         .enable  (bist_capture | bist_step | ring_resetting),
         .scan_en (scan_en),
         .gclk    (bist_shift_clock)
@@ -455,7 +458,7 @@ module ddmp_ring (
         end
     end
 
-    always @(posedge ring_clock or negedge ring_reset_n) begin
+    always @(posedge ring_clock_tail or negedge ring_reset_n) begin
         if (!ring_reset_n) begin
             bist_run_register <= 1'b0;
         end else if (bist_update) begin
@@ -465,7 +468,7 @@ module ddmp_ring (
 
     // Single bit, plain synchronizer
     ddmp_sync2 u_bist_run_sync (
-        .clk   (clk),
+        .clk   (status_clk),
         .rst_n (core_rst_n),
         .d     (bist_run_register),
         .q     (bist_run)

@@ -3,6 +3,7 @@ module ddmp_scheduler #(
     parameter LANES = 32
 ) (
     input              clk,
+    input              config_clk,        // clock of the configuration bank
     input              rst_n,
     input              scan_en,
 
@@ -127,7 +128,7 @@ module ddmp_scheduler #(
     wire [4:0]  shift;
 
     ddmp_config_bank u_config (
-        .clk              (clk),
+        .clk              (config_clk),
         .rst_n            (rst_n),
         .scan_en          (scan_en),
         .config_data      (config_data),

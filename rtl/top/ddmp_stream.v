@@ -144,7 +144,7 @@ module ddmp_stream #(
         .bist_data     (sample_bist_data)
     );
 
-    // SCHEDULER (MIDDLE, GROUP 2)
+    // SCHEDULER (MIDDLE, GROUP 2, CONFIGURATION BANK GROUP 3)
     wire        replay_valid;
     wire        replay_start;
     wire        replay_end;
@@ -179,6 +179,7 @@ module ddmp_stream #(
         .LANES (LANES)
     ) u_scheduler (
         .clk                 (group_clk[2]),
+        .config_clk          (group_clk[3]),
         .rst_n               (rst_n),
         .scan_en             (scan_en),
         .interval_start      (interval_start),
@@ -262,14 +263,14 @@ module ddmp_stream #(
         .out_sample    (sample)
     );
 
-    // REPLICA AND CODE STORE (MIDDLE, GROUP 1)
+    // REPLICA AND CODE STORE (MIDDLE, GROUP 2)
     wire       code_bit;
     wire       pre_bit;
     wire       pre_valid;
     wire [1:0] unused_ready;
 
     ddmp_replica u_replica (
-        .clk              (group_clk[1]),
+        .clk              (group_clk[2]),
         .rst_n            (rst_n),
         .scan_en          (scan_en),
         .seek             (seek),

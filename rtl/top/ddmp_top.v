@@ -40,20 +40,22 @@ module ddmp_top (
     // CLOCKS AND RESETS
     wire [3:0] group_clk;
     wire       ring_clock;
+    wire       ring_clock_tail;
     wire       core_rst_n;
     wire       ring_reset_n;
 
     ddmp_top_clocks u_clocks (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .ring_clk     (ring_clk),
-        .ring_rst_n   (ring_rst_n),
-        .test_mode    (test_mode),
-        .scan_stagger (scan_stagger),
-        .group_clk    (group_clk),
-        .ring_clock   (ring_clock),
-        .core_rst_n   (core_rst_n),
-        .ring_reset_n (ring_reset_n)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .ring_clk        (ring_clk),
+        .ring_rst_n      (ring_rst_n),
+        .test_mode       (test_mode),
+        .scan_stagger    (scan_stagger),
+        .group_clk       (group_clk),
+        .ring_clock      (ring_clock),
+        .ring_clock_tail (ring_clock_tail),
+        .core_rst_n      (core_rst_n),
+        .ring_reset_n    (ring_reset_n)
     );
 
     // Processing stays in reset while the BIST runs, and scan keeps the plain core reset.
@@ -93,6 +95,7 @@ module ddmp_top (
 
     ddmp_ring u_ring (
         .ring_clock      (ring_clock),
+        .ring_clock_tail (ring_clock_tail),
         .ring_reset_n    (ring_reset_n),
         .ring_sel        (ring_sel),
         .ring_ce         (ring_ce),
@@ -101,6 +104,8 @@ module ddmp_top (
         .ring_si         (ring_si),
         .parts_si        (parts_si),
         .clk             (group_clk[1]),
+        .e1_clk          (group_clk[2]),
+        .status_clk      (group_clk[3]),
         .core_rst_n      (core_rst_n),
         .scan_en         (scan_en),
         .config_data     (config_data),
@@ -143,7 +148,6 @@ module ddmp_top (
     wire [31:0] fifo_bist_data;
     wire [31:0] fifo_read_data;
 
-    // The engines sit with the sample buffers, which keeps group 1 below its share of flip-flops.
     ddmp_top_bist u_bist (
         .clk                 (group_clk[0]),
         .rst_n               (core_rst_n),
@@ -500,7 +504,7 @@ module ddmp_top (
     wire [5:0] peak_delay;
 
     ddmp_top_calibration u_calibration (
-        .clk               (group_clk[2]),
+        .clk               (group_clk[0]),
         .rst_n             (process_rst_n),
         .scan_en           (scan_en),
         .peak_valid        (peak_valid),

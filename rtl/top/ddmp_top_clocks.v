@@ -8,6 +8,7 @@ module ddmp_top_clocks (
     input        scan_stagger,
     output [3:0] group_clk,
     output       ring_clock,
+    output       ring_clock_tail,
     output       core_rst_n,
     output       ring_reset_n
 );
@@ -68,12 +69,22 @@ module ddmp_top_clocks (
         .clk_out (group_clk[3])
     );
 
-    // RING CLOCK
+    // RING CLOCKS
+    // In test mode the configuration segment takes the clock of group 1 and
+    // the rest of the top's ring that of group 3. On one group the ring's
+    // 1,800 flip-flops would make that group's top chain too long.
     ddmp_clock_mux u_ring_clock_mux (
         .clk0    (ring_clk),
         .clk1    (group_clk[1]),
         .select  (test_mode),
         .clk_out (ring_clock)
+    );
+
+    ddmp_clock_mux u_ring_tail_clock_mux (
+        .clk0    (ring_clk),
+        .clk1    (group_clk[3]),
+        .select  (test_mode),
+        .clk_out (ring_clock_tail)
     );
 
     // RESETS

@@ -28,10 +28,12 @@ if {$mode eq "shift"} {
 }
 
 # RING CLOCK
-# In the scan modes test_mode turns the ring clock mux (u_clocks.u_ring_clock_mux)
-# to the clock of group 1, and the one inside each partition to the partition's
-# clk. The partition's timing view is written in functional use, where its ring
-# pins belong to ring_clk, so ring_clk stays a clock in every mode.
+# In the scan modes test_mode turns the ring clock muxes of the top to the
+# clocks of groups 1 (u_clocks.u_ring_clock_mux, configuration segment) and 3
+# (u_clocks.u_ring_tail_clock_mux, the other segments), and the one inside
+# each partition to the partition's clk. The partition's timing view is
+# written in functional use, where its ring pins belong to ring_clk, so
+# ring_clk stays a clock in every mode.
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 
 # MARGINS
@@ -39,6 +41,12 @@ set_clock_uncertainty -setup 0.23 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+
+# CLOCK SLEW
+# Clock edges of at most 0.2 ns keep every SRAM clock pin inside its
+# characterized range at every corner and the SRAM hold figures of the plan
+# valid (design plan, section Clock slew).
+set_max_transition -clock_path 0.20 [all_clocks]
 
 # DRIVE AND LOAD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -1,7 +1,7 @@
 # Each port is timed against the clock of the registers behind it, which in
 # shift is the clock of their stagger group. Sample capture is in group 0, the
-# ring in group 1, and the readout output stage and partition 3, the end of the
-# ring, in group 3.
+# ring's first segment in group 1, and the readout output stage and partition
+# 3, the end of the ring, in group 3.
 set core [at_mean_arrival clk]
 if {$mode eq "shift"} {
   set ring_in [at_mean_arrival group1_clk]
@@ -54,6 +54,16 @@ set_input_delay {*}$ring_in -max $ring_delay $ring_inputs
 set_input_delay {*}$ring_in -min 0.0 $ring_inputs
 set_output_delay {*}$ring_out -max $ring_delay [get_ports ring_so]
 set_output_delay {*}$ring_out -min 0.0 [get_ports ring_so]
+
+if {$mode eq "shift"} {
+  # The ring pins are timed on group 1, where the configuration segment runs
+  # in test mode, but they also reach the top's other ring segments in group 3
+  # and the partitions' segments. Those flip-flops take their scan inputs in
+  # shift, so hold is not checked on these functional paths, as between the
+  # groups' registers below.
+  set_false_path -hold -from [get_ports {ring_sel ring_ce ring_se ring_ue ring_si}] \
+    -to [get_clocks {group2_clk group3_clk}]
+}
 
 # TEST PORTS
 # The scan ports are timed on the undelayed clock, on which the chains of
