@@ -52,18 +52,23 @@ equivalence-top: top-gds
 SIM_DIR = $(BUILD_DIR)/sim
 # The bench brings its own shell of the 512x64 macro around the kit's core
 # model, to inject read faults, so the kit's shell of that macro is left out.
-KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
-             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-             $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
-               RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal, \
+KIT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                  $(foreach sram,RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal, \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(sram).v)
+KIT_MODELS = $(KIT_CELL_MODELS) \
+             $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(sram).v)
 SIM_TESTS = $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 .PHONY: sim-bench
 sim-bench:
 	mkdir -p $(SIM_DIR)
-	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(SIM_DIR)/files.f
-	printf '%s\n' $(KIT_MODELS) >> $(SIM_DIR)/files.f
+	# The bench brings its own shells of the SRAMs and its own model of the
+	# clock gate cell, which watch their pins; the simulator keeps the last
+	# definition, so the kit's cell models come first.
+	printf '%s\n' $(KIT_CELL_MODELS) > $(SIM_DIR)/files.f
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' >> $(SIM_DIR)/files.f
 	status=0; \
 	for test in $(SIM_TESTS); do \
 	    $(SIM) sim -f $(SIM_DIR)/files.f -DFUNCTIONAL --top ddmp_tb --timescale 1ns/1ps --threads 2 \
