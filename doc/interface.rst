@@ -437,10 +437,25 @@ At most one of ``ring_ce``, ``ring_se`` and ``ring_ue`` may be high. With
 the last register of the path and changes only after rising edges.
 
 While ``test_mode`` is high the ring runs on ``clk`` instead, at the top and in
-every partition, each partition's segment on its stagger group's clock: the
-ring pins are sampled at rising edges of ``clk`` and ``ring_so`` changes after
-them, with the same operations. ``test_mode`` may change only while ``clk``
-and ``ring_clk`` are both low, so that the ring's clock mux cuts no pulse.
+every partition, each segment on the clock of its stagger group (the top's
+configuration segment in group 1, its other segments in group 3, and each
+partition's segment in the partition's group): the ring pins are sampled at
+rising edges of ``clk`` and ``ring_so`` changes after them, with the same
+operations. The ring is accessed in test mode with ``scan_stagger`` low,
+because the path passes from group to group without lockup latches.
+``test_mode`` may change only while ``clk`` and ``ring_clk`` are both low and
+the group clocks have settled low (``scan_stagger`` low, or one shift period
+after the last falling edge of ``clk``), so that the ring's clock muxes cut
+no pulse.
+
+The network is also described in ICL, as the clause Instrument connectivity
+language of IEEE Std 1687 (IEEE Standard for Access and Control of
+Instrumentation Embedded within a Semiconductor Device) defines it. The top is
+in ``icl/ddmp_top.icl``, the partition's module in ``icl/ddmp_part.icl`` and
+the SIB in ``icl/ddmp_sib.icl``. The ICL gives every register of the tables
+below with its width, reset value, capture source and access, and must change
+together with this section. ``make check-icl`` compares the path lengths and
+reset values that it gives with a simulation of the RTL.
 
 Segment insertion bits
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -804,6 +819,39 @@ Outcomes where requests meet
    * - Sample or strobe in the first three cycles after ``rst_n`` rises
      - Ignored
 
+SRAM accesses
+-------------
+
+In functional use each SRAM port is enabled only for the accesses in the
+table below, and every enabled access is exactly one read or one write: a
+write keeps the read enable low, so no word is read through. While BIST runs,
+the engines drive the SRAMs' test ports instead. The SRAMs are numbered as in
+the BIST segment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - SRAM
+     - Written
+     - Read
+   * - Sample buffers 0 and 1
+     - Once for every eight samples of the epoch being captured, and once
+       for a part-filled last word, into that epoch's buffer
+     - Once for every eight samples of the replayed epoch, from that epoch's
+       buffer only, so the two buffers are never read in the same cycle
+   * - E1 code store
+     - Once for each word of an E1 code loading update
+     - Once for each code word that a replica generator fetches
+   * - Readout FIFO
+     - Port A, once for each record word that a partition sends
+     - Port B, once for each word, in order, ahead of the readout port
+   * - Map SRAMs 0 to 3 of a partition
+     - The pair of the pass's reflection, once in the product unit's slot of
+       each cell
+     - The same pair, 16 cycles before each write, also ahead of a first
+       update that does not add the old words
+
 Partition interface
 -------------------
 
@@ -911,6 +959,11 @@ while no pass is streaming.
 accepted before ``pass_start`` are the replica at ``phi - 63`` to
 ``phi - 1``, in that order. A pass that stops without ``pass_end`` is
 abandoned: the partition discards its sums at the next ``pass_start``.
+
+The partition keeps the replica in two code lines. The line of the current
+pass shifts once for each sample of the pass, and the other line shifts once
+for each accepted ``str_pre`` bit. A line shifts in no other cycle, so while
+no sample of a pass is in the partition at most one line shifts.
 
 The partition latches the pass fields at ``pass_end`` for the product unit,
 which then starts one lane every 20 cycles. Lane ``k`` is processed in the

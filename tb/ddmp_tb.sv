@@ -58,6 +58,104 @@ package ddmp_tb_faults;
 
 endpackage
 
+// ENABLE WATCH
+// Shared between the bench and the SRAM and clock gate models below, which check their own pins
+// against the enable rules of the interface specification and queue what they find.
+package ddmp_tb_watch;
+
+  bit active = 1'b0;                     // set once the power-on reset has acted
+  string complaints [$];
+  int ports_watched = 0;
+  realtime buffer_read_at [2] = '{-1.0, -1.0};
+
+  // Code-line gates, three to a partition: the stream-idle gate, line A and line B
+  localparam int Roles = 3;
+  bit gate_found [4 * Roles] = '{default: 1'b0};
+  bit gate_enable [4 * Roles] = '{default: 1'b0};
+
+  function automatic void complain(input string text);
+    if (active) complaints.push_back(text);
+  endfunction
+
+  function automatic int gate_role(input string path);
+    string name;
+    string tail;
+    string roles [Roles] = '{"fields_gate.gate", "code.gate_a.gate", "code.gate_b.gate"};
+    name = ddmp_tb_faults::plain(path);
+    for (int part = 0; part < 4; part++)
+      for (int role = 0; role < Roles; role++) begin
+        tail = $sformatf(".part%0d.%s", part, roles[role]);
+        if (name.len() >= tail.len() && name.substr(name.len() - tail.len(), name.len() - 1) == tail)
+          return Roles * part + role;
+      end
+    return -1;
+  endfunction
+
+  function automatic int partitions_watched();
+    int count;
+    count = 0;
+    for (int first = 0; first < 4 * Roles; first += Roles)
+      count += int'(gate_found[first] && gate_found[first + 1] && gate_found[first + 2]);
+    return count;
+  endfunction
+
+endpackage
+
+// Enable check of one functional SRAM port. Every enabled access is exactly one read or one
+// write, and the two sample buffers (SRAMs 0 and 1) are never read at the same edge.
+module ddmp_tb_port_watch (
+  input clock,
+  input test_port,
+  input enable,
+  input write,
+  input read,
+  input int number
+);
+
+  initial ddmp_tb_watch::ports_watched++;
+
+  always @(posedge clock) begin
+    if (!test_port && enable) begin
+      if (write == read)
+        ddmp_tb_watch::complain($sformatf("SRAM %0d (%m) enabled with write %b and read %b", number, write, read));
+      if (read && !write && (number == 0 || number == 1)) begin
+        ddmp_tb_watch::buffer_read_at[number] = $realtime;
+        if (ddmp_tb_watch::buffer_read_at[1 - number] == $realtime)
+          ddmp_tb_watch::complain("both sample buffers read at one edge");
+      end
+    end
+  end
+
+endmodule
+
+// The bench's model of the kit's clock gate. It behaves as the cell, and the gates that the
+// code-line check needs also hand their enable to the bench while their latch is open.
+module sg13g2_slgcp_1 (
+  output wire GCLK,
+  input  wire CLK,
+  input  wire GATE,
+  input  wire SCE
+);
+
+  int role = -1;
+  logic state;
+
+  initial begin
+    role = ddmp_tb_watch::gate_role($sformatf("%m"));
+    if (role >= 0) ddmp_tb_watch::gate_found[role] = 1'b1;
+  end
+
+  // A plain always block, since several gates write the bench's enable table
+  always @*
+    if (!CLK) begin
+      state = GATE | SCE;
+      if (role >= 0) ddmp_tb_watch::gate_enable[role] = GATE;
+    end
+
+  assign GCLK = CLK & state;
+
+endmodule
+
 // The bench's own shell of the 512x64 SRAM, around the kit's core model, so that a run can make
 // one word read back with a bit stuck. The fault acts on the read data alone and leaves the
 // core's contents as written.
@@ -139,6 +237,177 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   end
 
   assign A_DOUT = (core_data & ~stuck_mask) | (stuck_value & stuck_mask);
+
+  // ENABLE WATCH
+  ddmp_tb_port_watch u_watch (
+    .clock     (A_CLK),
+    .test_port (A_BIST_EN),
+    .enable    (A_MEN),
+    .write     (A_WEN),
+    .read      (A_REN),
+    .number    (number)
+  );
+
+endmodule
+
+// The bench's shell of the 256x64 SRAM (the E1 code store), around the kit's core model
+module RM_IHPSG13_1P_256x64_c2_bm_bist (
+  input         A_CLK,
+  input         A_MEN,
+  input         A_WEN,
+  input         A_REN,
+  input  [7:0]  A_ADDR,
+  input  [63:0] A_DIN,
+  input         A_DLY,
+  output [63:0] A_DOUT,
+  input  [63:0] A_BM,
+  input         A_BIST_CLK,
+  input         A_BIST_EN,
+  input         A_BIST_MEN,
+  input         A_BIST_WEN,
+  input         A_BIST_REN,
+  input  [7:0]  A_BIST_ADDR,
+  input  [63:0] A_BIST_DIN,
+  input  [63:0] A_BIST_BM
+);
+
+  SRAM_1P_behavioral_bm_bist #(
+    .P_DATA_WIDTH (64),
+    .P_ADDR_WIDTH (8)
+  ) i_SRAM_1P_behavioral_bm_bist (
+    .A_CLK       (A_CLK),
+    .A_MEN       (A_MEN),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_ADDR      (A_ADDR),
+    .A_DLY       (A_DLY),
+    .A_DIN       (A_DIN),
+    .A_DOUT      (A_DOUT),
+    .A_BM        (A_BM),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_DIN  (A_BIST_DIN),
+    .A_BIST_BM   (A_BIST_BM)
+  );
+
+  int number = -1;
+
+  initial number = ddmp_tb_faults::number_of($sformatf("%m"));
+
+  ddmp_tb_port_watch u_watch (
+    .clock     (A_CLK),
+    .test_port (A_BIST_EN),
+    .enable    (A_MEN),
+    .write     (A_WEN),
+    .read      (A_REN),
+    .number    (number)
+  );
+
+endmodule
+
+// The bench's shell of the two-port 256x32 SRAM (the readout FIFO), around the kit's core model
+module RM_IHPSG13_2P_256x32_c2_bm_bist (
+  input         A_CLK,
+  input         A_MEN,
+  input         A_WEN,
+  input         A_REN,
+  input  [7:0]  A_ADDR,
+  input  [31:0] A_DIN,
+  input         A_DLY,
+  output [31:0] A_DOUT,
+  input  [31:0] A_BM,
+  input         A_BIST_CLK,
+  input         A_BIST_EN,
+  input         A_BIST_MEN,
+  input         A_BIST_WEN,
+  input         A_BIST_REN,
+  input  [7:0]  A_BIST_ADDR,
+  input  [31:0] A_BIST_DIN,
+  input  [31:0] A_BIST_BM,
+  input         B_CLK,
+  input         B_MEN,
+  input         B_WEN,
+  input         B_REN,
+  input  [7:0]  B_ADDR,
+  input  [31:0] B_DIN,
+  input         B_DLY,
+  output [31:0] B_DOUT,
+  input  [31:0] B_BM,
+  input         B_BIST_CLK,
+  input         B_BIST_EN,
+  input         B_BIST_MEN,
+  input         B_BIST_WEN,
+  input         B_BIST_REN,
+  input  [7:0]  B_BIST_ADDR,
+  input  [31:0] B_BIST_DIN,
+  input  [31:0] B_BIST_BM
+);
+
+  SRAM_2P_behavioral_bm_bist #(
+    .P_DATA_WIDTH (32),
+    .P_ADDR_WIDTH (8)
+  ) i_SRAM_2P_behavioral_bm_bist (
+    .A_CLK       (A_CLK),
+    .A_MEN       (A_MEN),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_ADDR      (A_ADDR),
+    .A_DLY       (A_DLY),
+    .A_DIN       (A_DIN),
+    .A_DOUT      (A_DOUT),
+    .A_BM        (A_BM),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_DIN  (A_BIST_DIN),
+    .A_BIST_BM   (A_BIST_BM),
+    .B_CLK       (B_CLK),
+    .B_MEN       (B_MEN),
+    .B_WEN       (B_WEN),
+    .B_REN       (B_REN),
+    .B_ADDR      (B_ADDR),
+    .B_DLY       (B_DLY),
+    .B_DIN       (B_DIN),
+    .B_DOUT      (B_DOUT),
+    .B_BM        (B_BM),
+    .B_BIST_CLK  (B_BIST_CLK),
+    .B_BIST_EN   (B_BIST_EN),
+    .B_BIST_MEN  (B_BIST_MEN),
+    .B_BIST_WEN  (B_BIST_WEN),
+    .B_BIST_REN  (B_BIST_REN),
+    .B_BIST_ADDR (B_BIST_ADDR),
+    .B_BIST_DIN  (B_BIST_DIN),
+    .B_BIST_BM   (B_BIST_BM)
+  );
+
+  int number = -1;
+
+  initial number = ddmp_tb_faults::number_of($sformatf("%m"));
+
+  ddmp_tb_port_watch u_watch_a (
+    .clock     (A_CLK),
+    .test_port (A_BIST_EN),
+    .enable    (A_MEN),
+    .write     (A_WEN),
+    .read      (A_REN),
+    .number    (number)
+  );
+
+  ddmp_tb_port_watch u_watch_b (
+    .clock     (B_CLK),
+    .test_port (B_BIST_EN),
+    .enable    (B_MEN),
+    .write     (B_WEN),
+    .read      (B_REN),
+    .number    (number)
+  );
 
 endmodule
 
@@ -318,6 +587,7 @@ module ddmp_tb;
     int index;
     if (finished) return;
     finished = 1'b1;
+    errors += ddmp_tb_watch::complaints.size();
 
     // missing records
     missing = 0;
@@ -351,6 +621,8 @@ module ddmp_tb;
       $display("X-CHECK control outputs known after reset: %0d edges checked", known_edges);
     else
       $display("X-CHECK control outputs unknown at %0d of %0d edges checked", unknown_edges, known_edges);
+    $display("ENABLE-CHECK %0d SRAM ports and the code lines of %0d partitions watched",
+             ddmp_tb_watch::ports_watched, ddmp_tb_watch::partitions_watched());
     if (complete) begin
       if (figure_asked)
         $display("FIGURE reflections %0d", (errors == 0 && all_matched != 0) ? figure_value : 0);
@@ -464,12 +736,29 @@ module ddmp_tb;
     @(negedge clk);
     rst_n = 1'b1;
     core_checks = 1'b1;
+    ddmp_tb_watch::active = 1'b1;
 
     // ring operations at the first two ring_clk edges after release are ignored
     repeat (2) @(negedge ring_clk);
     @(negedge clk);
     boot_done = 1'b1;
   end
+
+  // ENABLE COMPLAINTS
+  always @(negedge clk)
+    while (ddmp_tb_watch::complaints.size() != 0) report_error(ddmp_tb_watch::complaints.pop_front());
+
+  // CODE LINES
+  // A line shifts only for a bit that it takes: the line of the current pass for a sample, the
+  // other one for a preload bit. So while no sample is in a partition, which its stream-idle gate
+  // shows, at most one line may shift. The gate latches close at this edge, so the enables that
+  // they handed over while clk was low are the ones for this edge.
+  always @(posedge clk)
+    for (int first = 0; first < 4 * ddmp_tb_watch::Roles; first += ddmp_tb_watch::Roles)
+      if (ddmp_tb_watch::gate_enable[first] && ddmp_tb_watch::gate_enable[first + 1]
+          && ddmp_tb_watch::gate_enable[first + 2])
+        ddmp_tb_watch::complain($sformatf("partition %0d: both code lines shift while no sample is in it",
+                                          first / ddmp_tb_watch::Roles));
 
   // WATCHDOG AND CYCLE COUNT
   always @(posedge clk) begin
