@@ -130,9 +130,9 @@ def main():
             lines.append(f"{'none':>5} {counted[None]:>7} {counted[None] / total:>7.1%}")
 
         # CLOCK EDGES
-        lines += ["", "Group clock edges in shift: the rising edge at the clock pins in ns from the clk port, without",
-                  "derates, early (min) and late (max); gap is the mean against the group before; the latch",
-                  "row is the undelayed edge at the lockup latches.", "",
+        lines += ["", "Group clock edges in shift: the rising edge at the clock pins in ns from the clk port, with",
+                  "the early derate for the earliest and the late derate for the latest; gap is the mean against",
+                  "the group before; the latch row is the undelayed edge at the lockup latches.", "",
                   f"{'corner':<6} {'group':>5} {'earliest':>9} {'latest':>9} {'mean':>9} {'gap':>7}"]
         for corner, (groups, corner_latches, arrivals) in flops_by_corner.items():
             if corner_latches:
