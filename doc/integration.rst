@@ -1,25 +1,259 @@
 Genista-DDMP integration notes
 ==============================
 
-These notes are for the team that places ``ddmp_top`` in a chip. The ports,
-registers and protocols are in the interface specification, and the
-floorplan, clocks and budgets in the design plan.
+``ddmp_top`` is a hard block in IHP SG13G2 that holds the whole delay-Doppler
+map processor. Four copies of the hardened partition ``ddmp_part`` stand along
+its south edge, the four top-level SRAMs along its north edge, and the top's
+logic fills the band between them. The block has one supply (``VDD`` and
+``VSS``), a core clock, a ring clock and no analog parts. It is built at
+``LANES`` = 28. Every figure below comes from the layout of commit bae62a1,
+built from a clean checkout, unless its table names another run. At that
+commit both levels end SIGNOFF PASS with the specification's locked limits,
+in the whole runs and in the release runs (``runs/release-1.0.rst``).
 
-Block outline and pins
-----------------------
+The ports, the ring registers and the protocols are defined in the interface
+specification. The floorplan, clocks and budgets are derived in the design
+plan. These notes give what a chip team needs to place and time the block.
 
-- ``ddmp_top`` is a rectangle of 3,875.0 x 2,421.7 um (9.38 mm²) at
-  ``LANES`` = 28, as signed off at commit b339a10.
-- The sample port is on the west edge, the readout port on the east edge,
-  and the clocks, resets, ring and test pins on the north edge between the
-  SRAMs.
-- Signals use Metal1 to Metal5. The block's supply is on TopMetal2, with
-  three taps per rail on the north edge and three on the south edge, at
-  about one sixth, one half and five sixths of the width.
-- The GDS holds filler cells but no metal or active fill. The kit's density
-  rules are left to the chip's fill: on the partition alone the density deck
-  reads Activ 33.8% (minimum 35%), Metal1 to Metal5 8.3 to 30.9% (35%) and
-  TopMetal1 12.8% (25%).
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their routed databases,
+into ``build/handoff/ddmp_top/`` and ``build/handoff/ddmp_part/``, and the
+reports that cover both levels into ``build/handoff/`` itself. A chip needs
+only the top's views. The partition's views serve a flat analysis of the
+top.
+
+.. list-table:: Files of each level (``<level>`` is ``ddmp_top`` or ``ddmp_part``)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``<level>.gds``
+     - Layout. The top's GDS holds the partitions and the kit's SRAMs merged
+       in, and filler cells, but no metal or active fill.
+   * - ``<level>.lef``
+     - Abstract with the signal pins, the supply pins and the obstructions
+   * - ``<level>.v``
+     - Routed netlist. The top's netlist instantiates ``ddmp_part`` four
+       times and the kit's SRAM macros.
+   * - ``<level>.sdc``
+     - Functional constraints as the flow wrote them on the final layout
+   * - ``<level>_<mode>.sdc``
+     - Constraints of each mode (``func``, ``bist``, ``capture``, ``shift``)
+       as read on the final layout
+   * - ``<level>_<corner>.lib``
+     - Timing model of each corner (``slow``, ``typ``, ``fast``)
+   * - ``<level>_<corner>.spef``
+     - Extracted parasitics of each corner
+   * - ``<level>_scan_chains.tsv``
+     - Scan chains as traced on the final layout
+   * - ``timing/``
+     - Timing of every mode at slow and fast, and a summary with the slacks
+       and the clock latency from the ports (the top flat with the
+       partitions' netlists)
+   * - ``../scan_stagger.rpt``
+     - Stagger groups and the chains of both levels
+   * - ``../ir_static.rpt``
+     - Static IR drop of every mode and rail, for both levels
+   * - ``../MANIFEST``
+     - Every file with its size and SHA-256, the commit it was built from
+       and the final DEFs of both levels
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Library corner
+     - Wire capacitance
+   * - ``slow``
+     - ``slow_1p08V_125C``
+     - 1.12 times nominal
+   * - ``typ``
+     - ``typ_1p20V_25C``
+     - nominal
+   * - ``fast``
+     - ``fast_1p32V_m40C`` (the SRAMs' ``fast_1p32V_m55C``)
+     - 0.88 times nominal
+
+- Each Liberty file is written in a session of its own, from the functional
+  constraints without their ``set_driving_cell`` lines, so that no input
+  drive delay is folded into the arcs. The model describes functional use.
+  For scan and memory BIST at chip level, time the netlist with its SPEF and
+  the mode's SDC.
+- The SRAM views (``RM_IHPSG13_*``) are the kit's own and are not copied
+  into the hand-off. The chip takes them from the PDK.
+- The ring's registers and segments are specified in the interface
+  specification (section Ring), and ``icl/`` describes the same network in
+  IEEE 1687 ICL.
+
+Outline and floorplan
+---------------------
+
+The block is a rectangle of 3,875.04 x 2,421.72 um (9.38 mm², 1.6:1). Its
+core runs from x = 20.16 to 3,854.88 um and from y = 18.90 to 2,400.30 um,
+and the supply ring lies in the margin around it.
+
+.. list-table:: Hard instances of ``ddmp_top`` (bae62a1)
+   :header-rows: 1
+   :widths: 34 30 22 14
+
+   * - Instance
+     - Cell, size (um)
+     - Origin (um)
+     - Orientation
+   * - ``u_part0`` to ``u_part3``
+     - ``ddmp_part``, 936.00 x 1,872.00
+     - x 20.16, 986.40, 1,952.64 and 2,918.88, y 20.16
+     - R0
+   * - ``u_stream.u_buffers.u_buffer0.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 x 191.34
+     - 20.16, 2,208.96
+     - R0
+   * - ``u_stream.u_buffers.u_buffer1.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 x 191.34
+     - 1,063.68, 2,208.96
+     - R0
+   * - ``u_stream.u_replica.u_code_store.u_macro``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``, 784.48 x 118.78
+     - 2,107.68, 2,281.52
+     - R0
+   * - ``u_readout.u_fifo.u_sram.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 702.83 x 136.97
+     - 3,151.68, 2,263.33
+     - R0
+
+Keep-outs:
+
+- The top's abstract obstructs every routing layer, Metal1 to TopMetal2,
+  over the whole outline. The chip must not route across the block.
+- Signal pins are reached from outside the outline on their own layer,
+  Metal2 on the north edge and Metal3 on the east and west edges. The south
+  edge has no signal pins.
+- We set no halo outside the outline. The chip's own spacing rules apply at
+  the boundary.
+
+Pins
+~~~~
+
+The tables below are generated from the final DEF by ``scripts/pin_table.py``.
+The north pins sit at a 0.96 um pitch in the three gaps between the north
+SRAMs. The west and east pins sit at a 0.84 um pitch in the height of the
+logic band, next to the sample capture and the output stage. The pin placer
+put each bus in the order of its bit names as text (``rdo_data[0]``,
+``rdo_data[10]``, ``rdo_data[11]`` and so on), so the position of each bit
+must be taken from the LEF.
+
+.. include:: generated/pins_top.rst
+
+Partitions
+~~~~~~~~~~
+
+Each partition's abstract obstructs Metal1 to TopMetal1 over its whole
+outline and leaves TopMetal2 free. Over the partitions the top has only its
+TopMetal2 straps (5 um wide at an 80 um pitch) and their vias down onto the
+partitions' TopMetal1 strap pins. The partitions keep 10 um halos at the top,
+and so do the top's SRAMs. Inside a partition the map SRAMs keep 20 um halos.
+The partition's tables below are generated from its abstract.
+
+.. include:: generated/pins_part.rst
+
+Supply
+------
+
+The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V nominal. Each
+rail has six taps on TopMetal2, three on the north edge and three on the
+south edge, at x = 646, 1,938 and 3,229 um (a sixth, a half and five sixths
+of the width). A tap is a 20 x 5 um piece of the block's TopMetal2 ring. The
+``VSS`` ring is the outer one and the ``VDD`` ring runs 5 um inside it, so
+each ``VDD`` tap is 10 um further in than its ``VSS`` partner (supply pin
+table above).
+
+Note that a ``VDD`` tap can be reached from outside only past the ``VSS``
+side of the ring. On TopMetal2 that would short the two rails. TopMetal1 is
+free under the ``VSS`` side beside the south taps in the layout, but the
+abstract obstructs it. We have not tried a chip-level connection to the taps.
+
+.. list-table:: Load and current per mode, typical corner, before the 1.25 factor (project IR check, the layout of bae62a1)
+   :header-rows: 1
+   :widths: 12 16 30 14 14 14
+
+   * - Mode
+     - Power (mW)
+     - Load
+     - Rail current (mA)
+     - Mean per tap (mA)
+     - One partition (mW)
+   * - ``func``
+     - 114.6
+     - Workload run of three reflections, simulated on the final netlist
+     - 95.5
+     - 15.9
+     - 23.8
+   * - ``bist``
+     - 267.0
+     - Estimate, every SRAM accessed in each cycle
+     - 222.5
+     - 37.1
+     - 52.3
+   * - ``shift``
+     - 264.5
+     - Estimate, random fill (every flip-flop toggles with probability 0.5 a cycle)
+     - 220.4
+     - 36.7
+     - 52.3
+   * - ``capture``
+     - 235.9
+     - Estimate, as shift with ``scan_en`` low
+     - 196.6
+     - 32.8
+     - 46.8
+
+The power includes the four partitions. The per-tap figure is the rail
+current shared evenly over six taps. The real split between the taps was not
+solved.
+
+IR budget
+~~~~~~~~~
+
+The specification's limit is a static drop of 2% per rail at 1.25 times the
+larger of two loads (the workload and random-fill shift), for both levels of
+the block together. It is measured from ideal sources at the taps. The plan
+gives the top 1.0% and the partition 0.6% at that load, which is 1.25% and
+0.75% at 1.25 times it. Every mode is checked at 1.25 times its own load.
+
+.. list-table:: Worst static drop at 1.25 times each mode's load, % of 1.2 V (project IR check, the layout of bae62a1)
+   :header-rows: 1
+
+   * - Mode
+     - Top, VDD and VSS
+     - Partition, VDD and VSS
+     - Both levels, VDD and VSS
+   * - ``func``
+     - 0.646, 0.649
+     - 0.174, 0.212
+     - 0.820, 0.861
+   * - ``bist``
+     - 1.172, 1.182
+     - 0.153, 0.173
+     - 1.325, 1.355
+   * - ``shift``
+     - 1.189, 1.198
+     - 0.279, 0.380
+     - 1.468, 1.578
+   * - ``capture``
+     - 1.061, 1.068
+     - 0.278, 0.380
+     - 1.339, 1.448
+
+- The 2% covers the drop from the taps to the cells. The drop from the
+  chip's supply to the taps is outside it and belongs to the chip.
+- Timing was signed off at 1.08 V at the cells (slow corner), and the static
+  drop was checked separately.
+- The sign-off command's own IR check, on the workload alone, reads 0.32% on
+  ``VDD`` and 0.33% on ``VSS`` at the top (limit 1%) and 0.02% and 0.03% in
+  the partition (limit 0.6%), bae62a1.
 
 Clocks and resets
 -----------------
@@ -30,69 +264,593 @@ Clocks and resets
    * - Port
      - Use
    * - ``clk``
-     - 126.852 MHz in use and during memory BIST, 50 MHz in scan
+     - 126.852 MHz (7.883 ns) in functional use and memory BIST, 50 MHz in
+       scan capture and shift
    * - ``ring_clk``
-     - 20 MHz at most, asynchronous to ``clk``
+     - 20 MHz at most, asynchronous to ``clk``, held low in scan test
    * - ``rst_n``
      - Core reset, low for at least 8 ``clk`` cycles
    * - ``ring_rst_n``
      - Ring reset, low for at least 4 ``ring_clk`` cycles
 
-``clk`` should run while ``rst_n`` is low, and ``ring_clk`` while
-``ring_rst_n`` is low, so that every register behind a clock gate is cleared.
+Both resets are asserted asynchronously and released through two-stage
+synchronizers inside. ``clk`` should run while ``rst_n`` is low, and
+``ring_clk`` while ``ring_rst_n`` is low, so that every register behind a
+clock gate is cleared. In test mode the synchronizers are bypassed and the
+reset pins reach the registers directly.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay is the mean clock arrival at the block's registers,
+measured from the port by the sign-off command on extracted wires. The port
+budgets below count from that arrival, so the chip's tree should reach
+``clk`` early by this delay to clock its registers together with the block's.
+
+.. list-table:: Mean insertion delay from the port (ns, sign-off timing of bae62a1)
+   :header-rows: 1
+
+   * - Clock
+     - Modes
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - ``func``, ``bist``
+     - 2.760
+     - 1.751
+     - 1.167
+   * - ``clk``
+     - ``capture``
+     - 2.776
+     - 1.762
+     - 1.177
+   * - ``ring_clk``
+     - ``func``, ``bist``
+     - 1.975
+     - 1.250
+     - 0.836
+   * - ``clk``
+     - ``shift``
+     - 2.760
+     - 1.763
+     - 1.185
+   * - ``group1_clk`` (ring inputs)
+     - ``shift``
+     - 5.285
+     - 3.338
+     - 2.258
+   * - ``group3_clk`` (readout port, ``ring_so``)
+     - ``shift``
+     - 10.358
+     - 6.541
+     - 4.449
+   * - ``clk`` of ``ddmp_part``, from its own pin
+     - ``func``
+     - 1.560
+     - 0.991
+     - 0.674
+
+Each top figure is the arrival at the register that the sign-off timing
+takes as the budgets' reference pin, the one nearest the mean. The
+partition's figures are the sign-off command's means. At the partition's
+port registers the spread about the mean is at most 0.067 ns on ``clk``
+(limit 0.5 ns) and 0.044 ns on ``ring_clk`` (limit 1.5 ns), both at slow,
+and the worst clock-pin slew at the typical corner is 94 ps (limit 150 ps).
+The top passes the same clock check of the sign-off command on bae62a1.
+
+The hand-off timing reports give the whole range of clock latency from the
+port, over every register and SRAM clock pin, with the constraints' 5% early
+and late derates. The top is timed flat with the partitions' netlists. The
+earliest ``clk`` pins are SRAM clock pins, which lead the flip-flops (SRAM
+clock lead below).
+
+.. list-table:: Clock latency from the port, earliest to latest (ns, hand-off timing reports, bae62a1)
+   :header-rows: 1
+
+   * - Clock
+     - Modes
+     - Slow
+     - Fast
+   * - ``clk``
+     - ``func``, ``bist``, ``capture``
+     - 1.462 to 3.067
+     - 0.574 to 1.216
+   * - ``clk``
+     - ``shift``
+     - 1.470 to 2.906
+     - 0.587 to 1.183
+   * - ``ring_clk``
+     - ``func``, ``bist``
+     - 1.137 to 2.159
+     - 0.452 to 0.844
+   * - ``clk`` of ``ddmp_part``, from its own pin
+     - all
+     - 0.602 to 1.701
+     - 0.233 to 0.665
+   * - ``ring_clk`` of ``ddmp_part``, from its own pin
+     - ``func``, ``bist``
+     - 0.697 to 0.847
+     - 0.276 to 0.336
+
+The stagger groups' clock edges in shift are in the scan figures below.
+
+Clock slew
+~~~~~~~~~~
+
+The constraints hold every pin of the clock paths to 0.2 ns of transition,
+in every mode and at every corner. The project's clock-slew check reads each
+pin of the clock network at slow and fast, on the partition alone and on the
+top flat with the partitions' netlists. The worst pins are the same in all
+four modes.
+
+.. list-table:: Worst clock-path slew in all four modes (ns, project clock-slew check, the layout of bae62a1)
+   :header-rows: 1
+
+   * - Level
+     - Slow
+     - Fast
+     - Worst pin at slow
+   * - Partition
+     - 0.1698
+     - 0.0739
+     - ``clkbuf_7_8__f_clk/X`` (``sg13g2_buf_2``)
+   * - Top, flat
+     - 0.1835
+     - 0.0827
+     - ``clkbuf_9_7__f__00528_/X`` (``sg13g2_buf_2``)
+
+At slow the SRAM clock pins reach at most 0.110 ns (``A_BIST_CLK`` of the
+readout FIFO) and the flip-flop clock pins 0.161 ns at the top and 0.141 ns
+in the partition.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The SRAM inputs need far more hold time than a flip-flop, so each SRAM's
+clock is taken from near the root of the tree and leads the flip-flops
+around it (design plan, section SRAM clock lead). An SRAM's clock is not
+moved onto a tree net whose slew would pass 0.18 ns at placement, so an SRAM
+on a long net keeps a shorter lead and the hold repair covers the rest. The
+lead is part of the block's tree and is already in its timing views. It is
+not seen at the ports.
+
+.. list-table:: SRAM clock lead over the flip-flops around it (ns, flow's final report of each level, bae62a1)
+   :header-rows: 1
+
+   * - SRAM
+     - Slow
+     - Fast
+   * - ``u_stream.u_buffers.u_buffer0.u_macro``
+     - 0.807
+     - 0.334
+   * - ``u_stream.u_buffers.u_buffer1.u_macro``
+     - 0.830
+     - 0.343
+   * - ``u_stream.u_replica.u_code_store.u_macro``
+     - 0.962
+     - 0.413
+   * - ``u_readout.u_fifo.u_sram.u_macro``
+     - 0.674
+     - 0.285
+   * - ``g_sram[0]`` in each partition
+     - 0.878
+     - 0.376
+   * - ``g_sram[1]`` in each partition
+     - 0.464
+     - 0.201
+   * - ``g_sram[2]`` in each partition
+     - 0.692
+     - 0.298
+   * - ``g_sram[3]`` in each partition
+     - 0.670
+     - 0.279
 
 Port timing
 -----------
 
-The block's budgets, counted from the mean clock arrival at its registers:
+Each port is timed against the clock of the registers behind it, with its
+external delay counted from that clock's mean arrival at the block's
+registers (the insertion delay above). The minimum delays are 0 throughout,
+so an input may change from the moment the edge reaches those registers, and
+an output may change from then on.
+
+.. list-table:: Port budgets (external delay)
+   :header-rows: 1
+   :widths: 26 16 16 24 18
+
+   * - Ports
+     - ``func``, ``bist``
+     - ``capture``, ``shift``
+     - Reference clock
+     - Left inside (``func``)
+   * - ``smp_*`` (in)
+     - 3.5 ns
+     - 10 ns
+     - ``clk``
+     - 4.38 ns to the input registers
+   * - ``rdo_ready`` (in), ``rdo_data``, ``rdo_valid`` (out)
+     - 5.1 ns
+     - 10 ns
+     - ``clk``, and ``group3_clk`` in shift
+     - 2.78 ns to and from the edge registers
+   * - ``ring_sel``, ``ring_ce``, ``ring_se``, ``ring_ue``, ``ring_si`` (in)
+     - 25 ns
+     - 10 ns
+     - ``ring_clk``, ``clk`` in capture, ``group1_clk`` in shift
+     - 25 ns
+   * - ``ring_so`` (out)
+     - 25 ns
+     - 10 ns
+     - ``ring_clk``, ``clk`` in capture, ``group3_clk`` in shift
+     - 25 ns
+   * - ``test_mode``, ``scan_en``, ``scan_stagger``, ``scan_in`` (in),
+       ``scan_out`` (out)
+     - half the period (held constant)
+     - 10 ns
+     - ``clk``
+     - 10 ns in the scan modes
+   * - ``rst_n``, ``ring_rst_n`` (in)
+     - 7.883 ns to any register
+     - 10 ns to any register
+     - none, a maximum delay with clock latency ignored
+     - the whole bound, with no hold check
+
+- Every input is driven by the equivalent of ``sg13g2_buf_4`` and every
+  output is loaded with 10 fF.
+- Setup uncertainty is 0.23 ns and hold uncertainty 0.05 ns, with a 5%
+  early and late derate, at every corner.
+- The readout port is the tight one. The output stage drives ``rdo_data``
+  and ``rdo_valid`` from registers at the east edge and registers
+  ``rdo_ready``, so neither the FIFO nor the arbiter is on a port path.
+
+Modes
+~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Budget outside the block
-   * - ``smp_*``
-     - input delay up to 3.5 ns
-   * - ``rdo_data``, ``rdo_valid``, ``rdo_ready``
-     - output delay and ready input delay up to 5.1 ns
-   * - Ring and test ports
-     - half of their clock's period
-   * - Every input
-     - driven by the equivalent of ``sg13g2_buf_4``; every output loaded
-       with 10 fF
+   * - Mode
+     - ``clk`` period
+     - ``test_mode``
+     - ``scan_en``
+     - ``scan_stagger``
+   * - ``func``
+     - 7.883 ns
+     - 0
+     - 0
+     - 0
+   * - ``bist``
+     - 7.883 ns
+     - 0
+     - 0
+     - 0
+   * - ``capture``
+     - 20 ns
+     - 1
+     - timed as data
+     - 0
+   * - ``shift``
+     - 20 ns
+     - 1
+     - 1
+     - 1
 
-Bring-up sequence
------------------
+``clk`` and ``ring_clk`` are asynchronous. Every path between them is bounded
+to one ``clk`` period and has no hold check, since single bits cross through
+two-stage synchronizers and words through handshakes whose holding registers
+are stable while they are copied.
+
+Bring-up
+--------
 
 1. Hold both resets for their minimum time with both clocks running, then
    release them.
-2. Open ``sib_config``, shift the configuration with the wanted reflections
-   enabled and their load bits set, update, and close the SIB. Load E1 codes
-   first through ``sib_e1`` if an E1 reflection is enabled.
-3. Give the sample port its epochs. The first strobe after a reset starts
-   the first epoch, the second starts processing.
+2. Open ``sib_config``, shift in the configuration with the wanted
+   reflections enabled and their load bits set, update, and close the SIB.
+   Load the E1 codes first through ``sib_e1`` if an E1 reflection is enabled.
+3. Give the sample port its epochs. The first strobe after a reset starts the
+   first epoch, and the second starts processing.
 4. Take records from the readout port. Every fifth word from the first after
    reset is a header.
-5. For memory BIST, disable every reflection, set ``bist_run``, wait at
-   least 6,000 ``clk`` cycles, read the BIST segment, then clear
-   ``bist_run``. Processing restarts as after a core reset.
 
-Test modes
-----------
+Memory BIST
+-----------
 
-- Scan: 20 chains, ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for
-  partition ``k`` and bits 19 to 16 for the top's own chains.
+One March C- engine in each partition tests its four map SRAMs, and three at
+the top test the sample buffers, the code store and the FIFO. All run at
+speed on ``clk`` through the SRAMs' BIST ports, controlled from the BIST
+segment of the ring.
+
+1. Disable every reflection in the configuration segment. The test pins stay
+   at 0 and ``clk`` runs at its functional period.
+2. Open ``sib_bist``, shift ``bist_run`` = 1 into the BIST segment and
+   update. Processing is held in reset from then on, and the SRAM contents
+   are lost.
+3. Wait at least 6,000 ``clk`` cycles, then capture and shift out the BIST
+   segment until ``bist_done`` is set for all five groups.
+4. Read ``bist_fail``. For a failing map SRAM, open that partition's
+   ``sib_part`` and read the address and SRAM of its first failure.
+5. Clear ``bist_run``. Processing restarts as after a core reset, and the
+   core reloads its configuration from the ring.
+
+.. list-table:: Result registers (interface specification, sections BIST segment and Partition status segment)
+   :header-rows: 1
+
+   * - Segment
+     - Bits
+     - Field
+   * - BIST
+     - ``[0]``
+     - ``bist_run``, read and write
+   * - BIST
+     - ``[5:1]``
+     - ``bist_done`` of the top (bit 1) and partitions 0 to 3
+   * - BIST
+     - ``[25:6]``
+     - ``bist_fail`` of SRAM ``4 m + i`` at bit ``6 + 4 m + i``, with
+       ``m`` = 0 the top and 1 to 4 the partitions
+   * - Partition status
+     - ``[40]``, ``[44:41]``
+     - ``bist_done``, ``bist_fail`` of map SRAMs 0 to 3
+   * - Partition status
+     - ``[53:45]``, ``[55:54]``
+     - Address and SRAM of the first failure
+
+.. list-table:: BIST on the final netlists of the top and partitions (gate-level runs, the layout of bae62a1)
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Partition engines done
+     - 5,141 ``clk`` cycles after the start (40.5 us)
+   * - ``bist_done`` of all groups read through the ring
+     - 8,461 ``clk`` cycles after the start (66.7 us), with the bench's
+       polling
+   * - All 20 SRAMs
+     - pass
+   * - Bit 37 of word 165 stuck at 1 in map SRAM 2 of partition 1
+     - ``bist_fail`` bit 16 set, first failure at address 165 of SRAM 2
+   * - Bit 37 of word 165 stuck at 1 in sample buffer 1
+       (``u_stream.u_buffers.u_buffer1.u_macro``)
+     - ``bist_fail`` bit 7 set, all other SRAMs pass
+
+In ``bist`` all 20 SRAMs are active in every cycle, which makes it the
+heaviest of the estimated supply loads (Supply).
+
+Scan test
+---------
+
+The block has 20 scan chains. Chains ``4k`` to ``4k + 3`` run through
+partition ``k`` (``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``), and chain
+``16 + k`` through the top's flip-flops of stagger group ``k``. Group ``k``
+is partition ``k`` and the top's flip-flops on its clock. Group 0 takes
+``clk`` itself, and groups 1 to 3 take taps of a delay chain while
+``scan_stagger`` is high. The chains of groups 1 to 3 start at a
+negative-level lockup latch and end at a retiming flip-flop, both on ``clk``
+beside the scan pins, so every scan port is timed on the undelayed clock.
+The retiming flip-flop adds one shift cycle to each of those chains. Each
+lockup latch takes its ``scan_in`` bit through a delay cell, which closes
+hold from the scan port at the latch.
+
+Rules:
+
+- Shift at 50 MHz (20 ns) with ``test_mode``, ``scan_en`` and
+  ``scan_stagger`` high, and a 50% duty cycle. The lockup latches open again
+  at the falling edge, so the high phase must last at least 9 ns: group 3
+  clocks up to 8.46 ns after the latches' rising edge at slow, and its
+  flip-flops must capture before the latches open. With ``scan_stagger``
+  high the four groups are clocked in turn within the first half of the
+  period. We hold each group to 27% of the flip-flops, against the
+  requirements' 30%.
+- Drive ``scan_in`` at the falling edge of ``clk``. ``scan_out`` changes
+  after the rising edge and is valid within 10 ns of it (port budgets), so
+  strobe it in the second half of the period.
+- Capture at 20 ns with ``scan_stagger`` low. ``scan_en`` is timed as data
+  in capture and falls before the capture edge. All groups capture together
+  on ``clk``.
 - ``scan_en`` and ``scan_stagger`` may change only while ``clk`` is held
-  low, at least 20 ns after its last falling edge.
-- ``test_mode`` may change only while ``clk`` and ``ring_clk`` are both low,
-  because it switches the ring's clock between them.
-- With ``scan_stagger`` high, the four groups are clocked in turn within the
-  first half of the 20 ns shift period.
+  low, at least one shift period (20 ns) after its last falling edge. A
+  delayed group clock then has been low for more than 11 ns, and the
+  stagger muxes switch without cutting a pulse.
+- ``scan_stagger`` is high only while ``scan_en`` is high. With
+  ``scan_stagger`` high, paths from an earlier group into a later one are
+  not timed for hold, and the ring passes from group to group without
+  lockup latches, so a capture or a ring access with ``scan_stagger`` high
+  can take a bit from the same edge. Access the ring in test mode with
+  ``scan_stagger`` low.
+- ``test_mode`` stays high through the whole scan test and may change only
+  while ``clk`` and ``ring_clk`` are both low, with ``scan_stagger`` low or at
+  least one shift period after the last falling edge of ``clk``, because it
+  switches the ring's clock muxes, which take the group clocks in test mode.
+  ``ring_clk`` is held low in scan test. The top's configuration segment
+  then runs on the clock of group 1, the top's other segments on that of
+  group 3, and each partition's segment on its own group's clock.
+- ``rst_n`` and ``ring_rst_n`` act directly on the registers in test mode
+  and must stay still while the tester shifts and captures.
 
-Design parameter
+The stagger targets are checked on the final netlists at the slow, typical
+and fast corners. Group 3 must clock no later than 8.5 ns after the lockup
+latches' edge at slow, adjacent groups must stay at least 1 ns apart on
+average at fast, and no group may hold more than 27% of the flip-flops.
+
+.. list-table:: Scan figures (project checks on the layout of bae62a1)
+   :header-rows: 1
+   :widths: 7 10 15 17 12 9 13 9 8
+
+   * - Group
+     - Chains
+     - Top chain, flip-flops (shift cycles)
+     - Partition chains, flip-flops (shift cycles)
+     - Flip-flops (share)
+     - Mean edge, slow (ns)
+     - Latest edge, slow (ns)
+     - Mean edge, fast (ns)
+     - Mean gap, fast (ns)
+   * - 0
+     - 0 to 3, 16
+     - 1,860 (1,860)
+     - 1,565 and 1,566 (1,565 and 1,566)
+     - 8,137 (25.0%)
+     - 2.377
+     - 2.791
+     - 1.043
+     - -
+   * - 1
+     - 4 to 7, 17
+     - 1,834 (1,835)
+     - 1,565 and 1,566 (1,566 and 1,567)
+     - 8,096 (24.9%)
+     - 4.958
+     - 5.527
+     - 2.147
+     - 1.104
+   * - 2
+     - 8 to 11, 18
+     - 1,878 (1,879)
+     - 1,565 and 1,566 (1,566 and 1,567)
+     - 8,140 (25.0%)
+     - 7.401
+     - 8.093
+     - 3.193
+     - 1.046
+   * - 3
+     - 12 to 15, 19
+     - 1,862 (1,863)
+     - 1,565 and 1,566 (1,566 and 1,567)
+     - 8,124 (25.0%)
+     - 9.926
+     - 10.813
+     - 4.305
+     - 1.112
+   * - All
+     - 20
+     - Longest load 1,879 shift cycles (37.6 us)
+     -
+     - 32,497
+     -
+     - Group 3, 8.464 after the lockup latches
+     -
+     - 1.046 smallest
+
+Edges are measured from the ``clk`` port with the constraints' 5% early and
+late derates. The latest edge is a late arrival, the mean is taken over the
+early and late arrivals of every flip-flop, and the mean gap is taken to the
+group before.
+Every chain shifted at its length in the gate-level runs on the final
+netlists of bae62a1, also with the stagger cells delayed, and the delayed
+run failed the one chain whose lockup latch was made a buffer.
+
+Density and fill
 ----------------
 
-``LANES`` is set once in the partition (``ddmp_part``) and repeated as a
-local parameter in ``ddmp_top``, which instantiates the partitions without an
-override. The two lines must agree: the top derives the number of passes
-from its copy.
+The GDS holds filler cells but no metal or active fill, and the sign-off DRC
+ran without the kit's density rules. Fill is left to the chip. We ran the
+density deck once, on the partition layout of b339a10 alone, and it fails as
+below. The fill rules of the deck (``M2Fil.h`` to ``M5Fil.h``, ``AFil.g``)
+mark the missing fill. The partition has been laid out again since, and the
+deck was not run on the partition layout of bae62a1, so the figures below
+are not measured on the layout that is handed off. The top's density was
+never run.
+
+.. list-table:: Densities of the partition layout of b339a10 without fill (density deck, not run on bae62a1)
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Kit minimum
+   * - Activ
+     - 33.8%
+     - 35%
+   * - Metal1
+     - 30.9%
+     - 35%
+   * - Metal2
+     - 18.3%
+     - 35%
+   * - Metal3
+     - 20.6%
+     - 35%
+   * - Metal4
+     - 23.3%
+     - 35%
+   * - Metal5
+     - 8.3%
+     - 35%
+   * - TopMetal1
+     - 12.8%
+     - 25%
+   * - TopMetal2
+     - none
+     -
+
+The timing views were extracted without fill. Fill on Metal1 to Metal5 will
+add capacitance to the block's wires, so the chip should extract the block
+again after fill, or keep a margin for it.
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 32 16
+
+   * - Limit
+     - Figure
+     - Run
+   * - No fill in the layout. The partition layout of b339a10 fails the
+       density deck, the deck was not run on the partition layout of
+       bae62a1, and the top's density was never run.
+     - Activ 33.8%, Metal5 8.3% (Density and fill)
+     - partition layout of b339a10
+   * - The supply current is known per rail, not per tap, and a chip-level
+       connection to the ``VDD`` taps, which lie inside the ``VSS`` ring,
+       was not tried
+     - 222.5 mA a rail in ``bist``, 37.1 mA a tap on average
+     - layout of bae62a1
+   * - The test-mode supply loads are estimates, not simulated
+     - ``bist`` 267.0 mW, ``shift`` 264.5 mW
+     - layout of bae62a1
+   * - Group 3's latest edge in shift at slow is close to its 8.5 ns target
+     - 8.464 ns, 36 ps of margin (scan figures)
+     - layout of bae62a1
+   * - The smallest stagger gap at fast is close to its 1 ns target
+     - 1.046 ns, 46 ps of margin (scan figures)
+     - layout of bae62a1
+   * - The top's chains are longer than a partition's, so they set the
+       length of a scan load
+     - 1,879 shift cycles against 1,567 in a partition
+     - layout of bae62a1
+   * - The clock-path slew at slow is close to its limit at the top
+     - 0.1835 ns against 0.200 ns (Clock slew)
+     - layout of bae62a1
+   * - The die is over the requirements' estimate, since the partition's
+       cells came out about 40% larger than estimated
+     - 9.38 mm² against 7 mm²
+     - 07774bd, layout of bae62a1
+   * - One mutant at the top (``wait_start`` of the buffer reader left
+       without reset) has no test that catches it, and counts only where
+       its equivalence proof finishes in time
+     - 30 of 30 caught (bar 26) with the proof, 29 without
+     - bae62a1
+   * - The testbench uses its own shells of the three SRAMs around the kit's
+       core models, to inject read faults and to watch the SRAM ports, and
+       its own model of the kit's clock gate cell. The gate-level runs use
+       the kit's shells and cell models.
+     - every bench run on RTL and netlists
+     - bae62a1
+   * - The testbench's runs take longer than their aim
+     - 48 and 50 s at the top in two whole sign-off runs, against 40 s
+     - bae62a1
+   * - The top's DRC takes most of its whole sign-off run, in the extra rule
+       decks that run on one core
+     - 88 of the top's 89 minutes at bae62a1
+     - bae62a1
+   * - Hold cells take a large share of the top's cell area, mostly on the
+       configuration word that passes from stagger group 1 to group 3
+     - 1.96% against the 2% target
+     - layout of bae62a1
+   * - Nothing in the design keeps ``scan_stagger`` low while ``scan_en`` is
+       low; the tester must (Scan test)
+     - not timed with the stagger on outside shift
+     - bae62a1
