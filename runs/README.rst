@@ -163,6 +163,42 @@ reached or the figure was not measured.
      - 0
      - -
      - 646,238
+   * - Top, stagger groups assigned anew, trial builds (``closure-margin``)
+     - before 0d7b8ca
+     - GDS, project checks
+     - 0.000 (latch)
+     - 0
+     - +0.024 to +0.061 (flow)
+     - 0
+     - 0
+     - 711,149 to 727,028
+   * - Both levels, clock slew fixes (``closure-margin``)
+     - 0d7b8ca
+     - GDS, project checks
+     - +0.721, 0.000 (latch)
+     - 0
+     - +0.074, +0.057 (flow)
+     - 0
+     - 0
+     - 626,550, 721,416
+   * - Partition, whole run (``release-1.0``)
+     - bae62a1
+     - GDS, sign-off PASS
+     - +0.680
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 626,550
+   * - Top, whole run (``release-1.0``)
+     - bae62a1
+     - GDS, sign-off PASS
+     - 0.000 (latch)
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 721,416
 
 The sign-off figures of the whole runs are in ``runs/signoff.csv``, written
 by ``signoff run --record``.
