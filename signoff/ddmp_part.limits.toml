@@ -35,6 +35,11 @@ uncertainty_ns = [0.05, 0.23]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
+# DENSITY
+# The GDS is handed over filled: the kit's density rules run with the DRC.
+[decks]
+density = true
+
 # OUTLINE
 # Cells at 62% of the core left after the SRAMs and their halos, 2:1
 [[goal]]

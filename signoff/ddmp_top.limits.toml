@@ -70,6 +70,11 @@ load_ff = 10
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
+# DENSITY
+# The GDS is handed over filled: the kit's density rules run with the DRC.
+[decks]
+density = true
+
 # THROUGHPUT
 [[goal]]
 figure = "bench_reflections"
