@@ -1033,6 +1033,96 @@ IR drop split:
 - The workload run of the testbench gives the activity for the workload
   power. Each mode is signed off at its own load.
 
+Fill
+~~~~
+
+The kit's density rules (its density deck, which the sign-off DRC runs at
+both levels) ask for Activ between 35% and 55% of the outline, GatPoly at
+15% or more, each of Metal1 to Metal5 between 35% and 60% with 25% to 75%
+in every 800 um window, and TopMetal1 and TopMetal2 between 25% and 70%.
+Without fill the partition of release 1.0 stood at Activ 33.7%, Metal1
+30.7%, Metal2 18.3%, Metal3 20.7%, Metal4 23.2%, Metal5 8.3%, TopMetal1
+12.8% and TopMetal2 0%. GatPoly, at 20.5%, needs none. Both levels are
+filled: the partition is a hard macro whose abstract obstructs Metal1 to
+Metal5 over its whole outline, so nothing outside can fill it, and the
+top's channels and SRAM strip belong to the block as well.
+
+Where the fill lives:
+
+- In the GDS alone, as plain shapes on the kit's filler datatype (22) in
+  the level's own top cell. The sign-off command allows fill there. The
+  database, its DEF, the netlists and the timing views hold none, so the
+  stages up to the routed database are the same with or without fill.
+- The fill is a stage after the routed ECO and the GDS merge, with its own
+  result (``build/LEVEL/fill``): a change before it redoes it, and a
+  change to the fill redoes nothing before it.
+- Fill shapes are floating islands. They keep 0.43 um from every drawn
+  shape of their own metal (rule 0.42 um), so they touch no net: LVS
+  extracts them as unconnected metal and finds no short, and the
+  GDS-against-database comparison is unchanged, as it takes loose shapes
+  in the top cell for fill.
+
+What takes no fill:
+
+- Activ: every cell outline, SRAM and partition, grown by 1.6 um (the
+  cells' wells and implants reach 0.4 um outside their outlines, and Activ
+  fill keeps 1.1 um from them). Activ fill therefore lies in the halos,
+  channels and margins that hold no cell.
+- The SRAMs' own layers (Activ, GatPoly, Metal1 to Metal4) over the SRAMs,
+  grown by 1.5 um. The SRAMs bring no no-fill shapes of their own; Metal5
+  and the top metals take fill over them, as they take wires there.
+- At the top, the partitions' outlines grown by 1.5 um, on every layer:
+  the partitions bring their own fill, which keeps 1.5 um inside their
+  outline, so fill on the two sides stands 3 um apart (the largest fill
+  spacing, that of the top metals).
+- Pins, grown by 2 um, and a 1.5 um margin inside the outline, for the
+  wires and fill that come from outside.
+- In the partition, the bands where the top's supply straps cross it:
+  every shape of the top's supply grid that lies over a partition
+  (TopMetal2 straps, and the ends of the TopMetal1 straps that join the
+  partition's) is read from the top's placed DEF, in the partition's own
+  coordinates, and kept 3.1 um clear. All four partitions stand unturned
+  at the same height, so one set of bands serves each of them; the fill
+  stage stops if a partition is ever turned.
+
+How it is drawn (flow/fill.py):
+
+- A scratch layout holds the design's metal, a seal-ring frame on the
+  outline and the kit's no-fill layers over everything above. The kit's
+  own filler, read in place, fills TopMetal1 and TopMetal2 in it (10 x
+  5 um squares, 3 um apart).
+- Activ and Metal1 to Metal5 are filled by flow/fill.py itself. The kit's
+  patterns for them (3.4 um Activ squares on a 5 um pitch; 1 and 3.5 um
+  metal squares on 2.5 to 5.5 um pitches) left the partition at 34.9%
+  Activ and 22.6% to 26.9% on Metal1 to Metal5, under the 35% minimum,
+  because the space between routed wires is mostly narrower than their
+  pitch. Our fill goes in tiers, each in what the one before left: 4 um
+  squares, bars of 4 x 1 um along the layer's routing direction, 2 x 1 um
+  bars and 1 um squares on Metal1 to Metal4 (0.45 to 0.5 um apart);
+  3 um squares 1 um apart, then bars and small squares, on Metal5, which
+  is mostly free; 4.8 um squares, bars and 1.2 um squares for Activ,
+  0.6 um apart. Every size and spacing lies inside the kit's filler rules
+  (width 1 to 5 um, 0.42 um to other fill), and the stage stops if a tile
+  reaches outside the free space or over another tile.
+
+Timing with fill:
+
+- Fill adds capacitance that the database's extraction does not see. The
+  hand-off measures it: each level's SPEF of each corner is extracted
+  again with every metal fill shape of its GDS added to the database as
+  grounded metal (flow/fill_spef.tcl), with the corner's capacitance
+  factor, and every mode is timed again at slow and fast, the top flat
+  with the partitions' filled SPEF. Grounded fill gives each wire at
+  least the capacitance of the real floating fill, so the slacks are a
+  lower bound. Activ fill, below the first metal and away from every cell,
+  is left out of it.
+- The timing of record, which the sign-off command and the hand-off
+  timing views read, is that of the database without fill. The fill
+  bound stands beside it in the hand-off (``fill/LEVEL_fill_timing.rpt``),
+  and fails on any negative slack.
+- The supply grid is unchanged and fill touches no supply shape, so IR
+  needs no new run.
+
 Scan and stagger
 ----------------
 

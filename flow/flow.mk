@@ -147,7 +147,30 @@ $(1)_gds_INPUTS = $$($(1)_RESULTS)/6_final.def $$($(1)_SETTINGS)
 $$($(1)_RESULTS)/6_final.gds: $$(STAMPS)/$(1)_gds.sha256
 	$$($(1)_ORFS) do-gds
 
-# Sign-off reads the final layout from the level's final folder.
+# FILL
+# The kit's density rules want fill on Activ and every metal. It goes into
+# the GDS alone, in the level's top cell, after the routed ECO: flow/fill.py
+# draws a scratch layout of what fill must keep clear of, the kit's filler
+# fills its top metals, flow/fill.py fills Activ and Metal1 to Metal5, and
+# the fill shapes join the routed GDS. The database and its DEF hold no
+# fill.
+$(1)_fill_INPUTS = $$($(1)_RESULTS)/6_final.gds flow/fill.py $$($(1)_FILL_INPUTS)
+$$($(1)_WORK)/fill/$(2).gds: $$(STAMPS)/$(1)_fill.sha256
+	mkdir -p $$(@D)
+	rm -f $$@ $$(@D)/scratch_filled.gds
+	$$(FILL_PYTHON) flow/fill.py scratch --gds $$($(1)_RESULTS)/6_final.gds --top $(2) --out $$(@D)/scratch.gds \
+	  $$($(1)_FILL_ARGS) > $$(@D)/fill.log 2>&1 || { tail -5 $$(@D)/fill.log; exit 1; }
+	$$(KIT_FILLER) -rd output_file=$$(@D)/scratch_filled.gds $$(@D)/scratch.gds >> $$(@D)/fill.log 2>&1 \
+	  && test -s $$(@D)/scratch_filled.gds || { tail -5 $$(@D)/fill.log; exit 1; }
+	$$(FILL_PYTHON) flow/fill.py merge --gds $$($(1)_RESULTS)/6_final.gds --top $(2) --filled $$(@D)/scratch_filled.gds \
+	  --out $$@ --report $$(@D)/fill.rpt --shapes $$(@D)/fill_shapes.txt >> $$(@D)/fill.log 2>&1 || { tail -5 $$(@D)/fill.log; exit 1; }
+
+# Sign-off reads the final layout from the level's final folder: the
+# database's DEF and the filled GDS.
+$$($(1)_WORK)/final/$(2).gds: $$($(1)_WORK)/fill/$(2).gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
 $$($(1)_WORK)/final/$(2).%: $$($(1)_RESULTS)/6_final.%
 	mkdir -p $$(@D)
 	cp $$< $$@
@@ -186,6 +209,14 @@ $$(IMG_DIR)/$(2)_routed.png: $$(STAMPS)/$(1)_routed_image.sha256
 	QT_QPA_PLATFORM=offscreen $$($(1)_ORFS) run RUN_SCRIPT=flow/image.tcl RUN_LOG_NAME_STEM=6_final_image \
 	  OPENROAD_EXE=$$(shell command -v openroad) IMAGE_DEF=$$($(1)_RESULTS)/6_final.def IMAGE_PNG=$$@
 endef
+
+# The partition's TopMetal2 fill leaves free the bands where the top's
+# supply straps cross it, which it reads from the top's placed DEF.
+FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_FILLER = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+  klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py -rd no_activ -rd no_metal
+PART_FILL_INPUTS = $(TOP_RESULTS)/3_place.def
+PART_FILL_ARGS = --crossings $(TOP_RESULTS)/3_place.def
 
 $(eval $(call level,PART,ddmp_part))
 $(eval $(call level,TOP,ddmp_top))
