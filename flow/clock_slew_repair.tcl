@@ -1,9 +1,10 @@
 # CLOCK SLEW
-# A tree buffer or inverter whose net ends slower than 0.17 ns at placement
-# takes the next size, up to three rounds. Routing adds to the estimate,
-# and the constraints allow 0.2 ns on clock paths (design plan, section
-# Clock slew), which the tree builder alone left up to 3 ps short at the top.
-set max_slew 0.17
+# A tree buffer or inverter whose net ends slower than CLOCK_SLEW_REPAIR_NS
+# (0.17 ns unless the level sets it) at placement takes the next size, up to
+# three rounds. Routing adds to the estimate, and the constraints allow
+# 0.2 ns on clock paths (design plan, section Clock slew), which the tree
+# builder alone left up to 3 ps short at the top.
+set max_slew [expr {[info exists ::env(CLOCK_SLEW_REPAIR_NS)] ? $::env(CLOCK_SLEW_REPAIR_NS) : 0.17}]
 set ladders {
   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}

@@ -155,15 +155,37 @@ CLOCK_SLEW_MODES = $(FLAT_MODES)
 CLOCK_SLEW_CORNERS = slow fast
 CLOCK_SLEW_OUT = $(CHECK_OUT)/clock_slew
 
+# CORNER PARASITICS
+# The router's extraction is nominal. Sign-off takes the wire capacitance
+# 1.12 times at the slow corner and 0.88 times at the fast one, and so do
+# the clock-slew sessions: each corner reads a copy of the level's SPEF
+# whose capacitance unit carries the factor.
+CORNER_SPEF_OUT = $(CHECK_OUT)/corner_spef
+CORNER_CAP_slow = 1.12
+CORNER_CAP_fast = 0.88
+
+define corner_spef
+$(CORNER_SPEF_OUT)/$(1)_$(2).spef: $(3)
+	mkdir -p $$(@D)
+	sed '0,/^\*C_UNIT 1 PF$$$$/s//*C_UNIT $$(CORNER_CAP_$(2)) PF/' $$< > $$@.new
+	grep -q '^\*C_UNIT $$(CORNER_CAP_$(2)) PF$$$$' $$@.new
+	mv $$@.new $$@
+endef
+$(foreach corner,slow fast,$(eval $(call corner_spef,ddmp_part,$(corner),$(PART_RESULTS)/6_final.spef)))
+$(foreach corner,slow fast,$(eval $(call corner_spef,ddmp_top,$(corner),$(FLAT_TOP_SPEF))))
+PART_CORNER_SPEFS = $(CORNER_SPEF_OUT)/ddmp_part_slow.spef $(CORNER_SPEF_OUT)/ddmp_part_fast.spef
+TOP_CORNER_SPEFS = $(CORNER_SPEF_OUT)/ddmp_top_slow.spef $(CORNER_SPEF_OUT)/ddmp_top_fast.spef
+
 # $(1) level, $(2) its timing settings, $(3) output folder, $(4) modes,
-# $(5) corners
+# $(5) corners. The corner's parasitics replace the nominal ones.
 define clock_slew_sessions
 	mkdir -p $(3)
 	rm -f $(3)/*.slews $(3)/*.slews.part
 	for mode in $(4); do for corner in $(5); do \
 	  echo "clock slew $(1) $$mode $$corner"; \
 	  THREADS=$(THREADS) CORNER=$$corner SDC=sdc/$(1)/$$mode.sdc LIB_SETTINGS=$(FLAT_OUT)/$(1).libraries REPORT_DIR=$(3) \
-	    $(2) $(TIMING_RUN) scripts/clock_slew.tcl > $(3)/$${mode}_$$corner.log 2>&1 \
+	    $(2) SPEF=$(CORNER_SPEF_OUT)/$(1)_$$corner.spef BLOCK_SPEF=$(CORNER_SPEF_OUT)/ddmp_part_$$corner.spef \
+	    $(TIMING_RUN) scripts/clock_slew.tcl > $(3)/$${mode}_$$corner.log 2>&1 \
 	    || tail -3 $(3)/$${mode}_$$corner.log; \
 	done; done
 endef
@@ -173,17 +195,17 @@ CLOCK_SLEW_JUDGE = $(PYTHON) scripts/check_clock_slew.py --limit-ns $(CLOCK_SLEW
 
 check-clock-slew: check-clock-slew-part check-clock-slew-top
 
-check-clock-slew-part: $(FLAT_OUT)/ddmp_part.libraries
+check-clock-slew-part: $(FLAT_OUT)/ddmp_part.libraries $(PART_CORNER_SPEFS)
 	$(call clock_slew_sessions,ddmp_part,$(FLAT_PART_TIMING),$(CLOCK_SLEW_OUT)/ddmp_part,$(CLOCK_SLEW_MODES),$(CLOCK_SLEW_CORNERS))
 	$(CLOCK_SLEW_JUDGE) --dir $(CLOCK_SLEW_OUT)/ddmp_part --level ddmp_part --modes $(CLOCK_SLEW_MODES) \
 	  --corners $(CLOCK_SLEW_CORNERS) --sdc $(addprefix sdc/ddmp_part/,$(addsuffix .sdc,$(CLOCK_SLEW_MODES))) \
-	  --inputs $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef
+	  --inputs $(PART_RESULTS)/6_final.v $(PART_CORNER_SPEFS)
 
-check-clock-slew-top: $(FLAT_OUT)/ddmp_top.libraries flat-top-views
+check-clock-slew-top: $(FLAT_OUT)/ddmp_top.libraries flat-top-views $(PART_CORNER_SPEFS) $(TOP_CORNER_SPEFS)
 	$(call clock_slew_sessions,ddmp_top,$(FLAT_TOP_TIMING),$(CLOCK_SLEW_OUT)/ddmp_top,$(CLOCK_SLEW_MODES),$(CLOCK_SLEW_CORNERS))
 	$(CLOCK_SLEW_JUDGE) --dir $(CLOCK_SLEW_OUT)/ddmp_top --level ddmp_top --modes $(CLOCK_SLEW_MODES) \
 	  --corners $(CLOCK_SLEW_CORNERS) --sdc $(addprefix sdc/ddmp_top/,$(addsuffix .sdc,$(CLOCK_SLEW_MODES))) \
-	  --inputs $(FLAT_INPUTS)
+	  --inputs $(FLAT_TOP_NETLIST) $(PART_RESULTS)/6_final.v $(PART_CORNER_SPEFS) $(TOP_CORNER_SPEFS)
 
 # The self-test times the partition in func at slow with 0.3 pF on the
 # output of one clock gate, far more than a clock gate can drive within the
@@ -197,7 +219,7 @@ CLOCK_SLEW_MADE_UP = '\# pin cell kind clocks rise_ns fall_ns' 'clk port port cl
                      'flop_1/CLK sg13g2_sdfrbpq_1 register clk 0.1000 0.0900'
 CLOCK_SLEW_FAULTS = over missing empty unset no_register other_limit
 
-check-clock-slew-selftest: $(FLAT_OUT)/ddmp_part.libraries
+check-clock-slew-selftest: $(FLAT_OUT)/ddmp_part.libraries $(PART_CORNER_SPEFS)
 	mkdir -p $(CLOCK_SLEW_SELFTEST)
 	echo 'set_load 0.3 [get_nets -of_objects [get_pins u_accumulate_gate.u_gate/GCLK]]' > $(CLOCK_SLEW_SELFTEST)/load.sdc
 	$(call clock_slew_sessions,ddmp_part,$(FLAT_PART_TIMING) EXTRA_SDC=$(CLOCK_SLEW_SELFTEST)/load.sdc,$(CLOCK_SLEW_SELFTEST)/loaded,func,slow)

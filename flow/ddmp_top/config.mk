@@ -39,6 +39,12 @@ export PRE_GLOBAL_PLACE_TCL = flow/ddmp_top/scan_ends.tcl
 # latches meet the delayed groups.
 export SHIFT_SDC_FILE := $(dir $(SDC_FILE))shift.sdc
 
+# Tree cells are sized up from 0.155 ns at placement, against 0.17 ns in the
+# partition: at 0.17 ns one branch of the top's tree ended at 0.2016 ns
+# on the routed layout with the slow corner's 1.12 times the wire
+# capacitance, over the 0.2 ns limit, and fill adds to it.
+export CLOCK_SLEW_REPAIR_NS = 0.155
+
 # Hold is repaired to zero after the tree, against 0.1 ns in the partition,
 # and closed on the routed layout, whose extraction is close to sign-off's.
 # Paths between stagger groups share no clock path below the group muxes, so
