@@ -110,20 +110,21 @@ ci: tools-check
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on the partition and then on the
 # top, which reads the partition's run in build/signoff/ddmp_part, the
-# project's checks of the targets that the command does not measure, and the
-# hand-off views, whose reports reuse the checks' sessions. Every step runs,
+# project's checks of the targets that the command does not measure, the
+# hand-off views, whose reports reuse the checks' sessions and time every
+# mode with fill, and the density record. Every step runs,
 # and the target fails if any of them failed. The whole runs renew
 # runs/signoff.csv; RECORD= leaves it as it is.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
 SIGNOFF_CHECKS = check-routed check-flat-timing check-stagger check-clock-slew check-hold-area check-utilization \
-                 check-tm2-spacing check-ir-modes check-icl gatesim
+                 check-tm2-spacing check-ir-modes check-icl gatesim fill-timing-selftest
 RECORD ?= --record
 
 signoff: part-gds top-gds
 	status=0; \
 	$(SIGNOFF) run signoff/ddmp_part.toml -D build=$(BUILD_DIR) -j $(THREADS) $(RECORD) --out $(SIGNOFF_OUT)/ddmp_part || status=1; \
 	$(SIGNOFF) run signoff/ddmp_top.toml -D build=$(BUILD_DIR) -j $(THREADS) $(RECORD) --out $(SIGNOFF_OUT)/ddmp_top || status=1; \
-	for check in $(SIGNOFF_CHECKS) handoff; do \
+	for check in $(SIGNOFF_CHECKS) handoff density-tables; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -29,7 +29,7 @@ handoff:
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --build $(BUILD_DIR) --goals "$(or $(MAKECMDGOALS),handoff)" \
 	  --layout $(PART_WORK)/final/ddmp_part.def --layout $(TOP_WORK)/final/ddmp_top.def
 
-handoff-views: handoff-part handoff-top $(HANDOFF)/scan_stagger.rpt $(HANDOFF)/ir_static.rpt
+handoff-views: handoff-part handoff-top handoff-fill $(HANDOFF)/scan_stagger.rpt $(HANDOFF)/ir_static.rpt
 
 # 0 when an output of $(1) is missing or older than an input of $(2)
 handoff_stale = ( for output in $(1); do [ -s $$output ] || exit 0; \
@@ -113,6 +113,89 @@ $(eval $(call handoff,PART,ddmp_part,part,,,$$(FLAT_PART_TIMING) SPEF=$$(PART_HA
 $(eval $(call handoff,TOP,ddmp_top,top,$$(PART_HANDOFF)/ddmp_part_%.lib,HARD_BLOCK_VIEWS=$$(PART_HANDOFF)/ddmp_part,$$(FLAT_TOP_TIMING) \
   NETLIST=$$(TOP_RESULTS)/6_final.v SPEF=$$(TOP_HANDOFF)/ddmp_top_$$$$corner.spef BLOCK_SPEF=$$(PART_HANDOFF)/ddmp_part_$$$$corner.spef, \
   $$(PART_HANDOFF)/ddmp_part_slow.spef $$(PART_HANDOFF)/ddmp_part_fast.spef $$(PART_RESULTS)/6_final.v))
+
+# TIMING WITH FILL
+# The fill lives in the GDS alone, and the timing above reads the
+# database's extraction without it. Each level's SPEF of each corner is
+# extracted again with every metal fill shape of its GDS added as grounded
+# metal (flow/fill_spef.tcl), every mode is timed again on it at slow and
+# fast, the top flat with the partitions' filled SPEF, and
+# scripts/fill_timing.py sets each worst slack beside the one without fill
+# and fails on a negative one.
+FILL_TIMING_CORNERS = $(HANDOFF_TIMING_CORNERS)
+
+# $(1) level, $(2) design name, $(3) target suffix, $(4) views that the
+# level's extraction session reads, $(5) settings that point the flow at
+# them, $(6) the flat timing settings of the level with filled SPEF, $(7)
+# other files that they name
+define fill_timing
+$(1)_FILL_DIR = $$($(1)_HANDOFF)/fill
+$(1)_FILL_TIMING = $$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(FILL_TIMING_CORNERS), \
+                     $$($(1)_FILL_DIR)/timing/$(2)_$$(mode)_$$(corner).rpt))
+
+handoff-fill-$(3): $$($(1)_FILL_DIR)/$(2)_fill_timing.rpt
+
+$$($(1)_FILL_DIR)/$(2)_%.spef: $$($(1)_WORK)/final/$(2).gds $$($(1)_WORK)/final/$(2).def flow/fill_spef.tcl flow/corner_spef.tcl $(4)
+	mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$($(1)_RESULTS)/6_final.sdc > $$($(1)_RESULTS)/fill_$$*.sdc
+	$$($(1)_ORFS) run RUN_SCRIPT=flow/fill_spef.tcl RUN_LOG_NAME_STEM=fill_spef_$$* CORNERS=$$* $(5) NUM_CORES=$$(HANDOFF_THREADS) \
+	  HANDOFF_SDC=fill_$$*.sdc FILL_SHAPES=$$(abspath $$($(1)_WORK)/fill/fill_shapes.txt) FILL_SPEF=$$(abspath $$@).new \
+	  > $$($(1)_WORK)/fill_spef_$$*.log 2>&1 || { tail -30 $$($(1)_WORK)/fill_spef_$$*.log; exit 1; }
+	mv $$@.new $$@
+
+$$($(1)_FILL_DIR)/timing/$(2)_%.rpt: $$($(1)_FILL_DIR)/$(2)_slow.spef $$($(1)_FILL_DIR)/$(2)_fast.spef \
+    $$$$(FLAT_OUT)/$(2).libraries scripts/handoff_timing.tcl scripts/flat_design.tcl $$($(1)_HANDOFF_SDC_FILES) $(7)
+	mkdir -p $$(@D) $$($(1)_WORK)/fill_timing
+	rm -f $$@
+	mode=$$(word 1,$$(subst _, ,$$*)); corner=$$(word 2,$$(subst _, ,$$*)); \
+	THREADS=$$(HANDOFF_THREADS) CORNER=$$$$corner SDC=$$(dir $$($(1)_SDC))$$$$mode.sdc LIB_SETTINGS=$$(FLAT_OUT)/$(2).libraries \
+	  $(6) HANDOFF_REPORT=$$@.new $$(TIMING_RUN) scripts/handoff_timing.tcl > $$($(1)_WORK)/fill_timing/$$*.log 2>&1 \
+	  || { tail -30 $$($(1)_WORK)/fill_timing/$$*.log; exit 1; }
+	mv $$@.new $$@
+
+$$($(1)_FILL_DIR)/timing/$(2)_timing_summary.rpt: $$($(1)_FILL_TIMING) scripts/handoff_summary.py
+	$$(PYTHON) scripts/handoff_summary.py --design $(2) --modes $$(HANDOFF_MODES) --corners $$(FILL_TIMING_CORNERS) \
+	  --dir $$(@D) --out $$@
+
+$$($(1)_FILL_DIR)/$(2)_fill_timing.rpt: $$($(1)_FILL_DIR)/timing/$(2)_timing_summary.rpt \
+    $$($(1)_HANDOFF)/timing/$(2)_timing_summary.rpt scripts/fill_timing.py
+	$$(PYTHON) scripts/fill_timing.py --design $(2) --without $$($(1)_HANDOFF)/timing/$(2)_timing_summary.rpt \
+	  --with $$< --modes $$(HANDOFF_MODES) --corners $$(FILL_TIMING_CORNERS) --out $$@.new || { mv $$@.new $$@.failed; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(eval $(call fill_timing,PART,ddmp_part,part,,,$$(FLAT_PART_TIMING) SPEF=$$(PART_FILL_DIR)/ddmp_part_$$$$corner.spef))
+$(eval $(call fill_timing,TOP,ddmp_top,top,$$(PART_HANDOFF)/ddmp_part_%.lib,HARD_BLOCK_VIEWS=$$(PART_HANDOFF)/ddmp_part,$$(FLAT_TOP_TIMING) \
+  NETLIST=$$(TOP_RESULTS)/6_final.v SPEF=$$(TOP_FILL_DIR)/ddmp_top_$$$$corner.spef BLOCK_SPEF=$$(PART_FILL_DIR)/ddmp_part_$$$$corner.spef, \
+  $$(PART_FILL_DIR)/ddmp_part_slow.spef $$(PART_FILL_DIR)/ddmp_part_fast.spef $$(PART_RESULTS)/6_final.v))
+
+.PHONY: handoff-fill handoff-fill-part handoff-fill-top fill-timing-selftest
+handoff-fill: handoff-fill-part handoff-fill-top
+
+# The comparison gets made-up summaries: a sound pair must pass, then a
+# negative slack with fill, a row missing with fill and a summary that
+# reports a failure must each fail.
+FILL_SELFTEST = $(HANDOFF)/fill-selftest
+FILL_MADE_UP_HEAD = 'mode     corner setup_wns  setup_tns setup_viol  hold_wns  hold_tns hold_viol flop_setup max_borrow'
+FILL_MADE_UP_ROWS = 'func     slow       0.000      0.000          0     0.178     0.000         0      0.439      1.452' \
+                    'func     fast       0.000      0.000          0     0.051     0.000         0      1.669      0.714'
+fill-timing-selftest:
+	mkdir -p $(FILL_SELFTEST)
+	printf '%s\n' $(FILL_MADE_UP_HEAD) $(FILL_MADE_UP_ROWS) > $(FILL_SELFTEST)/without.rpt
+	cp $(FILL_SELFTEST)/without.rpt $(FILL_SELFTEST)/sound.rpt
+	sed 's/0.051/-0.004/' $(FILL_SELFTEST)/without.rpt > $(FILL_SELFTEST)/negative.rpt
+	grep -v ' fast ' $(FILL_SELFTEST)/without.rpt > $(FILL_SELFTEST)/missing.rpt
+	( cat $(FILL_SELFTEST)/without.rpt; echo 'FAIL func slow: no report' ) > $(FILL_SELFTEST)/failed.rpt
+	$(PYTHON) scripts/fill_timing.py --design made_up --without $(FILL_SELFTEST)/without.rpt --with $(FILL_SELFTEST)/sound.rpt \
+	  --modes func --corners slow fast --out $(FILL_SELFTEST)/sound.out
+	for fault in negative missing failed; do \
+	  ! $(PYTHON) scripts/fill_timing.py --design made_up --without $(FILL_SELFTEST)/without.rpt --with $(FILL_SELFTEST)/$$fault.rpt \
+	    --modes func --corners slow fast --out $(FILL_SELFTEST)/$$fault.out > /dev/null || exit 1; \
+	done
+	grep -q '^FAIL func fast: hold_wns with fill is -0.004 ns' $(FILL_SELFTEST)/negative.out
+	grep -q '^FAIL with fill: no row for func fast' $(FILL_SELFTEST)/missing.out
+	grep -q '^FAIL with fill: .* reports a failure' $(FILL_SELFTEST)/failed.out
+	@echo "PASS fill timing self-test: the negative slack, the missing row and the failed summary failed"
 
 # STAGGER AND CHAINS
 STAGGER_FLOPS = $(STAGGER_CORNERS:%=$(STAGGER_OUT)/%.flops)

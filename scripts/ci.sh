@@ -49,7 +49,7 @@ else
     tail -n 25 "$LOGS/layout.log" | sed 's/^/      /'
 fi
 step floorplan make check-floorplan-selftest check-floorplan
-step slack make check-slack-selftest check-slack check-routed
+step slack make check-slack-selftest check-slack check-routed fill-timing-selftest
 step early make early
 step equivalence make equivalence
 
