@@ -123,6 +123,7 @@ $(eval $(call handoff,TOP,ddmp_top,top,$$(PART_HANDOFF)/ddmp_part_%.lib,HARD_BLO
 # scripts/fill_timing.py sets each worst slack beside the one without fill
 # and fails on a negative one.
 FILL_TIMING_CORNERS = $(HANDOFF_TIMING_CORNERS)
+FILL_NOTE = every metal fill shape of the GDS, extracted as grounded metal (a bound, not the timing of record)
 
 # $(1) level, $(2) design name, $(3) target suffix, $(4) views that the
 # level's extraction session reads, $(5) settings that point the flow at
@@ -149,13 +150,14 @@ $$($(1)_FILL_DIR)/timing/$(2)_%.rpt: $$($(1)_FILL_DIR)/$(2)_slow.spef $$($(1)_FI
 	rm -f $$@
 	mode=$$(word 1,$$(subst _, ,$$*)); corner=$$(word 2,$$(subst _, ,$$*)); \
 	THREADS=$$(HANDOFF_THREADS) CORNER=$$$$corner SDC=$$(dir $$($(1)_SDC))$$$$mode.sdc LIB_SETTINGS=$$(FLAT_OUT)/$(2).libraries \
-	  $(6) HANDOFF_REPORT=$$@.new $$(TIMING_RUN) scripts/handoff_timing.tcl > $$($(1)_WORK)/fill_timing/$$*.log 2>&1 \
+	  $(6) HANDOFF_REPORT=$$@.new HANDOFF_FILL="$$(FILL_NOTE)" $$(TIMING_RUN) scripts/handoff_timing.tcl \
+	  > $$($(1)_WORK)/fill_timing/$$*.log 2>&1 \
 	  || { tail -30 $$($(1)_WORK)/fill_timing/$$*.log; exit 1; }
 	mv $$@.new $$@
 
 $$($(1)_FILL_DIR)/timing/$(2)_timing_summary.rpt: $$($(1)_FILL_TIMING) scripts/handoff_summary.py
 	$$(PYTHON) scripts/handoff_summary.py --design $(2) --modes $$(HANDOFF_MODES) --corners $$(FILL_TIMING_CORNERS) \
-	  --dir $$(@D) --out $$@
+	  --dir $$(@D) --out $$@ --fill "$$(FILL_NOTE)"
 
 $$($(1)_FILL_DIR)/$(2)_fill_timing.rpt: $$($(1)_FILL_DIR)/timing/$(2)_timing_summary.rpt \
     $$($(1)_HANDOFF)/timing/$(2)_timing_summary.rpt scripts/fill_timing.py

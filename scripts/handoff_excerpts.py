@@ -51,9 +51,17 @@ def main():
     lines = []
     for level in LEVELS:
         summary = (args.folder / level / "timing" / f"{level}_timing_summary.rpt").read_text()
-        lines += block(summary, "Timing of", count=1) + [""]
+        lines += block(summary, "Timing of", count=2) + [""]
         lines += block(summary, f"{'mode':<8} {'corner':<6} {'setup_wns':>9}") + [""]
     excerpts["timing.txt"] = lines
+
+    # TIMING WITH FILL
+    lines = []
+    for level in LEVELS:
+        report = (args.folder / level / "fill" / f"{level}_fill_timing.rpt").read_text()
+        lines += block(report, "Timing of", count=1) + [""] + block(report, f"{'mode':<8} {'corner':<6}") + [""]
+        lines += block(report, "largest loss", count=1) + re.findall(r"^(?:PASS|FAIL) .*$", report, re.M) + [""]
+    excerpts["fill_timing.txt"] = lines
 
     lines = []
     for level in LEVELS:

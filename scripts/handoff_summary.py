@@ -55,9 +55,12 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--dir", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--fill", default="none: extracted from the database, which holds no fill (the timing of record)",
+                        help="what the parasitics hold of the GDS's fill")
     args = parser.parse_args()
 
-    lines = [f"Timing of {args.design} on the final layout, every mode at {' and '.join(args.corners)}", "",
+    lines = [f"Timing of {args.design} on the final layout, every mode at {' and '.join(args.corners)}",
+             f"Fill in the parasitics: {args.fill}", "",
              f"{'mode':<8} {'corner':<6} {'setup_wns':>9} {'setup_tns':>10} {'setup_viol':>10} {'hold_wns':>9} "
              f"{'hold_tns':>9} {'hold_viol':>9} {'flop_setup':>10} {'max_borrow':>10}"]
     clock_lines = ["", f"{'mode':<8} {'corner':<6} {'clock':<11} {'latency_min':>11} {'latency_max':>11} {'spread':>8} "

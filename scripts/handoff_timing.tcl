@@ -59,6 +59,13 @@ puts $stream ""
 puts $stream "constraints  $sdc_file"
 puts $stream "netlist      $::env(NETLIST)"
 puts $stream "parasitics   $::env(SPEF)"
+# What the parasitics hold of the GDS's fill: the database holds none, and
+# the hand-off's fill sessions name what they added.
+if {[info exists ::env(HANDOFF_FILL)] && $::env(HANDOFF_FILL) ne ""} {
+  puts $stream "fill         $::env(HANDOFF_FILL)"
+} else {
+  puts $stream "fill         none: extracted from the database, which holds no fill (the timing of record)"
+}
 if {$block ne ""} {
   puts $stream "partitions   $::env(BLOCK_NETLIST) in [join $block_instances {, }]"
   puts $stream "             $::env(BLOCK_SPEF) read into each"
