@@ -1077,6 +1077,14 @@ What takes no fill:
   spacing, that of the top metals).
 - Pins, grown by 2 um, and a 1.5 um margin inside the outline, for the
   wires and fill that come from outside.
+- At the top, a band round every clock wire: 1.5 um on its own layer and
+  1 um on the layers above and below. The top's trees are long and deep
+  (up to 15 stages from the group 3 mux), and with fill at the metal
+  spacing the extraction with grounded fill put 115 ps more on the tree to
+  the readout registers than without fill, against 70 ps on the partitions'
+  trees, so that the ports' hold in shift at fast fell to -0.001 ns. The
+  bands gave back 1.4 ps of it, at 0.15 points of Metal2 density. The
+  partition's trees are short and its bound passed without them.
 - In the partition, the bands where the top's supply straps cross it:
   every shape of the top's supply grid that lies over a partition
   (TopMetal2 straps, and the ends of the TopMetal1 straps that join the

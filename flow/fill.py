@@ -157,6 +157,46 @@ def def_crossings(path, master):
     return units, boxes, wires
 
 
+def def_clock_wires(path):
+    """From a DEF: {layer: [box]} of the routed wires of the nets that it marks USE CLOCK, in DEF units,
+    with the DEF's units. Wire ends are taken half a width long."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    nets = text[text.find("\nNETS "):text.find("\nEND NETS")]
+    wires = {}
+    for entry in re.split(r";\s*$", nets, flags=re.M):
+        if "+ USE CLOCK" not in entry:
+            continue
+        for path_text in re.split(r"\n\s+(?:NEW|\+ ROUTED|\+ FIXED) ", entry)[1:]:
+            words = re.findall(r"\([^)]*\)|\S+", path_text.split(" + ")[0])
+            layer, last, patch = words[0], None, False
+            for word in words[1:]:
+                if word.startswith("(") and patch:
+                    # A patch, relative to the last point
+                    x0, y0, x1, y1 = map(int, word[1:-1].split())
+                    wires.setdefault(layer, []).append((last[0] + min(x0, x1), last[1] + min(y0, y1),
+                                                        last[0] + max(x0, x1), last[1] + max(y0, y1)))
+                    patch = False
+                elif word.startswith("("):
+                    values = word[1:-1].split()
+                    if len(values) < 2:
+                        continue
+                    x = last[0] if values[0] == "*" else int(values[0])
+                    y = last[1] if values[1] == "*" else int(values[1])
+                    if last is not None and (x, y) != last:
+                        wires.setdefault(layer, []).append((min(x, last[0]), min(y, last[1]), max(x, last[0]), max(y, last[1])))
+                    last = (x, y)
+                elif word == "RECT":
+                    patch = last is not None
+                elif word.startswith("TAPER") or word == "MASK":
+                    continue
+                elif last is not None and re.match(r"^[A-Za-z]", word):
+                    # A via: the wire goes on from the same point on another layer.
+                    wires.setdefault(layer, []).append((last[0], last[1], last[0], last[1]))
+                    last = None
+    return units, wires
+
+
 def scratch(args):
     layout = db.Layout()
     layout.read(args.gds)
@@ -195,6 +235,23 @@ def scratch(args):
             if not region.is_empty():
                 crossings[layer] = region.sized(um(layout, CROSSING_MARGIN))
 
+    clock_bands = {}
+    if args.clock_def:
+        units, wires = def_clock_wires(args.clock_def)
+        scale = 1.0 / (units * layout.dbu)
+        names = list(METALS)
+        for layer, boxes in wires.items():
+            if layer not in METALS:
+                continue
+            region = db.Region([db.Box(*(round(value * scale) for value in box)) for box in boxes])
+            # The clock's own layer and the layers next to it
+            index = names.index(layer)
+            for near in names[max(index - 1, 0):index + 2]:
+                clearance = args.clock_clearance if near == layer else args.clock_clearance_adjacent
+                if clearance > 0:
+                    band = region.sized(um(layout, clearance))
+                    clock_bands[near] = clock_bands.get(near, db.Region()) + band
+
     for name, number in METALS.items():
         metal = shapes_of(layout, top, number, srams | partitions)
         put(number, 0, metal)
@@ -207,6 +264,8 @@ def scratch(args):
             keep += db.Region(pins).sized(um(layout, PIN_MARGIN))
         if name in crossings:
             keep += crossings[name]
+        if name in clock_bands:
+            keep += clock_bands[name]
         put(number, NOFILL, keep)
 
     cells = instance_boxes(top).sized(um(layout, CELL_MARGIN))
@@ -315,6 +374,10 @@ def main():
     one.add_argument("--out", required=True)
     one.add_argument("--partition", default="ddmp_part", help="master whose outline takes no fill at the top")
     one.add_argument("--crossings", help="the top's DEF, whose supply straps cross this partition")
+    one.add_argument("--clock-def", help="the level's DEF, whose clock nets keep fill farther off")
+    one.add_argument("--clock-clearance", type=float, default=0.0, help="um from a clock wire to fill on its layer")
+    one.add_argument("--clock-clearance-adjacent", type=float, default=0.0,
+                     help="um from a clock wire to fill on the layers above and below it")
     two = steps.add_parser("merge")
     two.add_argument("--gds", required=True)
     two.add_argument("--top", required=True)
