@@ -14,6 +14,7 @@ extent.
 Run with a Python that has the klayout module.
 """
 import argparse
+import math
 import sys
 
 import klayout.db as db
@@ -43,12 +44,55 @@ def starts(low, length, window, step):
     return found
 
 
+class Sum(db.TileOutputReceiver):
+    """Adds up what each tile reports."""
+
+    def __init__(self):
+        self.total = 0.0
+
+    def put(self, ix, iy, tile, value, dbu, clip):
+        self.total += value
+
+
+def box_area(box, dbu):
+    return box.width() * dbu * box.height() * dbu
+
+
+def layer_area(layout, iterators, slits, box, threads):
+    """Area in um2 of the union of the iterators' shapes, less the slits', inside box."""
+    processor = db.TilingProcessor()
+    processor.dbu = layout.dbu
+    processor.threads = threads
+    # Tiles of at most 100 um that divide the box exactly
+    width, height = box.width() * layout.dbu, box.height() * layout.dbu
+    columns, rows = max(1, math.ceil(width / 100.0)), max(1, math.ceil(height / 100.0))
+    processor.tile_size(width / columns, height / rows)
+    processor.tile_origin(box.left * layout.dbu, box.bottom * layout.dbu)
+    processor.tiles(columns, rows)
+    names = []
+    for number, iterator in enumerate(iterators):
+        processor.input(f"a{number}", iterator)
+        names.append(f"a{number}")
+    for number, iterator in enumerate(slits):
+        processor.input(f"s{number}", iterator)
+    total = Sum()
+    processor.output("o", total)
+    if not names:
+        return 0.0
+    union = " + ".join(names)
+    cut = "".join(f" - s{number}" for number in range(len(slits)))
+    processor.queue(f"_output(o, to_f((({union}){cut}).area(_tile.bbox)) * {layout.dbu ** 2})")
+    processor.execute("density")
+    return total.total
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("gds")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--without-fill", action="store_true", help="leave the filler shapes (datatype 22) out, at every level")
+    parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -64,8 +108,6 @@ def main():
             outline = db.Region(top.shapes(index)).bbox()
             break
     outline = outline or top.bbox()
-    chip = db.Region(outline)
-    area = chip.area()
     left, bottom = outline.left * dbu, outline.bottom * dbu
     width, height = outline.width() * dbu, outline.height() * dbu
     windows = [db.DBox(x, y, min(x + WINDOW, left + width), min(y + WINDOW, bottom + height)).to_itype(dbu)
@@ -73,23 +115,21 @@ def main():
 
     rows = []
     for name, (sources, slit) in LAYERS.items():
-        region = db.Region()
+        iterators = []
         for number, datatype in sources:
             if args.without_fill and datatype == 22:
                 continue
             index = layout.find_layer(number, datatype)
             if index is not None:
-                region.insert(top.begin_shapes_rec(index))
-        if slit is not None and layout.find_layer(*slit) is not None:
-            region -= db.Region(top.begin_shapes_rec(layout.find_layer(*slit)))
-        region = (region & chip).merged()
-        whole = region.area() / area
-        low = high = None
-        if name in WINDOWED:
-            shares = []
-            for box in windows:
-                shares.append(((region & db.Region(box)).area() / db.Region(box).area(), box))
-            low, high = min(shares, key=lambda item: item[0]), max(shares, key=lambda item: item[0])
+                iterators.append(top.begin_shapes_rec(index))
+        slits = [top.begin_shapes_rec(layout.find_layer(*slit))] if slit is not None and layout.find_layer(*slit) is not None else []
+        # The layer's area in each window, window by window, in tiles, so
+        # that only one tile's shapes are held at a time.
+        shares = [(layer_area(layout, iterators, slits, box, args.threads) / box_area(box, dbu), box)
+                  for box in windows] if name in WINDOWED else []
+        whole = layer_area(layout, iterators, slits, outline, args.threads) / box_area(outline, dbu)
+        low = min(shares, key=lambda item: item[0]) if shares else None
+        high = max(shares, key=lambda item: item[0]) if shares else None
         rows.append((name, whole, low, high))
         print(f"{name}: {100 * whole:.2f}%", file=sys.stderr)
 

@@ -133,7 +133,8 @@ check-ir-modes-selftest:
 # Not a check: the sign-off DRC runs the kit's density deck. These tables
 # record each level's densities before fill (the final GDS read without its
 # fill shapes, the partitions' included) and after it, on the whole outline and in the lowest and highest of
-# the deck's 800 um windows. Levels and their two GDS run side by side.
+# the deck's 800 um windows. Levels and their two GDS run side by side,
+# two threads each; each holds one tile of shapes at a time.
 DENSITY_OUT = $(PHYSICAL_OUT)/density
 DENSITY_TABLES = $(addprefix $(DENSITY_OUT)/,ddmp_part.before.tsv ddmp_part.after.tsv ddmp_top.before.tsv ddmp_top.after.tsv)
 
