@@ -692,15 +692,23 @@ We take 0.20 ns:
 - The stagger and ring muxes (``sg13g2_mux2_2``) and the delay cells drive
   about like a ``sg13g2_buf_1`` (0.18 to 0.19 ns into 25 fF at slow), so
   each drives one tree buffer or the next delay cell nearby.
-- The check reads one parasitics file, at nominal RC, for every corner.
+- The check reads each corner at sign-off's wire capacitance: the
+  nominal extraction with 1.12 times the capacitance at slow and 0.88 times
+  at fast. Read at nominal RC, as it was up to release 1.0, the check was
+  kinder than the timing of record at slow; so read, the 1.0 top had four
+  pins at 0.2016 ns.
+- The sizing step after the tree (flow/clock_slew_repair.tcl) sizes a tree cell up where
+  its net ends slower than 0.17 ns at placement in the partition and
+  0.155 ns at the top, whose long nets gain more in routing.
 
 The clock-slew check writes the slew of every clock network pin (ports,
 tree buffers, clock gates, muxes, delay cells, and the clock pins of
 flip-flops, latches and SRAMs) in the sessions of the flat timing, for each
 mode and corner. The partition is timed alone, and the top flat with the
 partitions' netlists and parasitics. The check fails on a pin over the
-limit, and on a missing, empty or unreadable table. One parasitics file
-serves every corner, as in the flat timing.
+limit, and on a missing, empty or unreadable table. Each corner reads a
+copy of the level's parasitics whose capacitance unit carries the corner's
+factor; the flat timing still reads the nominal file at every corner.
 
 On the signed-off layout of commit b339a10 every clock pin meets the limit.
 The worst pins are the same in all four modes, because case analysis only
