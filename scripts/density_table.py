@@ -44,30 +44,24 @@ def starts(low, length, window, step):
     return found
 
 
-class Sum(db.TileOutputReceiver):
-    """Adds up what each tile reports."""
+class Tiles(db.TileOutputReceiver):
+    """Keeps what each tile reports, by its column and row."""
 
     def __init__(self):
-        self.total = 0.0
+        self.areas = {}
 
     def put(self, ix, iy, tile, value, dbu, clip):
-        self.total += value
+        self.areas[(ix, iy)] = value
 
 
-def box_area(box, dbu):
-    return box.width() * dbu * box.height() * dbu
-
-
-def layer_area(layout, iterators, slits, box, threads):
-    """Area in um2 of the union of the iterators' shapes, less the slits', inside box."""
+def grid_areas(layout, iterators, slits, left, bottom, columns, rows, threads):
+    """Area in um2 of the union of the iterators' shapes, less the slits', in each STEP x STEP tile of
+    a grid from (left, bottom) in um: {(column, row): um2}. Only one tile's shapes are held at a time."""
     processor = db.TilingProcessor()
     processor.dbu = layout.dbu
     processor.threads = threads
-    # Tiles of at most 100 um that divide the box exactly
-    width, height = box.width() * layout.dbu, box.height() * layout.dbu
-    columns, rows = max(1, math.ceil(width / 100.0)), max(1, math.ceil(height / 100.0))
-    processor.tile_size(width / columns, height / rows)
-    processor.tile_origin(box.left * layout.dbu, box.bottom * layout.dbu)
+    processor.tile_size(STEP, STEP)
+    processor.tile_origin(left, bottom)
     processor.tiles(columns, rows)
     names = []
     for number, iterator in enumerate(iterators):
@@ -75,15 +69,15 @@ def layer_area(layout, iterators, slits, box, threads):
         names.append(f"a{number}")
     for number, iterator in enumerate(slits):
         processor.input(f"s{number}", iterator)
-    total = Sum()
-    processor.output("o", total)
+    found = Tiles()
+    processor.output("o", found)
     if not names:
-        return 0.0
+        return {(column, row): 0.0 for column in range(columns) for row in range(rows)}
     union = " + ".join(names)
     cut = "".join(f" - s{number}" for number in range(len(slits)))
     processor.queue(f"_output(o, to_f((({union}){cut}).area(_tile.bbox)) * {layout.dbu ** 2})")
     processor.execute("density")
-    return total.total
+    return found.areas
 
 
 def main():
@@ -110,8 +104,17 @@ def main():
     outline = outline or top.bbox()
     left, bottom = outline.left * dbu, outline.bottom * dbu
     width, height = outline.width() * dbu, outline.height() * dbu
-    windows = [db.DBox(x, y, min(x + WINDOW, left + width), min(y + WINDOW, bottom + height)).to_itype(dbu)
-               for x in starts(left, width, WINDOW, STEP) for y in starts(bottom, height, WINDOW, STEP)]
+
+    # Window origins along each axis: the deck's base grid, STEP apart,
+    # and a last one that ends on the top or right edge. Each window is
+    # two by two tiles of a grid that starts at its own origin's grid.
+    xs, ys = starts(left, width, WINDOW, STEP), starts(bottom, height, WINDOW, STEP)
+    base_x, base_y = xs[0], ys[0]
+
+    def grids_for(origins, base):
+        """Grid starts (in um) that the windows along one axis need: the base grid, and the edge one."""
+        return sorted({base if abs((origin - base) / STEP - round((origin - base) / STEP)) < 1e-9 else origin
+                       for origin in origins})
 
     rows = []
     for name, (sources, slit) in LAYERS.items():
@@ -123,11 +126,26 @@ def main():
             if index is not None:
                 iterators.append(top.begin_shapes_rec(index))
         slits = [top.begin_shapes_rec(layout.find_layer(*slit))] if slit is not None and layout.find_layer(*slit) is not None else []
-        # The layer's area in each window, window by window, in tiles, so
-        # that only one tile's shapes are held at a time.
-        shares = [(layer_area(layout, iterators, slits, box, args.threads) / box_area(box, dbu), box)
-                  for box in windows] if name in WINDOWED else []
-        whole = layer_area(layout, iterators, slits, outline, args.threads) / box_area(outline, dbu)
+        columns = math.ceil(width / STEP) + 1
+        lines = math.ceil(height / STEP) + 1
+        base = grid_areas(layout, iterators, slits, base_x, base_y, columns, lines, args.threads)
+        whole = sum(base.values()) / (width * height)
+        shares = []
+        if name in WINDOWED:
+            grids = {}
+            for grid_x in grids_for(xs, base_x):
+                for grid_y in grids_for(ys, base_y):
+                    grids[(grid_x, grid_y)] = base if (grid_x, grid_y) == (base_x, base_y) else \
+                        grid_areas(layout, iterators, slits, grid_x, grid_y, columns, lines, args.threads)
+            for x in xs:
+                for y in ys:
+                    grid_x = base_x if (x - base_x) / STEP == round((x - base_x) / STEP) else x
+                    grid_y = base_y if (y - base_y) / STEP == round((y - base_y) / STEP) else y
+                    areas = grids[(grid_x, grid_y)]
+                    column, row = round((x - grid_x) / STEP), round((y - grid_y) / STEP)
+                    inside = sum(areas.get((column + i, row + j), 0.0) for i in range(2) for j in range(2))
+                    box = db.DBox(x, y, min(x + WINDOW, left + width), min(y + WINDOW, bottom + height))
+                    shares.append((inside / (box.width() * box.height()), box.to_itype(dbu)))
         low = min(shares, key=lambda item: item[0]) if shares else None
         high = max(shares, key=lambda item: item[0]) if shares else None
         rows.append((name, whole, low, high))
@@ -136,7 +154,7 @@ def main():
     with open(args.out, "w") as table:
         what = "without its fill" if args.without_fill else "with its fill"
         table.write(f"# Density of {args.top} in {args.gds}, {what}, written by scripts/density_table.py\n")
-        table.write(f"# outline {outline.to_dtype(dbu)}, {len(windows)} windows of {WINDOW:.0f} um\n")
+        table.write(f"# outline {outline.to_dtype(dbu)}, {len(xs) * len(ys)} windows of {WINDOW:.0f} um\n")
         table.write("layer\tglobal\twindow_min\twindow_min_at\twindow_max\twindow_max_at\n")
         for name, whole, low, high in rows:
             if low is None:

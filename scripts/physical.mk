@@ -134,7 +134,7 @@ check-ir-modes-selftest:
 # record each level's densities before fill (the final GDS read without its
 # fill shapes, the partitions' included) and after it, on the whole outline
 # and in the lowest and highest of the deck's 800 um windows. Levels and
-# their two GDS run side by side, two threads each; each holds one tile of
+# their two GDS run side by side, three threads each; each holds one tile of
 # shapes at a time.
 DENSITY_OUT = $(PHYSICAL_OUT)/density
 DENSITY_TABLES = $(addprefix $(DENSITY_OUT)/,ddmp_part.before.tsv ddmp_part.after.tsv ddmp_top.before.tsv ddmp_top.after.tsv)
@@ -143,9 +143,9 @@ DENSITY_TABLES = $(addprefix $(DENSITY_OUT)/,ddmp_part.before.tsv ddmp_part.afte
 density-tables:
 	mkdir -p $(DENSITY_OUT)
 	rm -f $(DENSITY_TABLES)
-	$(KLAYOUT_PYTHON) scripts/density_table.py $(PART_WORK)/final/ddmp_part.gds --top ddmp_part --without-fill --threads 2 --out $(DENSITY_OUT)/ddmp_part.before.tsv & \
-	$(KLAYOUT_PYTHON) scripts/density_table.py $(PART_WORK)/final/ddmp_part.gds --top ddmp_part --threads 2 --out $(DENSITY_OUT)/ddmp_part.after.tsv & \
-	$(KLAYOUT_PYTHON) scripts/density_table.py $(TOP_WORK)/final/ddmp_top.gds --top ddmp_top --without-fill --threads 2 --out $(DENSITY_OUT)/ddmp_top.before.tsv & \
-	$(KLAYOUT_PYTHON) scripts/density_table.py $(TOP_WORK)/final/ddmp_top.gds --top ddmp_top --threads 2 --out $(DENSITY_OUT)/ddmp_top.after.tsv & \
+	$(KLAYOUT_PYTHON) scripts/density_table.py $(PART_WORK)/final/ddmp_part.gds --top ddmp_part --without-fill --threads 3 --out $(DENSITY_OUT)/ddmp_part.before.tsv & \
+	$(KLAYOUT_PYTHON) scripts/density_table.py $(PART_WORK)/final/ddmp_part.gds --top ddmp_part --threads 3 --out $(DENSITY_OUT)/ddmp_part.after.tsv & \
+	$(KLAYOUT_PYTHON) scripts/density_table.py $(TOP_WORK)/final/ddmp_top.gds --top ddmp_top --without-fill --threads 3 --out $(DENSITY_OUT)/ddmp_top.before.tsv & \
+	$(KLAYOUT_PYTHON) scripts/density_table.py $(TOP_WORK)/final/ddmp_top.gds --top ddmp_top --threads 3 --out $(DENSITY_OUT)/ddmp_top.after.tsv & \
 	wait
 	for table in $(DENSITY_TABLES); do test -s $$table || { echo "no density table $$table"; exit 1; }; done
