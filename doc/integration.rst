@@ -6,10 +6,14 @@ map processor. Four copies of the hardened partition ``ddmp_part`` stand along
 its south edge, the four top-level SRAMs along its north edge, and the top's
 logic fills the band between them. The block has one supply (``VDD`` and
 ``VSS``), a core clock, a ring clock and no analog parts. It is built at
-``LANES`` = 28. Every figure below comes from the layout of commit bae62a1,
-built from a clean checkout, unless its table names another run. At that
-commit both levels end SIGNOFF PASS with the specification's locked limits,
-in the whole runs and in the release runs (``runs/release-1.0.rst``).
+``LANES`` = 28. The block handed off is release 1.1 (commit ca6f8bb,
+``runs/release-1.1.rst``): the layout of release 1.0 (commit bae62a1,
+``runs/release-1.0.rst``) with both levels filled, and with the top's clock
+tree sized up in 16 places for the clock-path slew. The partition's routed
+database is that of 1.0. Each table names the layout it was measured on:
+those of ca6f8bb were measured again for 1.1, and those of bae62a1 were
+not, where the top's tree change moves a figure by a few picoseconds or
+not at all.
 
 The ports, the ring registers and the protocols are defined in the interface
 specification. The floorplan, clocks and budgets are derived in the design
@@ -32,7 +36,7 @@ top.
      - Contents
    * - ``<level>.gds``
      - Layout. The top's GDS holds the partitions and the kit's SRAMs merged
-       in, and filler cells, but no metal or active fill.
+       in, filler cells, and the fill of both levels (Density and fill).
    * - ``<level>.lef``
      - Abstract with the signal pins, the supply pins and the obstructions
    * - ``<level>.v``
@@ -381,10 +385,11 @@ Clock slew
 The constraints hold every pin of the clock paths to 0.2 ns of transition,
 in every mode and at every corner. The project's clock-slew check reads each
 pin of the clock network at slow and fast, on the partition alone and on the
-top flat with the partitions' netlists. The worst pins are the same in all
-four modes.
+top flat with the partitions' netlists, with sign-off's wire capacitance of
+each corner (1.12 times the nominal extraction at slow, 0.88 times at fast)
+and without fill. The worst pins are the same in all four modes.
 
-.. list-table:: Worst clock-path slew in all four modes (ns, project clock-slew check, the layout of bae62a1)
+.. list-table:: Worst clock-path slew in all four modes (ns, project clock-slew check, the layout of ca6f8bb)
    :header-rows: 1
 
    * - Level
@@ -392,17 +397,28 @@ four modes.
      - Fast
      - Worst pin at slow
    * - Partition
-     - 0.1698
-     - 0.0739
+     - 0.1839
+     - 0.0691
      - ``clkbuf_7_8__f_clk/X`` (``sg13g2_buf_2``)
    * - Top, flat
-     - 0.1835
-     - 0.0827
+     - 0.1957
+     - 0.0753
      - ``clkbuf_9_7__f__00528_/X`` (``sg13g2_buf_2``)
 
-At slow the SRAM clock pins reach at most 0.110 ns (``A_BIST_CLK`` of the
-readout FIFO) and the flip-flop clock pins 0.161 ns at the top and 0.141 ns
-in the partition.
+At slow the SRAM clock pins reach at most 0.114 ns (``A_BIST_CLK`` of the
+readout FIFO) and the flip-flop clock pins 0.166 ns at the top and 0.146 ns
+in the partition. Read at nominal capacitance, as release 1.0 read them,
+the worst pins were 0.170 ns and 0.184 ns; at 1.12 times, the top of 1.0
+had four pins at 0.2016 ns, and the top's tree is now sized up from
+0.155 ns at placement.
+
+These figures hold no fill. Read once on the hand-off's slow SPEF with the
+fill as grounded metal (func mode, sessions of the project's clock-slew
+check run by hand on the build of ca6f8bb), the partition had 14 clock pins
+over 0.2 ns (worst 0.205 ns, ``clkbuf_7_8__f_clk/X``) and the top 62
+(worst 0.213 ns, the leaves of ``clkbuf_9_7__f__00528_``). The chip should
+take the block's clock-path slew as up to about 0.21 ns at slow where it
+extracts the block with its fill.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
@@ -744,49 +760,140 @@ run failed the one chain whose lockup latch was made a buffer.
 Density and fill
 ----------------
 
-The GDS holds filler cells but no metal or active fill, and the sign-off DRC
-ran without the kit's density rules. Fill is left to the chip. We ran the
-density deck once, on the partition layout of b339a10 alone, and it fails as
-below. The fill rules of the deck (``M2Fil.h`` to ``M5Fil.h``, ``AFil.g``)
-mark the missing fill. The partition has been laid out again since, and the
-deck was not run on the partition layout of bae62a1, so the figures below
-are not measured on the layout that is handed off. The top's density was
-never run.
+Both levels are filled, and the sign-off DRC of both runs the kit's density
+rules. The fill lies in each level's GDS alone, as plain shapes on the
+kit's filler datatype (22) in the level's own top cell: the partition's in
+``ddmp_part``, which the top instantiates, and the top's in ``ddmp_top``
+outside the partitions' outlines. The LEF, netlist, SDC, Liberty and SPEF
+hold none. How it is drawn and what it keeps clear of is in the design plan
+(section Fill).
 
-.. list-table:: Densities of the partition layout of b339a10 without fill (density deck, not run on bae62a1)
+What the chip must still do:
+
+- Fill around the block's outline. The block's fill keeps 1.5 um inside its
+  outline on every layer, so the chip's fill outside must keep the kit's
+  fill spacing to it (0.42 um on Activ and Metal1 to Metal5, 3 um on the top
+  metals) and 0.42 um (3 um on the top metals) to the block's pins.
+- Nothing over the block: TopMetal1 and TopMetal2 are filled inside the
+  outline, to 37.5% and 38.9% of the top (release build of ca6f8bb).
+- The chip's own density windows of 800 um that straddle the block's edge
+  take the block's densities below as they are.
+
+.. list-table:: Density of each layer before and after fill: whole outline, and in brackets the lowest 800 um window (project density table on the release build of ca6f8bb; its whole-outline figures equal the kit's density deck's in the whole sign-off runs)
    :header-rows: 1
 
    * - Layer
-     - Density
-     - Kit minimum
+     - Rule
+     - Partition before
+     - Partition after
+     - Top before
+     - Top after
    * - Activ
-     - 33.8%
-     - 35%
+     - 35 to 55%; window 25 to 65%
+     - 33.65% (34.05%)
+     - 36.25% (36.88%)
+     - 32.37% (31.33%)
+     - 36.27% (34.89%)
+   * - GatPoly
+     - 15% or more
+     - 20.52%
+     - 20.52%
+     - 20.13%
+     - 20.13%
    * - Metal1
-     - 30.9%
-     - 35%
+     - 35 to 60%; window 25 to 75%
+     - 30.70% (30.28%)
+     - 44.45% (44.92%)
+     - 29.03% (27.42%)
+     - 45.29% (43.46%)
    * - Metal2
-     - 18.3%
-     - 35%
+     - 35 to 60%; window 25 to 75%
+     - 18.25% (14.41%)
+     - 36.13% (33.84%)
+     - 16.72% (13.75%)
+     - 37.36% (33.56%)
    * - Metal3
-     - 20.6%
-     - 35%
+     - 35 to 60%; window 25 to 75%
+     - 20.67% (16.87%)
+     - 38.11% (36.08%)
+     - 19.54% (15.84%)
+     - 38.97% (35.70%)
    * - Metal4
-     - 23.3%
-     - 35%
+     - 35 to 60%; window 25 to 75%
+     - 23.23% (19.42%)
+     - 43.08% (40.09%)
+     - 20.63% (15.40%)
+     - 44.55% (40.15%)
    * - Metal5
-     - 8.3%
-     - 35%
+     - 35 to 60%; window 25 to 75%
+     - 8.32% (8.90%)
+     - 45.54% (43.88%)
+     - 9.06% (6.38%)
+     - 44.57% (40.93%)
    * - TopMetal1
-     - 12.8%
-     - 25%
+     - 25 to 70%
+     - 12.82%
+     - 37.94%
+     - 12.91%
+     - 37.48%
    * - TopMetal2
-     - none
-     -
+     - 25 to 70%
+     - 0.00%
+     - 26.58%
+     - 12.99%
+     - 38.92%
 
-The timing views were extracted without fill. Fill on Metal1 to Metal5 will
-add capacitance to the block's wires, so the chip should extract the block
-again after fill, or keep a margin for it.
+The timing of record, that of the sign-off command and of the hand-off
+Liberty, SPEF and timing reports, is extracted from the database and holds
+no fill. The hand-off adds a bound on the fill's effect: every metal fill
+shape is added to the extraction as grounded metal, which gives every wire
+at least the capacitance of the real floating fill, and every mode is timed
+again at slow and fast (``fill/<level>_fill_timing.rpt``). Every slack with
+fill is met; the largest setup losses and hold changes are below.
+
+.. list-table:: Worst slacks without fill and with the fill extracted as grounded metal (ns, hand-off of ca6f8bb)
+   :header-rows: 1
+
+   * - Level, check
+     - Mode and corner
+     - Without fill
+     - With fill
+   * - Partition, setup
+     - func slow
+     - +0.691
+     - +0.670
+   * - Partition, setup, largest loss
+     - capture and shift slow
+     - +4.284
+     - +3.991
+   * - Partition, hold
+     - every mode, fast
+     - +0.061
+     - +0.072
+   * - Top, flip-flop setup
+     - func slow
+     - +0.430
+     - +0.416
+   * - Top, flip-flop setup, largest loss
+     - capture and shift slow
+     - +2.538
+     - +1.824
+   * - Top, hold
+     - shift fast
+     - +0.046
+     - +0.0004
+   * - Top, hold
+     - func fast
+     - +0.051
+     - +0.001
+
+At the top, setup is met with the lockup latches borrowing in every mode,
+with and without fill. Fill adds capacitance to every net, and it slows
+the top's long, deep clock trees more than the partitions' short ones, which
+costs the top's hold where a top register captures from a partition or from
+a port timed against a partition's register. The partition's own hold
+gains, since its data wires slow more than its clock. In these figures the
+fill is held at ground; real fill floats, and adds less.
 
 Known limits
 ------------
@@ -798,11 +905,14 @@ Known limits
    * - Limit
      - Figure
      - Run
-   * - No fill in the layout. The partition layout of b339a10 fails the
-       density deck, the deck was not run on the partition layout of
-       bae62a1, and the top's density was never run.
-     - Activ 33.8%, Metal5 8.3% (Density and fill)
-     - partition layout of b339a10
+   * - The timing of record holds no fill. Bounded with the fill as
+       grounded metal, the top's hold in shift at fast keeps almost nothing
+       (Density and fill)
+     - +0.0004 ns (ports to the readout registers; +0.046 ns without fill)
+     - hand-off of ca6f8bb
+   * - Metal2 is the densest-needed layer after fill
+     - 36.1% in the partition against 35% (Density and fill)
+     - whole runs of ca6f8bb
    * - The supply current is known per rail, not per tap, and a chip-level
        connection to the ``VDD`` taps, which lie inside the ``VSS`` ring,
        was not tried
@@ -812,18 +922,19 @@ Known limits
      - ``bist`` 267.0 mW, ``shift`` 264.5 mW
      - layout of bae62a1
    * - Group 3's latest edge in shift at slow is close to its 8.5 ns target
-     - 8.464 ns, 36 ps of margin (scan figures)
-     - layout of bae62a1
+     - 8.395 ns, 105 ps of margin
+     - layout of ca6f8bb
    * - The smallest stagger gap at fast is close to its 1 ns target
-     - 1.046 ns, 46 ps of margin (scan figures)
-     - layout of bae62a1
+     - 1.044 ns, 44 ps of margin
+     - layout of ca6f8bb
    * - The top's chains are longer than a partition's, so they set the
        length of a scan load
      - 1,879 shift cycles against 1,567 in a partition
      - layout of bae62a1
-   * - The clock-path slew at slow is close to its limit at the top
-     - 0.1835 ns against 0.200 ns (Clock slew)
-     - layout of bae62a1
+   * - The clock-path slew at slow is close to its limit at the top, read
+       at sign-off's 1.12 times the wire capacitance and without fill
+     - 0.1957 ns against 0.200 ns (Clock slew)
+     - layout of ca6f8bb
    * - The die is over the requirements' estimate, since the partition's
        cells came out about 40% larger than estimated
      - 9.38 mm² against 7 mm²
@@ -848,8 +959,8 @@ Known limits
      - bae62a1
    * - Hold cells take a large share of the top's cell area, mostly on the
        configuration word that passes from stagger group 1 to group 3
-     - 1.96% against the 2% target
-     - layout of bae62a1
+     - 1.91% against the 2% target
+     - layout of ca6f8bb
    * - Nothing in the design keeps ``scan_stagger`` low while ``scan_en`` is
        low; the tester must (Scan test)
      - not timed with the stagger on outside shift

@@ -199,6 +199,24 @@ reached or the figure was not measured.
      - 0
      - 0
      - 721,416
+   * - Partition, whole run with fill (``release-1.1``)
+     - ca6f8bb (run at 459c44d)
+     - filled GDS, sign-off PASS
+     - +0.680
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 626,550
+   * - Top, whole run with fill (``release-1.1``)
+     - ca6f8bb
+     - filled GDS, sign-off PASS
+     - 0.000 (latch)
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 721,416
 
 The sign-off figures of the whole runs are in ``runs/signoff.csv``, written
 by ``signoff run --record``.

@@ -21,11 +21,11 @@ ddmp_top,core_area_um2,9.132e+06
 ddmp_top,die_area_um2,9.38426e+06
 ddmp_top,excepted_endpoints,19030
 ddmp_top,exceptions,24
-ddmp_top,hold_slack_ns,0.041586
+ddmp_top,hold_slack_ns,0.039582
 ddmp_top,max_delays_ns,37.883
 ddmp_top,period_ns,7.883
-ddmp_top,power_mw,114.611
+ddmp_top,power_mw,114.578
 ddmp_top,setup_slack_ns,0
 ddmp_top,synth_cells,25790
 ddmp_top,timed_endpoints,80583
-ddmp_top,wire_length_um,2.46831e+06
+ddmp_top,wire_length_um,2.46753e+06
