@@ -144,6 +144,9 @@ clean:
 # FLAT TIMING, STAGGER AND CLOCK SLEW
 include scripts/checks.mk
 
+# CLOCK TREE READING
+include scripts/trees.mk
+
 # RING DESCRIPTION AGAINST THE RTL
 include scripts/icl.mk
 
