@@ -122,15 +122,17 @@ check-stagger: $(FLAT_OUT)/ddmp_top.libraries flat-top-views
 	$(PYTHON) scripts/stagger_check.py --dir $(STAGGER_OUT) --corners $(STAGGER_CORNERS) $(STAGGER_LIMITS) \
 	  --inputs $(FLAT_INPUTS)
 
-# The self-test delays group 3's clock by 3 ns at its source, which must
-# break its latest arrival at slow, and gives the judge a made-up table in
-# which group 1 holds 40% of the flip-flops and sits 0.5 ns after group 0,
-# and another with no lockup latch.
+# The self-test loads the output of group 3's stagger mux with 0.3 pF,
+# which must break its latest arrival at slow. A source latency on
+# group3_clk does not serve: the timer takes it in place of the latency up
+# to the mux, so group 3 came earlier. The judge then gets a made-up table
+# in which group 1 holds 40% of the flip-flops and sits 0.5 ns after group
+# 0, and another with no lockup latch.
 STAGGER_SELFTEST = $(STAGGER_OUT)/selftest
 
 check-stagger-selftest: $(FLAT_OUT)/ddmp_top.libraries flat-top-views
 	mkdir -p $(STAGGER_SELFTEST)/made_up
-	echo 'set_clock_latency -source 3.0 [get_clocks group3_clk]' > $(STAGGER_SELFTEST)/late.sdc
+	echo 'set_load 0.3 [get_nets -of_objects [get_pins u_clocks.u_group3_mux.u_mux/X]]' > $(STAGGER_SELFTEST)/late.sdc
 	$(call stagger_sessions,$(FLAT_TOP_TIMING) EXTRA_SDC=$(STAGGER_SELFTEST)/late.sdc,$(STAGGER_SELFTEST)/late,slow)
 	! $(PYTHON) scripts/stagger_check.py --dir $(STAGGER_SELFTEST)/late --corners slow $(STAGGER_LIMITS)
 	grep -q '^FAIL stagger slow: group 3 clocks as late as' $(STAGGER_SELFTEST)/late/summary.txt
@@ -143,7 +145,7 @@ check-stagger-selftest: $(FLAT_OUT)/ddmp_top.libraries flat-top-views
 	grep -v ' L ' $(STAGGER_SELFTEST)/made_up/fast.flops > $(STAGGER_SELFTEST)/no_latch/slow.flops
 	! $(PYTHON) scripts/stagger_check.py --dir $(STAGGER_SELFTEST)/no_latch --corners slow $(STAGGER_LIMITS)
 	grep -q '^FAIL stagger slow: no lockup latch clock pin' $(STAGGER_SELFTEST)/no_latch/summary.txt
-	@echo "PASS stagger self-test: the late clock and the made-up tables failed"
+	@echo "PASS stagger self-test: the loaded mux and the made-up tables failed"
 
 # CLOCK SLEW
 # The slew at every pin of the clock network, in sessions like those of the
