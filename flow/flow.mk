@@ -141,7 +141,7 @@ $(call stage,$(1),6_1_fill,5_route.odb,)
 $(1)_final_INPUTS = $$($(1)_RESULTS)/6_1_fill.odb $$($(1)_SETTINGS)
 $$($(1)_RESULTS)/6_final.def: $$(STAMPS)/$(1)_final.sha256
 	$$($(1)_ORFS) do-6_final.sdc do-6_report
-$$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.sdc $$($(1)_RESULTS)/6_final.v: $$($(1)_RESULTS)/6_final.def ;
+$$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.sdc $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final.spef: $$($(1)_RESULTS)/6_final.def ;
 
 $(1)_gds_INPUTS = $$($(1)_RESULTS)/6_final.def $$($(1)_SETTINGS)
 $$($(1)_RESULTS)/6_final.gds: $$(STAMPS)/$(1)_gds.sha256
