@@ -200,17 +200,20 @@ fill-timing-selftest:
 	@echo "PASS fill timing self-test: the negative slack, the missing row and the failed summary failed"
 
 # STAGGER AND CHAINS
-STAGGER_FLOPS = $(STAGGER_CORNERS:%=$(STAGGER_OUT)/%.flops)
+# The stagger check also reads the fill SPEFs, which are made here first,
+# so that the check's own make does not write them beside this one's.
+STAGGER_FLOPS = $(STAGGER_CORNERS:%=$(STAGGER_OUT)/%.flops) $(FILL_BOUND_CORNERS:%=$(STAGGER_FILL_OUT)/%.flops)
 HANDOFF_FLAT_INPUTS = $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-                      scripts/stagger.tcl scripts/flat_design.tcl sdc/ddmp_top/shift.sdc
+                      $(PART_FILL_SPEFS) $(TOP_FILL_SPEFS) scripts/stagger.tcl scripts/flat_design.tcl sdc/ddmp_top/shift.sdc
 
-$(HANDOFF)/scan_stagger.rpt: $(PART_HANDOFF)/ddmp_part_scan_chains.tsv $(TOP_HANDOFF)/ddmp_top_scan_chains.tsv scripts/handoff_scan.py
+$(HANDOFF)/scan_stagger.rpt: $(PART_HANDOFF)/ddmp_part_scan_chains.tsv $(TOP_HANDOFF)/ddmp_top_scan_chains.tsv scripts/handoff_scan.py \
+    $$(PART_FILL_SPEFS) $$(TOP_FILL_SPEFS)
 	if $(call handoff_stale,$(STAGGER_FLOPS),$(HANDOFF_FLAT_INPUTS)); then \
-	  $(MAKE) --no-print-directory check-stagger || echo "stagger check failed, see $(STAGGER_OUT)/summary.txt"; \
+	  $(MAKE) --no-print-directory check-stagger || echo "stagger check failed, see the summaries in $(STAGGER_OUT)"; \
 	fi
 	$(PYTHON) scripts/handoff_scan.py --top $(TOP_HANDOFF)/ddmp_top_scan_chains.tsv \
 	  --partition $(PART_HANDOFF)/ddmp_part_scan_chains.tsv --stagger $(STAGGER_OUT) --corners $(STAGGER_CORNERS) \
-	  --verdict $(STAGGER_OUT)/summary.txt --out $@
+	  --verdict $(STAGGER_OUT)/summary.txt $(STAGGER_FILL_OUT)/summary.txt --out $@
 
 # STATIC IR
 HANDOFF_IR_INPUTS = $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.odb \

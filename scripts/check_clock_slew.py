@@ -63,10 +63,13 @@ def main():
     parser.add_argument("--corners", required=True, nargs="+")
     parser.add_argument("--limit-ns", required=True, type=float)
     parser.add_argument("--sdc", nargs="*", default=[], help="the level's constraints, whose clock-path limit must agree")
+    parser.add_argument("--fill", action="store_true", help="the parasitics hold the fill as grounded metal")
     parser.add_argument("--inputs", nargs="*", default=[], help="netlists and parasitics, for the record")
     args = parser.parse_args()
 
-    lines = [f"Clock network slew of {args.level}, limit {args.limit_ns:.3f} ns", ""]
+    label = f"{args.level} with fill" if args.fill else args.level
+    lines = [f"Clock network slew of {args.level}, limit {args.limit_ns:.3f} ns"
+             + (", with every metal fill shape of the GDS as grounded metal (a bound)" if args.fill else ""), ""]
     for name in args.inputs:
         path = Path(name)
         if path.exists():
@@ -127,9 +130,9 @@ def main():
                     lines.append(f"{corner:6} {kind:10} {slew:9.4f} {mode:8} {name} ({cell}, {clocks})")
 
     lines.append("")
-    lines += [f"FAIL {args.level} {failure}" for failure in failures]
+    lines += [f"FAIL {label} {failure}" for failure in failures]
     if not failures:
-        lines.append(f"PASS {args.level} clock slew at {', '.join(args.corners)} in {', '.join(args.modes)}")
+        lines.append(f"PASS {label} clock slew at {', '.join(args.corners)} in {', '.join(args.modes)}")
     text = "\n".join(lines) + "\n"
     args.dir.mkdir(parents=True, exist_ok=True)
     (args.dir / "summary.txt").write_text(text)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fails on negative setup or hold slack in any mode and corner of a timing run."""
+"""Fails on negative setup slack, or hold slack under a margin, in any mode and corner of a timing run."""
 import argparse
 import hashlib
 import math
@@ -33,10 +33,15 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--modes", required=True, nargs="+")
     parser.add_argument("--corners", required=True, nargs="+")
+    parser.add_argument("--hold-margin-ns", type=float, default=0.0, help="least hold slack that passes")
+    parser.add_argument("--fill", action="store_true", help="the parasitics hold the fill as grounded metal")
     parser.add_argument("--inputs", nargs="*", default=[], help="netlists and parasitics, for the record")
     args = parser.parse_args()
 
-    lines = [f"Flat timing of {args.level}", ""]
+    label = f"{args.level} with fill" if args.fill else args.level
+    lines = [f"Flat timing of {args.level}"
+             + (", with every metal fill shape of the GDS as grounded metal (a bound)" if args.fill else ""),
+             f"Limits: setup slack 0 ns or more, hold slack {args.hold_margin_ns:.3f} ns or more", ""]
     for name in args.inputs:
         path = Path(name)
         if path.exists():
@@ -63,18 +68,21 @@ def main():
                 continue
             lines.append(f"{mode:8} {corner:6} {found['setup_wns_ns']:10.3f} {found['setup_tns_ns']:11.3f} "
                          f"{found['hold_wns_ns']:10.3f} {found['hold_tns_ns']:11.3f} {found['setup_wns_edge_ns']:11.3f}")
-            for side in ("setup", "hold"):
-                if found[f"{side}_wns_ns"] < 0:
-                    failures.append(f"{mode} {corner}: {side} WNS {found[f'{side}_wns_ns']:.3f} ns, "
-                                    f"TNS {found[f'{side}_tns_ns']:.3f} ns (paths in {mode}_{corner}.rpt)")
+            if found["setup_wns_ns"] < 0:
+                failures.append(f"{mode} {corner}: setup WNS {found['setup_wns_ns']:.3f} ns, "
+                                f"TNS {found['setup_tns_ns']:.3f} ns (paths in {mode}_{corner}.rpt)")
+            if found["hold_wns_ns"] < args.hold_margin_ns:
+                under = f", under {args.hold_margin_ns:.3f} ns" if args.hold_margin_ns > 0 else ""
+                failures.append(f"{mode} {corner}: hold WNS {found['hold_wns_ns']:.4f} ns{under}, "
+                                f"TNS {found['hold_tns_ns']:.3f} ns (paths in {mode}_{corner}.rpt)")
             if found["unannotated_drivers"] > 0:
                 failures.append(f"{mode} {corner}: {found['unannotated_drivers']:.0f} drivers other than ties "
                                 f"have no parasitics (listed in {mode}_{corner}.rpt)")
 
     lines += ["", "flop setup: worst setup slack at flip-flops and memories, which a borrowing latch (slack 0) can hide", ""]
-    lines += [f"FAIL {args.level} {failure}" for failure in failures]
+    lines += [f"FAIL {label} {failure}" for failure in failures]
     if not failures:
-        lines.append(f"PASS {args.level}: no negative slack in {len(args.modes)} modes at {len(args.corners)} corners")
+        lines.append(f"PASS {label}: every slack within its limit in {len(args.modes)} modes at {len(args.corners)} corners")
     text = "\n".join(lines) + "\n"
     (args.dir / "summary.txt").write_text(text)
     print(text, end="")

@@ -79,7 +79,7 @@ def main():
     parser.add_argument("--partition", required=True, type=Path, help="chain trace of the partition")
     parser.add_argument("--stagger", required=True, type=Path, help="folder of the stagger run, one .flops file a corner")
     parser.add_argument("--corners", required=True, nargs="+")
-    parser.add_argument("--verdict", required=True, type=Path, help="the stagger check's summary")
+    parser.add_argument("--verdict", required=True, type=Path, nargs="+", help="the stagger check's summaries")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
@@ -102,11 +102,12 @@ def main():
     lines = ["Scan chains and stagger groups", "",
              f"chains     {args.top}, {args.partition} (traced on the final layouts)",
              f"stagger    {args.stagger} (shift, flat top with the partitions' netlists)"]
-    if args.verdict.exists():
-        verdicts = [line for line in args.verdict.read_text().splitlines() if line.startswith(("PASS", "FAIL"))]
-        lines += [f"verdict    {line}" for line in verdicts] or ["verdict    none in the stagger summary"]
-    else:
-        failures.append(f"no stagger summary {args.verdict}")
+    for summary in args.verdict:
+        if summary.exists():
+            verdicts = [line for line in summary.read_text().splitlines() if line.startswith(("PASS", "FAIL"))]
+            lines += [f"verdict    {line}" for line in verdicts] or [f"verdict    none in {summary}"]
+        else:
+            failures.append(f"no stagger summary {summary}")
 
     group_of = {}
     if flops_by_corner:

@@ -46,10 +46,13 @@ def main():
     parser.add_argument("--gap-corner", required=True)
     parser.add_argument("--gap-ns", required=True, type=float, help="least spacing of adjacent groups")
     parser.add_argument("--share", required=True, type=float, help="largest share of the flip-flops in one group")
+    parser.add_argument("--fill", action="store_true", help="the parasitics hold the fill as grounded metal")
     parser.add_argument("--inputs", nargs="*", default=[], help="netlists and parasitics, for the record")
     args = parser.parse_args()
 
-    lines = ["Stagger groups in shift mode", ""]
+    label = "stagger with fill" if args.fill else "stagger"
+    lines = ["Stagger groups in shift mode"
+             + (", with every metal fill shape of the GDS as grounded metal (a bound)" if args.fill else ""), ""]
     for name in args.inputs:
         path = Path(name)
         if path.exists():
@@ -122,9 +125,9 @@ def main():
             failures.append(f"{corner}: {len(strays)} partition flip-flops outside their own group")
 
     lines.append("")
-    lines += [f"FAIL stagger {failure}" for failure in failures]
+    lines += [f"FAIL {label} {failure}" for failure in failures]
     if not failures:
-        lines.append(f"PASS stagger at {', '.join(args.corners)}")
+        lines.append(f"PASS {label} at {', '.join(args.corners)}")
     text = "\n".join(lines) + "\n"
     (args.dir / "summary.txt").write_text(text)
     print(text, end="")
