@@ -705,10 +705,13 @@ The clock-slew check writes the slew of every clock network pin (ports,
 tree buffers, clock gates, muxes, delay cells, and the clock pins of
 flip-flops, latches and SRAMs) in the sessions of the flat timing, for each
 mode and corner. The partition is timed alone, and the top flat with the
-partitions' netlists and parasitics. The check fails on a pin over the
-limit, and on a missing, empty or unreadable table. Each corner reads a
-copy of the level's parasitics whose capacitance unit carries the corner's
-factor; the flat timing still reads the nominal file at every corner.
+partitions' netlists and parasitics. Each corner reads a copy of the
+level's parasitics whose capacitance unit carries the corner's factor, as
+the flat timing and the stagger check do. The check then reads every mode
+again at slow and fast on the fill bound (section Fill), the top with the
+partitions' filled parasitics, and holds it to the same limit. It fails on
+a pin over the limit in either reading, and on a missing, empty or
+unreadable table.
 
 On the signed-off layout of commit b339a10 every clock pin meets the limit.
 The worst pins are the same in all four modes, because case analysis only
@@ -1136,6 +1139,13 @@ Timing with fill:
   timing views read, is that of the database without fill. The fill
   bound stands beside it in the hand-off (``fill/LEVEL_fill_timing.rpt``),
   and fails on any negative slack.
+- The project's checks read the bound too. The flat timing times every mode
+  at slow and fast on the database's extraction at sign-off's wire
+  capacitance (section Clock slew) and fails on any negative slack. On the
+  fill bound it fails on negative setup slack and on hold slack under
+  0.020 ns, because a chip team extracts the block with its fill and that
+  margin is the release target. The clock-slew and stagger checks hold the
+  bound to their own limits.
 - The supply grid is unchanged and fill touches no supply shape, so IR
   needs no new run.
 
@@ -1245,6 +1255,10 @@ so in shift the clock reaches the four groups at staggered times.
 - No group may clock more than 30% of the flip-flops. We hold each group to
   27%, so that an ECO has room, and measure the share on the final netlist
   by clock connection.
+- The stagger check reads the arrivals with sign-off's wire capacitance at
+  slow and fast (nominal at typical), and again on the fill bound at slow
+  and fast (section Fill). The latest edge of group 3, the mean gap and the
+  share are held to the same limits in both readings.
 
 Crossing between groups
 ~~~~~~~~~~~~~~~~~~~~~~~
