@@ -42,6 +42,114 @@ check-hold-area:
 check-hold-area-selftest:
 	$(PYTHON) scripts/physical_selftest.py hold-area --work $(HOLD_OUT)/selftest
 
+# HOLD CELLS BY PATH CLASS
+# Not a check: a record of the paths that need each level's hold cells. The
+# cells are found as the hold-area check finds them and grouped into chains
+# by the net they are inserted on. Every mode is timed at slow and fast on
+# sign-off's corner capacitance, the top flat with the partitions, and each
+# chain's paths are written with their slack, the chain's delay and their
+# clock figures. The tables class the chains by start and end unit, stagger
+# group and endpoint. HOLD_CLASS_PARASITICS=fill reads the hand-off's
+# parasitics with the fill as grounded metal instead, a bound and not the
+# timing of record, which must have been written already.
+HOLD_CLASS_MODES = func bist capture shift
+HOLD_CLASS_CORNERS = slow fast
+HOLD_CLASS_TABLES = $(PYTHON) scripts/hold_classes.py tables --top ddmp_top
+HOLD_CLASS_PARASITICS ?= corner
+
+ifeq ($(HOLD_CLASS_PARASITICS),fill)
+HOLD_CLASS_OUT = $(PHYSICAL_OUT)/hold-classes-fill
+hold_class_spef = $(HANDOFF)/$(1)/fill/$(1)_$(2).spef
+HOLD_CLASS_SPEFS =
+else
+HOLD_CLASS_OUT = $(PHYSICAL_OUT)/hold-classes
+hold_class_spef = $(CORNER_SPEF_OUT)/$(1)_$(2).spef
+HOLD_CLASS_SPEFS = $(PART_CORNER_SPEFS) $(TOP_CORNER_SPEFS)
+endif
+
+.PHONY: hold-cell-classes hold-cell-classes-selftest
+
+# $(1) level, $(2) its timing settings, $(3) output folder, $(4) hold cell
+# list, $(5) modes, $(6) corners, $(7) settings that replace those before
+define hold_class_sessions
+	mkdir -p $(3)
+	rm -f $(3)/*.paths $(3)/*.paths.part
+	for mode in $(5); do for corner in $(6); do \
+	  echo "hold classes $(1) $$mode $$corner"; \
+	  THREADS=$(THREADS) CORNER=$$corner SDC=sdc/$(1)/$$mode.sdc LIB_SETTINGS=$(FLAT_OUT)/$(1).libraries REPORT_DIR=$(3) \
+	    HOLD_CELLS=$(4) $(2) SPEF=$(call hold_class_spef,$(1),$$corner) BLOCK_SPEF=$(call hold_class_spef,ddmp_part,$$corner) $(7) \
+	    $(TIMING_RUN) scripts/hold_classes.tcl > $(3)/$${mode}_$$corner.log 2>&1 \
+	    || tail -3 $(3)/$${mode}_$$corner.log; \
+	done; done
+endef
+
+# $(1) level, $(2) its results folder, $(3) output folder. The layouts after
+# the tree and after global routing tell which repair inserted each cell;
+# the rest came with the repair on the routed layout.
+define hold_class_cells
+	$(call cell_table,$(2)/6_final.odb,$(3)/$(1).final.tsv)
+	$(call cell_table,$(2)/3_place.odb,$(3)/$(1).placed.tsv)
+	$(call cell_table,$(2)/4_cts.odb,$(3)/$(1).tree.tsv)
+	$(call cell_table,$(2)/5_1_grt.odb,$(3)/$(1).global.tsv)
+	$(PYTHON) scripts/hold_classes.py cells --level $(1) --final $(3)/$(1).final.tsv --placed $(3)/$(1).placed.tsv \
+	  --stage 4_cts $(3)/$(1).tree.tsv --stage 5_1_grt $(3)/$(1).global.tsv --rest 5_route --out $(3)/$(1).cells
+endef
+
+hold-cell-classes: $(FLAT_OUT)/ddmp_part.libraries $(FLAT_OUT)/ddmp_top.libraries flat-top-views $(HOLD_CLASS_SPEFS)
+	mkdir -p $(HOLD_CLASS_OUT)
+	$(call hold_class_cells,ddmp_part,$(PART_RESULTS),$(HOLD_CLASS_OUT))
+	$(call hold_class_cells,ddmp_top,$(TOP_RESULTS),$(HOLD_CLASS_OUT))
+	$(call hold_class_sessions,ddmp_part,$(FLAT_PART_TIMING),$(HOLD_CLASS_OUT)/ddmp_part,$(HOLD_CLASS_OUT)/ddmp_part.cells,$(HOLD_CLASS_MODES),$(HOLD_CLASS_CORNERS))
+	$(call hold_class_sessions,ddmp_top,$(FLAT_TOP_TIMING),$(HOLD_CLASS_OUT)/ddmp_top,$(HOLD_CLASS_OUT)/ddmp_top.cells,$(HOLD_CLASS_MODES),$(HOLD_CLASS_CORNERS))
+	$(HOLD_CLASS_TABLES) --modes $(HOLD_CLASS_MODES) --corners $(HOLD_CLASS_CORNERS) --out $(HOLD_CLASS_OUT) \
+	  --level ddmp_part $(HOLD_CLASS_OUT)/ddmp_part.cells $(HOLD_CLASS_OUT)/ddmp_part sdc/ddmp_part \
+	  --level ddmp_top $(HOLD_CLASS_OUT)/ddmp_top.cells $(HOLD_CLASS_OUT)/ddmp_top sdc/ddmp_top
+
+# The self-test times the partition in func and shift at fast, whose tables
+# must pass. It then expects a failure from each of: a session whose
+# parasitics file is missing, a mode without a table, a table line cut
+# short, a made-up layout table with a hold cell that the netlist lacks,
+# and tables in which the timer found no hold cell.
+HOLD_CLASS_SELFTEST = $(HOLD_CLASS_OUT)/selftest
+HOLD_CLASS_SOUND = ddmp_part $(HOLD_CLASS_SELFTEST)/ddmp_part.cells $(HOLD_CLASS_SELFTEST)/sound sdc/ddmp_part
+
+hold-cell-classes-selftest: $(FLAT_OUT)/ddmp_part.libraries $(HOLD_CLASS_SPEFS)
+	rm -rf $(HOLD_CLASS_SELFTEST)
+	mkdir -p $(HOLD_CLASS_SELFTEST)
+	$(call hold_class_cells,ddmp_part,$(PART_RESULTS),$(HOLD_CLASS_SELFTEST))
+	$(call hold_class_sessions,ddmp_part,$(FLAT_PART_TIMING),$(HOLD_CLASS_SELFTEST)/sound,$(HOLD_CLASS_SELFTEST)/ddmp_part.cells,func shift,fast)
+	$(HOLD_CLASS_TABLES) --modes func shift --corners fast --out $(HOLD_CLASS_SELFTEST)/sound/tables --level $(HOLD_CLASS_SOUND)
+	$(call hold_class_sessions,ddmp_part,$(FLAT_PART_TIMING),$(HOLD_CLASS_SELFTEST)/no_spef,$(HOLD_CLASS_SELFTEST)/ddmp_part.cells,func,fast,SPEF=$(HOLD_CLASS_SELFTEST)/missing.spef)
+	! $(HOLD_CLASS_TABLES) --modes func --corners fast --out $(HOLD_CLASS_SELFTEST)/no_spef \
+	  --level ddmp_part $(HOLD_CLASS_SELFTEST)/ddmp_part.cells $(HOLD_CLASS_SELFTEST)/no_spef sdc/ddmp_part
+	grep -q '^FAIL ddmp_part func fast: no table func_fast.paths' $(HOLD_CLASS_SELFTEST)/no_spef/report.txt
+	! $(HOLD_CLASS_TABLES) --modes func shift bist --corners fast --out $(HOLD_CLASS_SELFTEST)/no_mode --level $(HOLD_CLASS_SOUND)
+	grep -q '^FAIL ddmp_part bist fast: no table bist_fast.paths' $(HOLD_CLASS_SELFTEST)/no_mode/report.txt
+	mkdir -p $(HOLD_CLASS_SELFTEST)/cut
+	cp $(HOLD_CLASS_SELFTEST)/sound/*.paths $(HOLD_CLASS_SELFTEST)/cut/
+	sed -i '0,/^path\t/s/^\(path\t.*\)\t[^\t]*$$/\1/' $(HOLD_CLASS_SELFTEST)/cut/shift_fast.paths
+	! $(HOLD_CLASS_TABLES) --modes func shift --corners fast --out $(HOLD_CLASS_SELFTEST)/cut \
+	  --level ddmp_part $(HOLD_CLASS_SELFTEST)/ddmp_part.cells $(HOLD_CLASS_SELFTEST)/cut sdc/ddmp_part
+	grep -q '^FAIL ddmp_part shift fast: shift_fast.paths:[0-9]*: unparsed line' $(HOLD_CLASS_SELFTEST)/cut/report.txt
+	mkdir -p $(HOLD_CLASS_SELFTEST)/made_up
+	sed '$$i inst\thold999999\tsg13g2_buf_1\tCORE\tTIMING\tPLACED\t0\t0\t1\t1\t0\t0\t0\t0' \
+	  $(HOLD_CLASS_SELFTEST)/ddmp_part.final.tsv > $(HOLD_CLASS_SELFTEST)/made_up/ddmp_part.final.tsv
+	$(PYTHON) scripts/hold_classes.py cells --level ddmp_part --final $(HOLD_CLASS_SELFTEST)/made_up/ddmp_part.final.tsv \
+	  --placed $(HOLD_CLASS_SELFTEST)/ddmp_part.placed.tsv --out $(HOLD_CLASS_SELFTEST)/made_up/ddmp_part.cells
+	$(call hold_class_sessions,ddmp_part,$(FLAT_PART_TIMING),$(HOLD_CLASS_SELFTEST)/made_up,$(HOLD_CLASS_SELFTEST)/made_up/ddmp_part.cells,func,fast)
+	grep -q 'hold cell hold999999 is not in the netlist' $(HOLD_CLASS_SELFTEST)/made_up/func_fast.log
+	! $(HOLD_CLASS_TABLES) --modes func --corners fast --out $(HOLD_CLASS_SELFTEST)/made_up \
+	  --level ddmp_part $(HOLD_CLASS_SELFTEST)/made_up/ddmp_part.cells $(HOLD_CLASS_SELFTEST)/made_up sdc/ddmp_part
+	grep -q '^FAIL ddmp_part func fast: no table' $(HOLD_CLASS_SELFTEST)/made_up/report.txt
+	mkdir -p $(HOLD_CLASS_SELFTEST)/none_found
+	for table in $(HOLD_CLASS_SELFTEST)/sound/*.paths; do \
+	  grep -v '^\(chain\|path\|open\|chains\)\b' $$table | sed '$$i chains\t0\t0\t0' > $(HOLD_CLASS_SELFTEST)/none_found/$$(basename $$table) || exit 1; \
+	done
+	! $(HOLD_CLASS_TABLES) --modes func shift --corners fast --out $(HOLD_CLASS_SELFTEST)/none_found \
+	  --level ddmp_part $(HOLD_CLASS_SELFTEST)/ddmp_part.cells $(HOLD_CLASS_SELFTEST)/none_found sdc/ddmp_part
+	grep -q "^FAIL ddmp_part: the timer's chains cover 0 of [1-9][0-9]* hold cells" $(HOLD_CLASS_SELFTEST)/none_found/report.txt
+	@echo "PASS hold-cell-classes self-test: the sound tables passed and every faulty input failed"
+
 # UTILIZATION
 # Against the 62% ceiling on the final layout, with the placed figure for
 # comparison.
