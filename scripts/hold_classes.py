@@ -118,6 +118,7 @@ class Session:
     groups: dict = field(default_factory=dict)      # instance: group
     seconds: float = 0.0
     peak_mb: str = "-"
+    zeroed: tuple = None                            # endpoints failing with every hold cell at zero delay, worst slack
 
     @property
     def name(self):
@@ -155,6 +156,8 @@ def read_session(path, level, mode, corner):
                 session.groups.setdefault(fields[1], fields[3])
             elif kind == "chains" and len(fields) == 4:
                 summary = tuple(int(value) for value in fields[1:])
+            elif kind == "zeroed" and len(fields) == 3:
+                session.zeroed = (int(fields[1]), fields[2] if fields[2] == "-" else f"{float(fields[2]):.3f}")
             elif kind == "seconds" and len(fields) == 3:
                 session.seconds = float(fields[1])
                 session.peak_mb = fields[2]
@@ -162,8 +165,8 @@ def read_session(path, level, mode, corner):
                 raise ValueError
         except (ValueError, TypeError):
             raise TableError(f"{level} {mode} {corner}: {path.name}:{number}: unparsed line: {line[:100]}")
-    if summary is None:
-        raise TableError(f"{level} {mode} {corner}: {path.name} has no chain count")
+    if summary is None or session.zeroed is None:
+        raise TableError(f"{level} {mode} {corner}: {path.name} has no chain count or zero-delay figure")
     if summary != (len(session.chains), sum(len(members) for _, members in session.chains.values()),
                    len(session.paths)):
         raise TableError(f"{level} {mode} {corner}: {path.name} counts {summary}, not what it lists")
@@ -496,6 +499,17 @@ def level_report(level, session_names):
     lines.append(f"{level.name}: chains by need, with their cells by the stage that inserted them")
     lines += format_table(["need", "chains", "cells", "area_um2", "cell_pct"] + [f"cells_{stage}" for stage in stages],
                           rows, ["<"] + [">"] * (4 + len(stages)))
+    lines.append("")
+
+    # The estimate against the timer with every hold cell at zero delay
+    rows = []
+    for session in level.sessions:
+        failing = [chain for chain in chains if session.name in chain.fails()]
+        rows.append([session.name, len(failing), cell_count(failing), *session.zeroed])
+    lines.append(f"{level.name}: chains that fail without their cells, against the endpoints that fail with every hold cell "
+                 "at zero delay")
+    lines += format_table(["mode/corner", "chains", "cells", "endpoints_at_zero_delay", "worst_ns"], rows,
+                          ["<", ">", ">", ">", ">"])
     lines.append("")
 
     # Slack without the chain, by category

@@ -358,6 +358,23 @@ if {[llength $group_clocks]} {
   }
 }
 
+# EVERY HOLD CELL AT ZERO DELAY
+# A check of the estimate above: the endpoints that fail hold once no hold
+# cell has a delay of its own, wires kept.
+dict for {name pins} $hold_cells {
+  lassign $pins in out
+  set_assigned_delay -cell -from [get_pins [pattern $in]] -to [get_pins [pattern $out]] 0.0
+}
+set failing [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+set worst -
+foreach path_end $failing {
+  set slack [ns [$path_end slack]]
+  if {$worst eq "-" || $slack < $worst} {
+    set worst $slack
+  }
+}
+puts $table [join [list zeroed [llength $failing] $worst] \t]
+
 # SESSION
 set peak_mb -
 if {![catch {open /proc/self/status} status]} {
