@@ -36,6 +36,10 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[$net getSigType] ne "CLOCK" && ![string match clkbuf_* [$inst getName]]} {
       continue
     }
+    # The SRAM lead's own delay cells keep their size.
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
     set master [[$inst getMaster] getName]
     foreach ladder $ladders {
       set index [lsearch -exact $ladder $master]
