@@ -343,9 +343,11 @@ if {[llength $lockup_ports]} {
     # The scan input reaches the latch through a delay cell. The port counts
     # from the mean clock arrival, which in a flat analysis takes in the
     # partitions' flip-flops, about 0.3 ns before these latches clock, and
-    # the level's own repair cannot see that.
+    # the level's own repair cannot see that. The fill slows the top's tree
+    # more than the partitions': with a sg13g2_dlygate4sd2_1 here, hold on
+    # the fill bound came to +0.0014 ns at fast.
     set delayed [odb::dbNet_create $block scan_lockup_${port}_in]
-    set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd2_1] scan_delay_$port]
+    set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd3_1] scan_delay_$port]
     [$delay findITerm A] connect $input_net
     [$delay findITerm X] connect $delayed
     [$latch findITerm D] connect $delayed

@@ -52,5 +52,33 @@ proc read_repair_modes {} {
   if {[info exists ::env(SHIFT_SDC_FILE)] && $::env(SHIFT_SDC_FILE) ne ""} {
     read_mode shift $::env(SHIFT_SDC_FILE)
   }
+  if {[info exists ::env(PORT_HOLD_UNCERTAINTY)]} {
+    foreach mode [expr {[info exists ::env(SHIFT_SDC_FILE)] && $::env(SHIFT_SDC_FILE) ne "" ?
+                        {func capture shift} : {func capture}}] {
+      set_mode $mode
+      port_hold_uncertainty $::env(PORT_HOLD_UNCERTAINTY) $::env(PORT_HOLD_INPUTS)
+    }
+  }
   set_mode func
+}
+
+# PORT REGISTERS
+# A level may ask the repair for more hold on the registers and latches that
+# some of its data inputs feed. Their ports count from the mean clock
+# arrival, and where the fill slows the level's own tree more than that
+# mean, their hold shrinks while the rest of the level's paths keep theirs.
+# The test controls are left out, since scan_en reaches every flip-flop.
+proc port_hold_uncertainty {value patterns} {
+  set clock_pins {}
+  foreach cell [get_fanout -from [get_ports $patterns] -flat -endpoints_only -only_cells] {
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
+    foreach clock_pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $clock_pin is_register_clock]} {
+        lappend clock_pins $clock_pin
+      }
+    }
+  }
+  set clock_pins [lsort -unique $clock_pins]
+  set_clock_uncertainty -hold $value $clock_pins
+  puts "Hold uncertainty $value ns on [llength $clock_pins] register clock pins behind data inputs in [sta::cmd_mode_name]"
 }

@@ -25,3 +25,10 @@ if {!$buffered} {
   global_connect
   puts "scan_en port buffer inserted before [llength $loads] loads"
 }
+
+# SETUP REPAIR ALONE
+# Hold is repaired on the routed layout. On global-route estimates the
+# repair put 611 hold cells on ends that the routed layout mostly meets.
+proc ::repair_timing_helper {args} {
+  log_cmd repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -repair_tns 100 -verbose {*}$args
+}

@@ -56,5 +56,5 @@ read_repair_modes
 # is close to sign-off's: on global-route estimates one lockup latch that
 # could not be closed drew some 1,700 hold cells onto ends that met.
 proc ::repair_timing_helper {args} {
-  log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose {*}$args
+  log_cmd repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -repair_tns 100 -verbose {*}$args
 }

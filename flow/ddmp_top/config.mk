@@ -39,21 +39,44 @@ export PRE_GLOBAL_PLACE_TCL = flow/ddmp_top/scan_ends.tcl
 # latches meet the delayed groups.
 export SHIFT_SDC_FILE := $(dir $(SDC_FILE))shift.sdc
 
-# Tree cells are sized up from 0.155 ns at placement, against 0.17 ns in the
-# partition: at 0.17 ns one branch of the top's tree ended at 0.2016 ns
-# on the routed layout with the slow corner's 1.12 times the wire
-# capacitance, over the 0.2 ns limit, and fill adds to it.
-export CLOCK_SLEW_REPAIR_NS = 0.155
+# Tree cells are sized up from 0.135 ns at placement. From 0.155 ns one
+# branch ended at 0.213 ns at slow with the fill extracted as grounded metal,
+# 1.37 times the sizing threshold, over the 0.2 ns limit.
+export CLOCK_SLEW_REPAIR_NS = 0.135
 
-# Hold is repaired to zero after the tree, against 0.1 ns in the partition,
-# and closed on the routed layout, whose extraction is close to sign-off's.
-# Paths between stagger groups share no clock path below the group muxes, so
-# the 5% derate on the whole tree counts against their hold. With a margin of
-# 0.03 ns after the tree, 1,054 hold cells went in there and 642 more on the
-# routed layout (2.46% of the cell area). With none, 739 went in after the
-# tree and none at route, where hold had 0.034 ns left.
+# Hold is repaired on the routed layout alone. After the tree, the
+# placement estimate of the trees is 0.2 to 0.3 ns slower than the routed
+# wires, and 634 to 739 hold cells went in on ends, mostly between stagger
+# groups, that met hold by 0.05 to 0.1 ns without them once routed. The
+# routed repair pads no end that meets its aim: padding put 444 to 1,171
+# cells on 7 to 15 missing ends. It aims at 0.07 ns. The registers behind
+# the sample, readout, ring and scan inputs get 0.1 ns of hold uncertainty in the repair's
+# constraints instead of 0.05 ns: their ports count from the mean clock
+# arrival, which the partitions' flip-flops set, and the fill as grounded
+# metal slows the top's tree more, so that the sample port's input
+# registers kept 0.011 ns in shift at fast with fill. Aiming the whole
+# level at 0.1 ns instead took the hold cells from 1.07% to 1.78% of the
+# cell area.
 export HOLD_SLACK_MARGIN = 0
+export TREE_HOLD_REPAIR = 0
+export ROUTE_HOLD_MARGIN = 0.07
+export ROUTE_HOLD_MISSED_ONLY = 1
+export PORT_HOLD_UNCERTAINTY = 0.10
+export PORT_HOLD_INPUTS = smp_* rdo_ready ring_sel ring_ce ring_se ring_ue ring_si scan_in*
+
+# The routed repair counts the fill as 15% more wire capacitance, near its
+# aim and where hold would fail by it, and keeps 1.5% of the period in hand
+# for setup on top of 0.2 ns: the fill as grounded metal adds 14.4% to the
+# top's net capacitance, and took 0.276 ns at slow from the scheduler's
+# pass flags, which the repair had left at +0.257 ns.
+export ROUTE_FILL_SHARE = 0.015
+export ROUTE_SETUP_MARGIN = 0.2
 
 # Global routing
-# Diodes at the partition pins, then setup repair in every mode
+# Diodes at the partition pins, then setup repair in every mode. Setup is
+# repaired to 0.25 ns here: the fill, extracted as grounded metal at slow,
+# took 0.216 ns from the calibration unit's worst paths, which the repair
+# had left at +0.132 ns. At 0.35 ns the faster paths took the routed
+# layout's hold from -0.32 to -0.56 ns before its repair.
 export PRE_GLOBAL_ROUTE_TCL = flow/ddmp_top/antennas.tcl
+export SETUP_REPAIR_MARGIN = 0.25
