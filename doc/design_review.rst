@@ -14,7 +14,9 @@ against the plan as it then stood; figures marked as built come from the
 layout of commit 07774bd. Row R23 is the reading of the signed-off layout
 that led to the new assignment of the top's units to stagger groups, and
 rows R24 to R32 come from a fourth round on that assignment, the split ring
-clocks and the clock slew limit.
+clocks and the clock slew limit. Rows R33 to R37 come from a fifth round on
+the clock trees and on hold with a margin for fill, worked against the
+layout of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -384,3 +386,64 @@ clocks and the clock slew limit.
      - The integration notes ask for a high time of at least 9 ns, against
        group 3's latest edge of about 8.3 ns after the latches at slow.
      - Stagger check (group 3 after the latches at slow).
+   * - R33
+     - A hold exception on the configuration word (core register in group 1
+       into the bank in group 3) is unsafe in capture, where
+       ``scan_stagger`` is low, both groups clock as in functional use and
+       ATPG loads arbitrary state, so no handshake holds. Kept in capture,
+       the transfer needs every hold cell that functional use needs. Moving
+       the whole pipeline into one group puts 8,869 flip-flops in it (27% is
+       8,770) and makes a 2,607-bit chain.
+     - serious
+     - No exception in capture or shift. An exception in func and bist
+       saves cells only if capture's check goes too, which is allowed only
+       with the bank's load gated off in test mode as case analysis and its
+       coverage loss recorded. The hold cells are otherwise taken from their
+       cause.
+     - Sign-off hold in capture at fast. Hold cells by path class before
+       and after (``make hold-cell-classes``).
+   * - R34
+     - A faster top tree shortens each SRAM's clock lead (0.674 to 0.962 ns
+       at slow at the top and 0.464 to 0.878 ns in the partition in release
+       1.1) by the same amount, and the SRAM inputs need 0.85 to 1.11 ns of
+       hold at slow. About 505 functional SRAM inputs at one delay cell each
+       is 1.1% of the top's cell area.
+     - serious
+     - Each SRAM's lead is recorded before and after and stays at least at
+       its release 1.1 value. Where moving the SRAM's clock up the tree
+       stops at the slew limit, the SRAM takes its clock through a buffer of
+       its own from a higher net of the same polarity.
+     - SRAM lead table of each release (final summary of each level).
+       Sign-off hold in every mode; hold-cell check.
+   * - R35
+     - Fill exists only in the GDS, after the routed repair. Reaching
+       +0.020 ns of hold with the fill bound by repair alone means repairing
+       the top to about +0.07 ns, and the hold-cell share has moved between
+       2.46% and 1.42% on repair settings alone.
+     - serious
+     - The margin for fill comes from the tree and from named paths
+       repaired against the filled extraction. The 2% of the requirements is
+       a bound in every build; 1.5% is the aim. The share is recorded after
+       each step.
+     - Hold-cell check (2%) in every build; hold cells by path class;
+       share per step in the run records.
+   * - R36
+     - The hold and stagger targets with fill were only reported: the
+       hand-off's comparison fails only below zero and passed the release
+       1.1 top at +0.0004 ns.
+     - serious
+     - The flat timing check fails below +0.020 ns of hold on the fill
+       bound, and the stagger and clock-slew checks fail their limits on it.
+       Each was shown failing on the release 1.1 build.
+     - ``make check-flat-timing``, ``check-stagger`` and
+       ``check-clock-slew``, with their failing run on release 1.1.
+   * - R37
+     - A long clock trunk is wire-dominated: the ring clock's trunk (one
+       ``sg13g2_buf_16`` into 286 fF) read 0.180 ns at nominal capacitance,
+       about 0.20 ns at 1.12 times and about 0.22 ns with fill. A stronger
+       driver cannot fix it.
+     - serious
+     - Tree cells are sized from a lower slew at placement (0.15 ns in the
+       partition, 0.135 ns at the top), and long trunk nets are read by the
+       clock-slew check with fill.
+     - Clock-slew check with the fill bound, every clock pin.

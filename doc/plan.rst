@@ -512,9 +512,44 @@ We therefore clock the SRAMs early:
 - The lead is built by moving each SRAM's clock pins up the tree. A move
   that would take the clock slew of the net above past 0.18 ns at
   placement is not made (the limit is 0.2 ns, section Clock slew, and
-  routing adds to the estimate). An SRAM on a long tree net then keeps a
-  shorter lead, and the hold repair covers its inputs. In the partition as
-  built the leads are 0.46 to 0.88 ns at slow.
+  routing adds to the estimate).
+- Where the moves stop short, the SRAM takes its clock through a tap of its
+  own: a chain of one to three ``sg13g2_buf_8`` or ``sg13g2_buf_16`` cells
+  from a tree net higher up of the same polarity, the first beside that
+  net's driver and the others spread towards the SRAM, so that the long
+  wire hangs on the tap and not on the tree net. The step keeps the net and
+  chain that give the longest lead within the slew limit, and trims a lead
+  that comes out too long with delay buffers, each within the same limit.
+- The step aims at the lead plus 0.25 ns, because the placement estimate
+  reads the flip-flops' deeper branches about that much slower than their
+  routed wires (partition 1.69 against 1.43 ns, top 2.54 against 2.21 to
+  2.38 ns at slow), while the SRAM's own path is short.
+- The leads of release 1.1 (0.46 to 0.88 ns at slow in the partition, 0.68
+  to 0.95 ns at the top) are the floor for later layouts. A shorter lead
+  moves the SRAMs' input hold onto hold cells.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired on the routed layout alone, at both levels. The placement
+and global-route estimates read the trees 0.2 to 0.3 ns slower than their
+routed wires, and a repair on them put cells on ends that meet hold once
+routed: on release 1.1, 1,458 of the top's 1,510 hold cells and 347 of the
+partition's 350 sat on paths that meet hold without them.
+
+- The routed repair aims at 0.09 ns of hold in the partition and 0.07 ns at
+  the top, above the sign-off hold of release 1.1 (+0.075 and +0.040 ns),
+  and pads no end that meets its aim.
+- At the top it also counts the fill to come as 15% more wire capacitance,
+  near its aim and where hold would fail, and keeps 1.5% of the period in
+  hand for setup. The fill as grounded metal adds 14.4% to the top's net
+  capacitance and 14.7% to the partition's. The aim of 0.07 ns leaves the
+  0.02 ns that the flat timing check asks on the fill bound at fast: at
+  0.045 ns, ``rdo_ready`` into the FIFO's output registers kept 0.005 ns
+  there in shift.
+- No hold exception covers the configuration word between groups 1 and 3.
+  In capture and shift no handshake holds while ATPG loads arbitrary state,
+  and the transfer meets hold at fast without hold cells.
 
 Clocks and modes
 ----------------
@@ -698,8 +733,11 @@ We take 0.20 ns:
   kinder than the timing of record at slow; so read, the 1.0 top had four
   pins at 0.2016 ns.
 - The sizing step after the tree (flow/clock_slew_repair.tcl) sizes a tree cell up where
-  its net ends slower than 0.17 ns at placement in the partition and
-  0.155 ns at the top, whose long nets gain more in routing.
+  its net ends slower than 0.15 ns at placement in the partition and
+  0.135 ns at the top. On release 1.1, sized from 0.17 and 0.155 ns, the
+  worst pins with the fill as grounded metal came to 1.21 and 1.37 times
+  the threshold (0.205 and 0.213 ns), on ``sg13g2_buf_2`` nets with six
+  leaves rather than on the trunks.
 
 The clock-slew check writes the slew of every clock network pin (ports,
 tree buffers, clock gates, muxes, delay cells, and the clock pins of

@@ -1,0 +1,245 @@
+Clock trees and hold with margin for fill
+=========================================
+
+Release 1.1 met sign-off on the database's extraction, which holds no fill,
+but its clock network had no margin left for the fill. With every metal fill
+shape extracted as grounded metal at the sign-off corners' capacitance (the
+fill bound), clock pins at both levels passed the 0.2 ns limit at slow, the
+top's hold at fast came to +0.4 ps and group 3 clocked 8.519 ns after the
+lockup latches at slow. This record covers the project's checks on the fill
+bound, the reading of both levels' clock trees on the release 1.1 layout,
+the hold cells by path class, and the changes made to the trees and the
+repair, step by step.
+
+Checks on the fill bound
+------------------------
+
+The flat timing, stagger and clock-slew checks now read the sign-off
+corners' capacitance (1.12 times the nominal at slow, 0.88 times at fast)
+and, beside it, the hand-off's extraction with the fill as grounded metal at
+slow and fast. On the fill bound, flat timing fails below +0.020 ns of hold
+or on negative setup, and the stagger and clock-slew checks fail their usual
+limits. Run on the release 1.1 build (commit ca6f8bb), they fail where the
+record says (excerpts in ``runs/excerpts/fill-bound-1.1``):
+
+.. list-table:: Release 1.1 on the fill bound
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Result
+   * - Flat timing, top, hold at fast
+     - +0.020 ns
+     - fails in every mode: +0.0014 ns in func (``scan_in[13]`` into
+       ``scan_lockup_13``), +0.0004 ns in shift (``rdo_ready`` into the
+       FIFO's output registers)
+   * - Flat timing, partition
+     - +0.020 ns
+     - passes (hold +0.072 ns, setup +0.670 ns)
+   * - Stagger, group 3 after the latches at slow
+     - 8.5 ns
+     - fails at 8.519 ns (8.453 ns without fill)
+   * - Clock slew at slow
+     - 0.2 ns
+     - fails at both levels: 14 partition pins at 0.205 ns, 62 top pins at
+       up to 0.2126 ns
+
+On the database's extraction at the corner capacitance every check passes
+on release 1.1.
+
+Reading of the trees in release 1.1
+-----------------------------------
+
+``make clock-trees`` walks every clock pin back to its port in the flat
+timing sessions and reads the routed DEF for each tree net's wire. Figures
+below are from the release 1.1 build at slow, without derates.
+
+- The partition's tree has 2,256 cells for 6,270 sinks. Four inverters
+  (``inv_4``, ``inv_8``, ``inv_8``, ``inv_16``) carry the clock 0.49 ns
+  from the pin at the top edge to the middle of the partition over 430 to
+  1,360 um of Metal4 and Metal5 each. Ten more stages follow, with the
+  clock gates at depths 5 to 9 and 1,364 leaf inverters (1,023 of them
+  ``inv_1``) at a mean fanout of 3.5. The flip-flops clock at 1.50 ns
+  (skew 0.12 ns), the SRAMs at 0.63 to 1.05 ns, up to 14 stages.
+- At the top the three group muxes sit together next to the clock port at
+  (1860, 2340 to 2355). Group 3's mux takes the port directly, group 2's
+  after one buffer and group 1's after two, so two groups share at most
+  0.41 ns of tree. Below each mux a tree of its own spans the whole die:
+  trunk nets of 0.9 to 2.1 mm, each on one ``buf_8`` or ``buf_16``, reach
+  the partitions' clock pins at 0.94 to 1.07 ns, and the top's own
+  flip-flops at up to 20 stages.
+
+.. list-table:: Insertion in release 1.1 (ns, slow; fast in brackets)
+   :header-rows: 1
+
+   * - Tree
+     - Sinks
+     - Mean
+     - Max
+     - Stages
+     - With fill, mean
+   * - Partition, alone
+     - 6,141
+     - 1.504 (0.605)
+     - 1.619
+     - 5 to 14
+     - 1.645 (+0.141)
+   * - Top, group 0
+     - 8,035
+     - 2.480 (1.003)
+     - 2.757
+     - 9 to 19
+     - 2.772 (+0.292)
+   * - Top, group 1
+     - 6,720
+     - 2.560 (1.044)
+     - 2.882
+     - 11 to 20
+     - 2.799 (+0.239)
+   * - Top, group 2
+     - 8,021
+     - 2.475 (0.993)
+     - 2.725
+     - 8 to 19
+     - 2.742 (+0.268)
+   * - Top, group 3
+     - 7,444
+     - 2.470 (0.995)
+     - 2.860
+     - 10 to 19
+     - 2.745 (+0.274)
+
+.. list-table:: Tree shared by two groups at the top in func and capture (slow)
+   :header-rows: 1
+
+   * - Pair
+     - Last shared pin
+     - Its arrival
+     - Non-common insertion, mean
+   * - 0 and 1
+     - ``clkbuf_leaf_1_clk/X``
+     - 0.408 ns
+     - 2.07 and 2.15 ns
+   * - 0 and 2, 1 and 2
+     - ``clkbuf_0_clk/X``
+     - 0.251 ns
+     - 2.22 to 2.31 ns
+   * - 0 and 3, 1 and 3, 2 and 3
+     - the port
+     - 0
+     - 2.47 to 2.56 ns
+
+In shift each group's tree also carries its delay steps: group 3 clocks
+at 10.02 ns mean at slow after 26 to 35 stages.
+
+The fill slows the top's trees by 0.24 to 0.29 ns at slow against 0.14 ns
+inside the partition, because the top's trunks are long single-driver nets.
+The slew misses with fill were not on the trunks but on small ``buf_2``
+nets driving six ``buf_1`` leaves, which the tree's sizing at placement
+(0.17 ns in the partition, 0.155 ns at the top) had left alone.
+
+Hold cells in release 1.1
+-------------------------
+
+``make hold-cell-classes`` times every mode at slow and fast with and
+without each chain of hold cells (excerpt in
+``runs/excerpts/hold-classes-1.1``). Of the top's 1,510 hold cells
+(13,804 um², 1.91% of its cell area) only 52 (769 um²) sit on paths that
+fail hold without them. The rest meet hold without their cells, most by
+0.05 to 0.1 ns. Of the partition's 350 cells, 3 are needed.
+
+- The largest class is the configuration word from the ring's core
+  register (group 1) into the configuration bank (group 3): 832 cells,
+  7,176 um², none needed. The derate on the 1 ns of non-common tree at
+  fast costs that transfer 0.11 ns, and its data path covers it.
+- The cells needed are on ports (``scan_in`` into the lockup latches, 15;
+  ``rdo_ready`` into the FIFO in shift, 12), the FIFO's BIST address (11)
+  and the scheduler counters into the status snapshot (10).
+- The cells came from the repair's padding. After the tree, the placement
+  estimate of the trees is 0.2 to 0.3 ns slower than the routed wires, and
+  the repair put 739 cells on ends between groups that meet hold once
+  routed. On the routed layout the repair found 11 ends missing by up to
+  0.014 ns and inserted 1,171 cells, padding ends that met hold narrowly.
+
+A hold exception on the configuration word is not a lever (design review,
+row R33), and none was made: the cells on that transfer were not needed in
+the first place.
+
+Steps
+-----
+
+Each step was built from both levels' synthesis to filled GDS in the
+working tree of the day, with the changes of the steps before it; the
+commits that hold the final state are listed at the end. Hold-cell shares
+are those of the flow's final summary of each level (cells inserted after
+placement by the hold repair). Leads are the flow's final figures at slow,
+against release 1.1's 0.878, 0.464, 0.692 and 0.670 ns in the partition
+and 0.684 (FIFO), 0.802, 0.825 and 0.948 ns (buffers 0 and 1, code store)
+at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Step
+     - Change
+     - Partition
+     - Top
+   * - 1.1
+     - release 1.1 (ca6f8bb)
+     - hold cells 0.48%, setup +0.691 ns (flat, corner capacitance)
+     - hold cells 1.91%
+   * - A
+     - tree sizing from 0.15 ns (partition) and 0.135 ns (top) at
+       placement
+     - 0.41%; setup +0.957 ns; leads 0.879, 0.458, 0.683, 0.663 ns
+     - 1.73%; leads 0.741, 0.730, 0.714, 0.820 ns; with fill: clock slew
+       met at both levels, stagger 8.290 ns, but setup -0.084 ns
+       (calibration unit) and hold -0.048 ns (``scan_in`` into the lockup
+       latches)
+   * - B
+     - ``sg13g2_dlygate4sd3_1`` on the scan inputs; SRAM taps of one
+       buffer; setup repaired to 0.25 ns after global routing at the top
+     - 0.25%; hold +0.038 ns at slow: a tap trimmed at placement lost
+       0.25 ns of lead in routing (SRAM 2)
+     - (not run)
+   * - C
+     - taps aimed 0.25 ns over the lead
+     - 0.36%; setup +0.652 ns; leads 1.024, 0.612, 0.852, 0.638 ns
+     - 1.99%: the routed repair padded ends that met hold, 849 cells for 7
+       missing ends
+   * - D
+     - hold repaired on the routed layout alone at the top, to 0.045 ns
+       without padding; the routed repair counts the fill (share 0.015)
+     - 0.50%
+     - 0.44%; leads 1.003, 0.915, 1.240, 1.272 ns; with fill: hold
+       +0.017 ns (func) and +0.0045 ns (shift) at fast, and clock slew
+       0.2876 ns at the top and 0.4281 ns in the partition behind
+       ``sg13g2_buf_1`` lead trims
+   * - E
+     - trims kept within the slew limit; the top's routed repair aims at
+       0.07 ns
+     - 1.11%: 614 cells from the repair after global routing, which the
+       partition still ran with its 0.1 ns margin
+     - 0.24%; hold +0.071 ns
+   * - F
+     - taps of one to three buffers; the partition's hold repaired on the
+       routed layout alone, to 0.09 ns without padding
+     - 0.03%; leads 0.914, 0.906, 0.944, 0.880 ns; setup +0.554 ns (flat):
+       ``out_ready`` into the record counter lost 0.137 ns
+     - 1.14%: 423 cells on the configuration word, whose group 3 end
+       clocked 0.2 ns after its group 1 start at fast; with fill every
+       flat-timing limit met at both levels
+   * - G
+     - the partition's setup repaired to 0.75 ns after global routing and
+       0.65 ns on the routed layout
+     - 0.04%; setup +1.194 ns; hold +0.090 ns
+     - 1.07%; with fill: setup -0.019 ns at slow (scheduler pass flags,
+       +0.257 ns without fill) and hold +0.011 ns at fast in shift (sample
+       port registers)
+   * - H
+     - the top's routed repair aims at 0.1 ns, setup 0.35 ns after global
+       routing and 0.15 ns routed
+     - as G
+     - 1.78%: the faster paths took the routed hold from -0.32 to -0.56 ns
+       before the repair, which put in 1,119 cells
