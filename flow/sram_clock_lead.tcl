@@ -168,7 +168,7 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
       set chain_nets {}
       foreach index {0 1 2} {
         set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_tap_${taps}_$index]
-        set cell_net [odb::dbNet_create $block sram_tap_${taps}_$index]
+        set cell_net [odb::dbNet_create $block sram_tap_${taps}_${index}_out]
         $cell_net setSigType CLOCK
         [$cell findITerm X] connect $cell_net
         $cell setPlacementStatus PLACED
