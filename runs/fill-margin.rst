@@ -243,3 +243,141 @@ at the top.
      - as G
      - 1.78%: the faster paths took the routed hold from -0.32 to -0.56 ns
        before the repair, which put in 1,119 cells
+   * - I
+     - the top's routed repair back at 0.07 ns and 0.25 ns after global
+       routing, setup aimed at 0.2 ns routed, and 0.1 ns of hold
+       uncertainty on the 728 registers behind the sample, readout, ring
+       and scan inputs
+     - as G
+     - 1.32%; hold +0.071 ns; leads 1.159, 1.171, 1.384, 1.175 ns
+   * - J
+     - the taps' nets named apart from their cells (the netlist held a
+       cell and a net of one name, which the sign-off command's netlist
+       reader refused)
+     - as G, to the digit
+     - as I, to the digit
+
+After the steps
+---------------
+
+Figures from the build of commit db5eea7 (step J), read with the project's
+checks and ``make clock-trees`` and ``make hold-cell-classes``. Flat timing
+is at the corner capacitance, and "with fill" is the fill bound.
+
+.. list-table:: Limits on the fill bound, before and after
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.1
+     - Commit db5eea7
+   * - Top hold at fast, worst mode, with fill
+     - +0.020 ns
+     - +0.0004 ns (shift)
+     - +0.051 ns (func, bist, capture), +0.052 ns (shift)
+   * - Top flip-flop setup at slow, with fill
+     - 0
+     - +0.416 ns
+     - +0.011 ns (func)
+   * - Partition hold at fast and setup at slow, with fill
+     - +0.020 ns, 0
+     - +0.072 ns, +0.670 ns
+     - +0.093 ns, +1.015 ns
+   * - Top hold and flip-flop setup without fill
+     - 0
+     - +0.038 ns, +0.434 ns (nominal)
+     - +0.064 ns, +0.340 ns
+   * - Partition hold and setup without fill
+     - 0
+     - +0.061 ns, +0.691 ns
+     - +0.087 ns, +1.122 ns
+   * - Clock slew at slow, with fill
+     - 0.2 ns
+     - 0.205 ns partition, 0.2126 ns top
+     - 0.1814 ns partition, 0.1961 ns top (``clkbuf_3_0_0_clk/A``, a
+       ``sg13g2_buf_16`` trunk input)
+   * - Clock slew at slow, without fill
+     - 0.2 ns
+     - 0.184 ns, 0.196 ns
+     - 0.169 ns (the partition's clock port), 0.165 ns
+   * - Group 3 after the lockup latches at slow, with fill
+     - 8.5 ns
+     - 8.519 ns
+     - 8.349 ns (8.296 ns without fill)
+   * - Smallest mean gap at fast, with fill
+     - 1 ns
+     - 1.055 ns
+     - 1.042 ns (1.016 ns without fill)
+   * - Group shares; longest top chain
+     - 27%; 1,950
+     - 25.0%; 1,878
+     - 25.0%; 1,878
+   * - Hold cells, top; partition; whole design
+     - 2% (aims 1.5% and 1%)
+     - 1.91%; 0.48%; 0.80%
+     - 1.32%; 0.04%; 0.32%
+
+.. list-table:: Trees after the steps (ns, slow; fast in brackets)
+   :header-rows: 1
+
+   * - Tree
+     - Mean insertion
+     - Max
+     - Stages
+     - Fill adds
+   * - Partition, alone
+     - 1.532 (0.636)
+     - 1.676
+     - 3 to 14
+     - +0.124
+   * - Top, group 0
+     - 2.241 (0.924)
+     - 2.538
+     - 6 to 18
+     - +0.263
+   * - Top, group 1
+     - 2.310 (0.956)
+     - 2.458
+     - 8 to 19
+     - +0.204
+   * - Top, group 2
+     - 2.426 (1.006)
+     - 2.603
+     - 8 to 19
+     - +0.213
+   * - Top, group 3
+     - 2.366 (0.970)
+     - 2.637
+     - 8 to 19
+     - +0.265
+
+Groups 0, 1 and 2 now share 0.238 ns of tree (``clkbuf_leaf_0_clk``);
+group 3's mux still takes the port directly. SRAM leads at slow: partition
+0.911, 0.907, 0.943 and 0.880 ns; top 1.159 (FIFO), 1.171, 1.384 and
+1.175 ns. Every lead is above its release 1.1 value.
+
+Of the top's 778 hold cells (9,500 um²), 93 sit on paths that fail hold
+without them at the corner capacitance; the other 685 hold the margin for
+the fill. 554 of them (7,448 um², 1.03% of the cell area) are on the
+configuration word from the ring's core register (group 1) into the
+configuration bank (group 3), whose end clocks 0.17 ns after its start at
+fast (1.063 against 0.895 ns).
+
+What was weighed and left
+-------------------------
+
+- The fill still slows the top's trees by 0.20 to 0.27 ns at slow against
+  0.12 ns in the partition; the gap narrowed by about 0.03 ns, from the
+  tree sizing. A trunk of repeated segments from the port to each region
+  ahead of the group muxes, group muxes moved down the trunk, and clock
+  wires with a wider non-default rule were not built: each reworks the
+  top's tree builder setup and the stagger chain's timing, and the margins
+  above were reached without them. They remain the levers for the spread
+  between group 1 and group 3 at the configuration bank.
+- Fill was not kept further off clock wires: in release 1.1 Metal2 was
+  36.1% and 37.4% after fill, 1.1 and 2.4 points over its 35% minimum.
+- No hold exception was made on the configuration word (design review,
+  row R33).
+- The margin for fill came mostly from the repair: the routed repair's aim
+  of 0.07 ns, its model of the fill and the extra hold uncertainty at the
+  input registers. The tree reduced the fill's share of the slew.
