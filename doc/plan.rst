@@ -537,9 +537,10 @@ routed wires, and a repair on them put cells on ends that meet hold once
 routed: on release 1.1, 1,458 of the top's 1,510 hold cells and 347 of the
 partition's 350 sat on paths that meet hold without them.
 
-- The routed repair aims at 0.09 ns of hold in the partition and 0.07 ns at
-  the top, above the sign-off hold of release 1.1 (+0.075 and +0.040 ns),
-  and pads no end that meets its aim.
+- The routed repair aims at 0.11 ns of hold in the partition and 0.07 ns at
+  the top, and pads no end that meets its aim. Its extraction is nominal and
+  reads hold about 0.027 ns better than sign-off's at fast, so the aims keep
+  sign-off's hold above that of release 1.1 (+0.075 and +0.040 ns).
 - At the top it also counts the fill to come as 15% more wire capacitance,
   near its aim and where hold would fail, and keeps 1.5% of the period in
   hand for setup. The fill as grounded metal adds 14.4% to the top's net

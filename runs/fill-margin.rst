@@ -254,15 +254,23 @@ at the top.
      - the taps' nets named apart from their cells (the netlist held a
        cell and a net of one name, which the sign-off command's netlist
        reader refused)
-     - as G, to the digit
+     - as G, to the digit; the whole sign-off run read hold +0.0636 ns at
+       fast (lanes), under release 1.1's +0.075 ns, and setup +1.174 ns
+     - as I, to the digit
+   * - K
+     - the partition's routed repair aims at 0.11 ns
+     - 0.29%; setup +1.193 ns, hold +0.110 ns (flow); sign-off's hold
+       +0.0755 ns, setup +1.176 ns
      - as I, to the digit
 
 After the steps
 ---------------
 
 Figures from the build of commit db5eea7 (step J), read with the project's
-checks and ``make clock-trees`` and ``make hold-cell-classes``. Flat timing
-is at the corner capacitance, and "with fill" is the fill bound.
+checks and ``make clock-trees`` and ``make hold-cell-classes``; the
+partition's hold figures and hold cells are those of step K, whose top came
+out the same to the digit. Flat timing is at the corner capacitance, and
+"with fill" is the fill bound.
 
 .. list-table:: Limits on the fill bound, before and after
    :header-rows: 1
@@ -282,7 +290,7 @@ is at the corner capacitance, and "with fill" is the fill bound.
    * - Partition hold at fast and setup at slow, with fill
      - +0.020 ns, 0
      - +0.072 ns, +0.670 ns
-     - +0.093 ns, +1.015 ns
+     - +0.110 ns, +1.016 ns
    * - Top hold and flip-flop setup without fill
      - 0
      - +0.038 ns, +0.434 ns (nominal)
@@ -290,7 +298,7 @@ is at the corner capacitance, and "with fill" is the fill bound.
    * - Partition hold and setup without fill
      - 0
      - +0.061 ns, +0.691 ns
-     - +0.087 ns, +1.122 ns
+     - +0.110 ns, +1.122 ns
    * - Clock slew at slow, with fill
      - 0.2 ns
      - 0.205 ns partition, 0.2126 ns top
@@ -315,7 +323,7 @@ is at the corner capacitance, and "with fill" is the fill bound.
    * - Hold cells, top; partition; whole design
      - 2% (aims 1.5% and 1%)
      - 1.91%; 0.48%; 0.80%
-     - 1.32%; 0.04%; 0.32%
+     - 1.32%; 0.29%; 0.52%
 
 .. list-table:: Trees after the steps (ns, slow; fast in brackets)
    :header-rows: 1
@@ -381,3 +389,31 @@ What was weighed and left
 - The margin for fill came mostly from the repair: the routed repair's aim
   of 0.07 ns, its model of the fill and the extra hold uncertainty at the
   input registers. The tree reduced the fill's share of the slew.
+
+Whole sign-off runs on the working build
+----------------------------------------
+
+The sign-off command was run whole on the working build of commit db5eea7
+(partition) and on a copy of it (top), without ``--record``, to find what
+the project's checks do not see before a release:
+
+- Partition: every check passes but ``record``, which compares the figures
+  with the last recorded run and fails on the setup slack (+1.174 ns
+  against +0.680 ns recorded). Sign-off's hold is +0.0636 ns at fast (lane
+  to lane), under release 1.1's +0.075 ns, because the router's extraction
+  reads the lanes' hold about 0.027 ns better. Step K raises the
+  partition's aim to 0.11 ns, and the slack check of its whole run reads
+  +0.0755 ns.
+- Top: ``slack`` fails hold at fast in func, bist and capture by 0.025 ns on
+  one end, the FIFO's ``read_register[31]`` (group 3) into
+  ``scan_retime_19`` (clk). Sign-off clocks ``scan_retime_19`` at
+  1.232 ns and the router's extraction at 1.033 ns: on the top's long trunk
+  nets sign-off's extraction has about twice the resistance of the
+  router's (``clknet_3_0_0_clk``: 1,856 against 824 ohm, with the same
+  capacitance). Release 1.1 shows the same ratio on its trunks
+  (``clknet_2_0__f_clk``: 1,378 against 784 ohm), where no hold path
+  depended on it. The project's flat timing and clock-slew checks read the
+  router's extraction, so they are kinder than sign-off on paths whose two
+  ends sit behind trunks of different length; here the flat check read
+  +0.115 ns. This is open: the routed repair must see sign-off's
+  parasitics on these nets, or the trunks must be shorter.

@@ -23,13 +23,15 @@ export SCAN_CHAIN_PORTS = 0 1 2 3
 # metal, 1.21 times the sizing threshold.
 export CLOCK_SLEW_REPAIR_NS = 0.15
 
-# Hold is repaired on the routed layout alone, to 0.09 ns, with no padding
+# Hold is repaired on the routed layout alone, to 0.11 ns, with no padding
 # of ends that meet that. On the placement and global-route estimates, which
 # read the tree 0.25 ns slower than its routed wires, the repair put 254
 # hold cells in after the tree and 614 after global routing (1.11% of the
-# cell area), on ends that the routed layout mostly meets.
+# cell area), on ends that the routed layout mostly meets. The repair's
+# nominal extraction reads hold about 0.027 ns better than sign-off does at
+# fast: aimed at 0.09 ns, the lanes' paths came to +0.064 ns at sign-off.
 export TREE_HOLD_REPAIR = 0
-export ROUTE_HOLD_MARGIN = 0.09
+export ROUTE_HOLD_MARGIN = 0.11
 export ROUTE_HOLD_MISSED_ONLY = 1
 
 # Setup is repaired to 0.75 ns after global routing and to 0.65 ns on the
