@@ -56,7 +56,8 @@ proc read_repair_modes {} {
     foreach mode [expr {[info exists ::env(SHIFT_SDC_FILE)] && $::env(SHIFT_SDC_FILE) ne "" ?
                         {func capture shift} : {func capture}}] {
       set_mode $mode
-      port_hold_uncertainty $::env(PORT_HOLD_UNCERTAINTY) $::env(PORT_HOLD_INPUTS)
+      port_hold_uncertainty $::env(PORT_HOLD_UNCERTAINTY) $::env(PORT_HOLD_INPUTS) \
+        [expr {[info exists ::env(PORT_HOLD_OUTPUTS)] ? $::env(PORT_HOLD_OUTPUTS) : ""}]
     }
   }
   set_mode func
@@ -68,9 +69,14 @@ proc read_repair_modes {} {
 # arrival, and where the fill slows the level's own tree more than that
 # mean, their hold shrinks while the rest of the level's paths keep theirs.
 # The test controls are left out, since scan_en reaches every flip-flop.
-proc port_hold_uncertainty {value patterns} {
+# The registers that drive some outputs may be named too.
+proc port_hold_uncertainty {value inputs outputs} {
   set clock_pins {}
-  foreach cell [get_fanout -from [get_ports $patterns] -flat -endpoints_only -only_cells] {
+  set cells [get_fanout -from [get_ports $inputs] -flat -endpoints_only -only_cells]
+  if {[llength $outputs]} {
+    lappend cells {*}[get_fanin -to [get_ports $outputs] -flat -startpoints_only -only_cells]
+  }
+  foreach cell $cells {
     if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
     foreach clock_pin [get_pins -of_objects $cell -filter "direction == input"] {
       if {[get_property $clock_pin is_register_clock]} {
@@ -80,5 +86,5 @@ proc port_hold_uncertainty {value patterns} {
   }
   set clock_pins [lsort -unique $clock_pins]
   set_clock_uncertainty -hold $value $clock_pins
-  puts "Hold uncertainty $value ns on [llength $clock_pins] register clock pins behind data inputs in [sta::cmd_mode_name]"
+  puts "Hold uncertainty $value ns on [llength $clock_pins] register clock pins at ports in [sta::cmd_mode_name]"
 }

@@ -262,6 +262,11 @@ at the top.
      - 0.29%; setup +1.193 ns, hold +0.110 ns (flow); sign-off's hold
        +0.0755 ns, setup +1.176 ns
      - as I, to the digit
+   * - L
+     - 0.1 ns of hold uncertainty in the top's repair also on the
+       retiming flip-flops at the scan outputs
+     - as K
+     - 0.53%; hold +0.070 ns (flow), sign-off's hold +0.0209 ns
 
 After the steps
 ---------------
@@ -415,5 +420,13 @@ the project's checks do not see before a release:
   depended on it. The project's flat timing and clock-slew checks read the
   router's extraction, so they are kinder than sign-off on paths whose two
   ends sit behind trunks of different length; here the flat check read
-  +0.115 ns. This is open: the routed repair must see sign-off's
-  parasitics on these nets, or the trunks must be shorter.
+  +0.115 ns.
+- Step L gives the retiming flip-flops at the scan outputs the same
+  0.1 ns of hold uncertainty in the repair as the input registers. On its
+  build the sign-off command's slack check passes at the top (90 of 90,
+  ``--only slack``), with hold +0.0209 ns at fast on the configuration word
+  (``u_ring.config_core[348]`` into ``pending_global[24]``), under release
+  1.1's +0.040 ns; the top's hold cells came to 0.53% of its cell area. The
+  repair still reads the trunks with the router's resistance, so this is
+  open: it must see sign-off's parasitics on these nets, or the trunks must
+  be shorter.

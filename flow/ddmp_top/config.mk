@@ -64,6 +64,13 @@ export ROUTE_HOLD_MISSED_ONLY = 1
 export PORT_HOLD_UNCERTAINTY = 0.10
 export PORT_HOLD_INPUTS = smp_* rdo_ready ring_sel ring_ce ring_se ring_ue ring_si scan_in*
 
+# The retiming flip-flops at the scan outputs get the same. They clock on
+# group 0's longest trunk, whose resistance sign-off's extraction reads at
+# about twice the router's (clknet_3_0_0_clk: 1,856 against 824 ohm), and
+# the chain of group 3 ending at scan_retime_19 failed sign-off's hold at
+# fast by 0.025 ns where the router read +0.115 ns.
+export PORT_HOLD_OUTPUTS = scan_out*
+
 # The routed repair counts the fill as 15% more wire capacitance, near its
 # aim and where hold would fail by it, and keeps 1.5% of the period in hand
 # for setup on top of 0.2 ns: the fill as grounded metal adds 14.4% to the
