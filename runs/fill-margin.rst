@@ -266,7 +266,11 @@ at the top.
      - 0.1 ns of hold uncertainty in the top's repair also on the
        retiming flip-flops at the scan outputs
      - as K
-     - 0.53%; hold +0.070 ns (flow), sign-off's hold +0.0209 ns
+     - 0.53%; hold +0.070 ns (flow), sign-off's hold +0.0209 ns; with
+       fill hold +0.062 ns at fast, flip-flop setup +0.234 ns at slow, clock
+       slew 0.182 ns, but the stagger check fails: groups 0 and 1 are
+       0.989 ns apart on average at fast with fill (1.005 ns without),
+       under the 1 ns limit
 
 After the steps
 ---------------
@@ -430,3 +434,8 @@ the project's checks do not see before a release:
   repair still reads the trunks with the router's resistance, so this is
   open: it must see sign-off's parasitics on these nets, or the trunks must
   be shorter.
+- On the same build of step L the stagger check fails on the fill bound:
+  groups 0 and 1 are 0.989 ns apart on average at fast (1.042 ns on the
+  build of step J, 1.055 ns in release 1.1). The layout of main
+  therefore misses one limit of the fill bound; the figures of the table
+  above are those of step J, where it passed.
