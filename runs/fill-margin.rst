@@ -413,8 +413,10 @@ the project's checks do not see before a release:
   reads the lanes' hold about 0.027 ns better. Step K raises the
   partition's aim to 0.11 ns, and the slack check of its whole run reads
   +0.0755 ns.
-- Top: ``slack`` fails hold at fast in func, bist and capture by 0.025 ns on
-  one end, the FIFO's ``read_register[31]`` (group 3) into
+- Top: 28 checks pass, DRC with the extra and density rules and LVS among
+  them (DRC 85 minutes); ``levels`` and ``record`` fail only because the
+  partition's run was not recorded, and ``slack`` fails hold at fast in
+  func, bist and capture by 0.025 ns on one end, the FIFO's ``read_register[31]`` (group 3) into
   ``scan_retime_19`` (clk). Sign-off clocks ``scan_retime_19`` at
   1.232 ns and the router's extraction at 1.033 ns: on the top's long trunk
   nets sign-off's extraction has about twice the resistance of the
