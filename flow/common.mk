@@ -36,6 +36,10 @@ export REMOVE_ABC_BUFFERS = 1
 export POST_SYNTH_TCL = flow/kept_cells.tcl
 export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_sighold
 
+# Parasitics: the platform's layer values, with the technology LEF's cut
+# resistance (flow/layer_rc.tcl).
+export LAYER_PARASITICS_FILE = $(CURDIR)/flow/layer_rc.tcl
+
 # Floorplan
 export MAKE_TRACKS = flow/tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl

@@ -73,8 +73,8 @@ $(STAMPS)/%.sha256: $$($$*_INPUTS) stamp-check
 # each stamp holds these files and the level's constraint files. A stage's
 # SDC is written from what the stage read, so a constraint that changes
 # nothing else must still rerun the stages after it.
-PART_SETTINGS = flow/common.mk flow/design.mk flow/ddmp_part/config.mk $(sort $(wildcard sdc/ddmp_part/*))
-TOP_SETTINGS = flow/common.mk flow/design.mk flow/ddmp_top/config.mk $(sort $(wildcard sdc/ddmp_top/*))
+PART_SETTINGS = flow/common.mk flow/layer_rc.tcl flow/design.mk flow/ddmp_part/config.mk $(sort $(wildcard sdc/ddmp_part/*))
+TOP_SETTINGS = flow/common.mk flow/layer_rc.tcl flow/design.mk flow/ddmp_top/config.mk $(sort $(wildcard sdc/ddmp_top/*))
 
 # SYNTHESIS
 PART_synth_INPUTS = $(PART_JSON) $(call design_files,$(PART_JSON)) $(PART_SDC) $(wildcard $(dir $(PART_SDC))*.tcl) \
