@@ -43,6 +43,20 @@ export SHIFT_SDC_FILE := $(dir $(SDC_FILE))shift.sdc
 # branch ended at 0.213 ns at slow with the fill extracted as grounded metal,
 # 1.37 times the sizing threshold, over the 0.2 ns limit.
 export CLOCK_SLEW_REPAIR_NS = 0.135
+# With the technology LEF's cut resistance, 6 clock pins read up to
+# 0.2117 ns at slow with the fill extracted as grounded metal: inputs on
+# 0.9 to 1.8 mm tree nets that a sg13g2_buf_16 already drives, and a clock
+# gate's output with 168 um of wire to its first buffer. Such nets over the
+# threshold get wider wires, a clock gate's net a buffer beside the gate,
+# and the nets whose estimate stays over 0.165 ns a repeater (flow/
+# clock_slew_repair.tcl). With wider wires alone 3 pins stayed at up to
+# 0.2072 ns; repeaters on all 11 wire-bound nets took the flat hold of the
+# sample and scan ports with fill to +0.005 ns at fast and the hold cells
+# to 2.14%; the tree builder's own repeaters every 400 um
+# (CTS_BUF_DISTANCE) left 5 pins at up to 0.2197 ns and group 3 8.508 ns
+# after the lockup latches.
+export CLOCK_SLEW_WIRES = 1
+export CLOCK_SLEW_REPEAT_NS = 0.165
 
 # Hold is repaired on the routed layout alone. After the tree, the
 # placement estimate of the trees is 0.2 to 0.3 ns slower than the routed
