@@ -271,6 +271,60 @@ at the top.
        slew 0.182 ns, but the stagger check fails: groups 0 and 1 are
        0.989 ns apart on average at fast with fill (1.005 ns without),
        under the 1 ns limit
+   * - M
+     - every session of the flow gives the cut layers the technology LEF's
+       resistance, which sign-off's extraction uses (commit e404452;
+       section Cut resistance below)
+     - 0.21%; setup +1.078 ns, hold +0.111 ns (flow); sign-off's hold
+       +0.1048 ns, setup +1.066 ns (``--only slack``)
+     - 1.71%; hold +0.062 ns (flow), sign-off's hold +0.0668 ns; with fill
+       every flat-timing limit met, stagger 8.250 ns and smallest gap
+       1.014 ns, but 6 clock pins over 0.2 ns at slow (worst 0.2117 ns,
+       ``clkbuf_leaf_1__00531_/A`` at the end of a 1.43 mm net that a
+       ``sg13g2_buf_16`` drives; a clock gate's output at 0.2041 ns)
+   * - N
+     - clock nets still over the sizing threshold with a
+       ``sg13g2_buf_16`` driver get wires of twice the width and spacing
+       (11 nets); a clock gate over it gets a ``sg13g2_buf_8`` beside it
+       (6 gates)
+     - as M
+     - 1.72%; hold +0.070 ns (flow), sign-off's hold +0.0431 ns (the
+       FIFO's BIST address in bist mode, which the routed repair does not
+       time); 3 clock pins still over 0.2 ns with fill (worst 0.2072 ns).
+       The widened net ``clknet_2_0_0__00562_`` extracts at 1,087 ohm and
+       0.236 pF for 1.94 mm; its driver's own output reads 0.166 ns with
+       fill, so the net's capacitance, not its resistance alone, sets the
+       slew. Keeping fill 3 um and 2 um off these nets (own and adjacent
+       layers, instead of 1.5 and 1 um) moved their capacitance with fill by
+       under 0.1%
+   * - N2
+     - as N, but a ``sg13g2_buf_16`` repeater halfway to the far loads of
+       all 11 wire-bound nets instead of the wider wires
+     - as M
+     - 2.14%, over the 2% requirement; one clock pin at 0.2001 ns with
+       fill; with fill the flat hold at fast is +0.005 ns in func (sample
+       port) and -0.019 and -0.037 ns in capture and shift (``scan_en``
+       into the configuration bank, ``rdo_ready`` into the FIFO's output
+       registers); smallest gap 0.986 ns with fill
+   * - P
+     - as N without the wider wires, the tree builder repeating long wires
+       every 400 um (``CTS_BUF_DISTANCE``)
+     - as M
+     - 1.74%; insertion 0.53 to 3.43 ns (0.17 to 2.85 ns before); sign-off's
+       hold +0.0541 ns; 5 clock pins over 0.2 ns with fill (worst
+       0.2197 ns), group 3 8.508 ns after the lockup latches at slow (8.583 ns
+       with fill), over 8.5 ns. At 200 um the insertion came to 1.53 to
+       4.69 ns, and that build was stopped
+   * - Q
+     - as N, and a ``sg13g2_buf_16`` repeater halfway to the far loads of
+       the 4 widened nets whose placement estimate stays over 0.165 ns
+       (commit 17776ed)
+     - as M
+     - 1.77%; hold +0.070 ns (flow), sign-off's hold +0.0521 ns; clock
+       slew with fill 0.1960 ns at slow; with fill flat hold +0.022 ns at
+       fast (shift) and flip-flop setup +0.076 ns at slow, group 3
+       8.419 ns after the latches at slow and smallest mean gap 1.000 ns
+       at fast; every project check of the fill bound passes
 
 After the steps
 ---------------
@@ -441,3 +495,29 @@ the project's checks do not see before a release:
   build of step J, 1.055 ns in release 1.1). The layout of main
   therefore misses one limit of the fill bound; the figures of the table
   above are those of step J, where it passed.
+
+Cut resistance
+--------------
+
+The trunk resistance that the section above leaves open came from the flow.
+The platform's layer file gives each Via1 to Via4 cut 2 ohm and TopVia1
+and TopVia2 0.4 and 0.22 ohm, a tenth of what the technology LEF states
+(20, 4 and 2.2 ohm), and the router's extraction takes a cut's resistance
+from the database, where those values land. Sign-off's extraction sets the
+LEF's values on the same rules file. On the build of step L, for the top's
+735 clock nets of more than 50 ohm, the router read 1.6 to 6.9 times less
+resistance than sign-off (4.5 times on the median net), with the same
+capacitance; the excess grows with the number of cuts, so it is largest on
+nets with many loads and layer changes, not only on the long trunks.
+
+Step M gives every session of the flow the LEF's cut resistance
+(``flow/layer_rc.tcl``, which reads the values from the LEF and fails
+when it finds none; shown failing on a copy of the LEF without them). The
+router's hold and sign-off's then agree within 0.007 ns at both levels
+(partition +0.111 and +0.1048 ns, top +0.062 and +0.0668 ns on the build
+of step M), where they differed by 0.034 ns in the partition and 0.050 ns
+at the top on the build of step L. The same change makes the trees read
+slower in the flow's own extraction, and the fill-bound clock slew at the
+top, which had passed on the router's cut values, failed on 6 pins.
+Steps N to Q are the attempts on those pins; step Q is the layout of
+release 1.2.
