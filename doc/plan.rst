@@ -538,9 +538,16 @@ routed: on release 1.1, 1,458 of the top's 1,510 hold cells and 347 of the
 partition's 350 sat on paths that meet hold without them.
 
 - The routed repair aims at 0.11 ns of hold in the partition and 0.07 ns at
-  the top, and pads no end that meets its aim. Its extraction is nominal and
-  reads hold about 0.027 ns better than sign-off's at fast, so the aims keep
-  sign-off's hold above that of release 1.1 (+0.075 and +0.040 ns).
+  the top, and pads no end that meets its aim. Its extraction is nominal,
+  with the cut resistance of the technology LEF as sign-off's (the
+  platform's layer file gives the cuts a tenth of it, and with that the
+  router read hold up to 0.05 ns better than sign-off on the top's clock
+  trees). Its hold then agrees with sign-off's within 0.007 ns at both
+  levels, above that of release 1.1 (+0.075 and +0.040 ns).
+- The routed repair times func, capture and shift. The paths that only bist
+  mode times (the BIST engines into the SRAMs' BIST pins) are left to the
+  hold they have; at the top one of them, the FIFO's BIST address, is the
+  sign-off command's worst hold.
 - At the top it also counts the fill to come as 15% more wire capacitance,
   near its aim and where hold would fail, and keeps 1.5% of the period in
   hand for setup. The fill as grounded metal adds 14.4% to the top's net
@@ -735,7 +742,13 @@ We take 0.20 ns:
   pins at 0.2016 ns.
 - The sizing step after the tree (flow/clock_slew_repair.tcl) sizes a tree cell up where
   its net ends slower than 0.15 ns at placement in the partition and
-  0.135 ns at the top. On release 1.1, sized from 0.17 and 0.155 ns, the
+  0.135 ns at the top. At the top, a net still over its threshold whose
+  driver is already a ``sg13g2_buf_16`` gets wires of twice the width and
+  spacing, and a ``sg13g2_buf_16`` repeater halfway to its far loads where
+  its estimate stays over 0.165 ns; a clock gate whose net is over the
+  threshold gets a ``sg13g2_buf_8`` beside it. Long nets of 0.9 to 1.8 mm
+  behind the largest buffer and a gate with 168 um to its first buffer
+  read up to 0.2117 ns with the fill as grounded metal before. On release 1.1, sized from 0.17 and 0.155 ns, the
   worst pins with the fill as grounded metal came to 1.21 and 1.37 times
   the threshold (0.205 and 0.213 ns), on ``sg13g2_buf_2`` nets with six
   leaves rather than on the trunks.
