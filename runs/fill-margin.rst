@@ -519,5 +519,73 @@ of step M), where they differed by 0.034 ns in the partition and 0.050 ns
 at the top on the build of step L. The same change makes the trees read
 slower in the flow's own extraction, and the fill-bound clock slew at the
 top, which had passed on the router's cut values, failed on 6 pins.
-Steps N to Q are the attempts on those pins; step Q is the layout of
-release 1.2.
+Steps N to Q are the attempts on those pins; step Q (commit 17776ed) is
+the layout of main.
+
+Release attempt at commit 17776ed
+---------------------------------
+
+Commit 17776ed was cloned afresh with an empty build folder and the locked
+limits beside it, and the steps of ``make signoff`` and ``make release``
+were started there side by side (both levels to filled GDS, the
+partition's whole run, then the partition's release run and the top's
+whole run, with the project's checks beside them). The final DEFs and
+filled GDS of both levels came out byte-identical to the working build of
+the same commit, so every figure of step Q above holds for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make part-gds``, ``make top-gds routed-images``
+     - 6 and 10 min; DEFs and GDS identical to the working build
+   * - Whole run of the partition, ``-j 5 --record``
+     - SIGNOFF PASS, 29 checks; setup +1.066 ns, hold +0.1048 ns; DRC with
+       the extra and the density rules, no marker (29 min;
+       ``runs/excerpts/ddmp_part/verdicts-17776ed.txt``)
+   * - Whole run of the top, ``-j 8 --record``
+     - see below
+   * - Project checks: routed, flat timing, stagger, clock slew, hold area,
+       utilization, TopMetal2 spacing, ICL, ``make gatesim``, fill-timing
+       self-test, ``make handoff``, ``make density-tables``
+     - all pass, each with its fill-bound limits where it has them
+   * - ``make check-ir-modes``
+     - fails: the design's static drop in bist is 2.18% on VDD, over the
+       2% limit (func 1.86%, shift 1.92%, capture 1.76%; release 1.1:
+       func 0.86%, capture 1.45%, bist 1.35%, shift 1.58%)
+   * - Release runs
+     - the partition's was stopped and the top's not started once the IR
+       check had failed, since ``make signoff`` fails with it
+
+The IR check reads the grid's resistance from the database, where
+``flow/layer_rc.tcl`` now puts the technology LEF's cut resistance (step
+M). Release 1.1's figures were read with the platform's cuts, a tenth of
+the LEF's, so they understate its drop in the same way; the sign-off
+command's own IR check sets the LEF's values itself and passes at both
+levels. On the layout of 17776ed the drop is broad (10 to 14 mV over most
+of the top before the 1.25 factor, fed from the 12 supply points on the
+north and south edges), with a spot of 18.9 mV among the clock buffers
+near the north edge (``clkbuf_9_3_0_clk``).
+
+A trial build with the top's TopMetal1 straps at about 50 um instead of
+about 75 um (working tree of 5f23800, not committed) met the IR check in
+every mode (func 0.96%, bist 1.62%, shift 1.82%, capture 1.67%), but
+changed the top's tree: one ``ring_clk`` pin came to 0.2070 ns at slow with
+fill (a 1.21 mm net of a ``sg13g2_buf_16`` whose estimate stayed under the
+0.165 ns at which the slew repair repeats a net), and the stagger gap
+between groups 0 and 1 at fast fell to 0.987 ns (0.981 ns with fill),
+under 1 ns; hold cells 1.67%.
+
+Across the builds of steps M to Q and this trial where it was read, the
+smallest mean gap at fast with fill was 0.981 to 1.014 ns: the first stagger step (four
+``sg13g2_dlygate4sd3_1`` and one ``sg13g2_dlygate4sd1_1``) leaves about
+as much over 1 ns as the difference between the group trees moves with a
+layout change. A longer first step is not free: it moves group 3 as much
+later, and group 3 already clocks 8.419 ns after the latches at slow with
+fill against 8.5 ns, while the delay cells are about 2.3 times slower at
+slow than at fast (the mean gap between groups 0 and 1 is 2.357 ns at
+slow and 1.018 ns at fast on this layout, without fill). The gap needs trees whose difference between groups 0 and 1 the
+flow holds, or steps built from cells with a smaller slow-to-fast ratio;
+the supply grid needs the denser straps. Both change the top's layout
+again, so release 1.2 waits for them.
