@@ -218,5 +218,24 @@ reached or the figure was not measured.
      - 0
      - 721,416
 
+   * - Partition, whole run, cut resistance of the LEF (``fill-margin``)
+     - 17776ed
+     - filled GDS, sign-off PASS
+     - +1.066
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 629,809
+   * - Top, whole run, cut resistance of the LEF (``fill-margin``)
+     - 17776ed
+     - filled GDS, sign-off PASS; project IR check fails
+     - 0.000 (latch)
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 722,942
+
 The sign-off figures of the whole runs are in ``runs/signoff.csv``, written
 by ``signoff run --record``.

@@ -545,7 +545,11 @@ the same commit, so every figure of step Q above holds for it.
        the extra and the density rules, no marker (29 min;
        ``runs/excerpts/ddmp_part/verdicts-17776ed.txt``)
    * - Whole run of the top, ``-j 8 --record``
-     - see below
+     - SIGNOFF PASS, 30 checks; setup 0.000 ns (borrowing lockup
+       latches), hold +0.0521 ns (the FIFO's BIST address in bist); IR,
+       LVS and DRC with the extra and the density rules pass; the run took
+       90 minutes, the DRC decks about 51 of them from 10:04 to 10:55
+       (``runs/excerpts/ddmp_top/verdicts-17776ed.txt``)
    * - Project checks: routed, flat timing, stagger, clock slew, hold area,
        utilization, TopMetal2 spacing, ICL, ``make gatesim``, fill-timing
        self-test, ``make handoff``, ``make density-tables``

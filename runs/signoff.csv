@@ -1,31 +1,31 @@
 name,figure,value
 ddmp_part,bench_cycles,219220
 ddmp_part,bench_reflections,3
-ddmp_part,cell_area_um2,626550
+ddmp_part,cell_area_um2,629809
 ddmp_part,core_area_um2,1.7176e+06
 ddmp_part,die_area_um2,1.75219e+06
 ddmp_part,excepted_endpoints,1784
 ddmp_part,exceptions,14
-ddmp_part,hold_slack_ns,0.075274
+ddmp_part,hold_slack_ns,0.10479
 ddmp_part,max_delays_ns,17.883
 ddmp_part,period_ns,7.883
-ddmp_part,power_mw,23.7523
-ddmp_part,setup_slack_ns,0.679496
+ddmp_part,power_mw,24.2177
+ddmp_part,setup_slack_ns,1.06639
 ddmp_part,synth_cells,24399
 ddmp_part,timed_endpoints,60067
-ddmp_part,wire_length_um,1.75849e+06
+ddmp_part,wire_length_um,1.7666e+06
 ddmp_top,bench_cycles,219220
 ddmp_top,bench_reflections,3
-ddmp_top,cell_area_um2,721416
+ddmp_top,cell_area_um2,722942
 ddmp_top,core_area_um2,9.132e+06
 ddmp_top,die_area_um2,9.38426e+06
-ddmp_top,excepted_endpoints,19030
+ddmp_top,excepted_endpoints,19014
 ddmp_top,exceptions,24
-ddmp_top,hold_slack_ns,0.039582
+ddmp_top,hold_slack_ns,0.05214
 ddmp_top,max_delays_ns,37.883
 ddmp_top,period_ns,7.883
-ddmp_top,power_mw,114.578
+ddmp_top,power_mw,117.184
 ddmp_top,setup_slack_ns,0
-ddmp_top,synth_cells,25790
+ddmp_top,synth_cells,25759
 ddmp_top,timed_endpoints,80583
-ddmp_top,wire_length_um,2.46753e+06
+ddmp_top,wire_length_um,2.48364e+06
