@@ -580,6 +580,10 @@ fill (a 1.21 mm net of a ``sg13g2_buf_16`` whose estimate stayed under the
 0.165 ns at which the slew repair repeats a net), and the stagger gap
 between groups 0 and 1 at fast fell to 0.987 ns (0.981 ns with fill),
 under 1 ns; hold cells 1.67%.
+A second trial on the same grid that also repeated the wire-bound nets
+whose estimate stayed over 0.155 ns (4 nets) met the clock slew with fill
+and the IR check (bist 1.62%, shift 1.82%), with hold cells at 1.83%, but
+the gap between groups 0 and 1 came to 0.980 ns (0.976 ns with fill).
 
 Across the builds of steps M to Q and this trial where it was read, the
 smallest mean gap at fast with fill was 0.981 to 1.014 ns: the first stagger step (four
