@@ -2,6 +2,7 @@ source flow/sram_clock_lead.tcl
 source flow/clock_slew_repair.tcl
 source flow/timing_modes.tcl
 read_repair_modes
+source flow/stagger_balance.tcl
 
 # REPAIR IN ALL MODES
 # In test mode the ring's flops run on clk, so the scan paths into them have

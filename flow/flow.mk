@@ -21,7 +21,7 @@ TOP_WORK = $(BUILD_DIR)/ddmp_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/ddmp_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/ddmp_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/ddmp_top/config.mk WORK_HOME=$(TOP_WORK) DESIGN_JSON=$(TOP_JSON) \
-           HARD_BLOCK_VIEWS=$(PART_WORK)/views/ddmp_part
+           HARD_BLOCK_VIEWS=$(PART_WORK)/views/ddmp_part STAGGER_PARTITION_NETLIST=$(PART_RESULTS)/$(PART_VIEW_STAGE).v
 TOP_SDC = $(or $(call design_sdc,$(TOP_JSON)),sdc/ddmp_top/func.sdc)
 
 PART_VIEWS = $(addprefix $(PART_WORK)/views/ddmp_part,.lef _slow.lib _typ.lib _fast.lib)
@@ -250,3 +250,7 @@ $(PART_WORK)/views/ddmp_part.gds: $(PART_WORK)/final/ddmp_part.gds
 	cp $< $@
 
 TOP_gds_INPUTS += $(PART_WORK)/views/ddmp_part.gds
+
+# The top's stagger balance after the tree counts the partition's flip-flops
+# in the netlist of its views.
+TOP_4_1_cts_INPUTS += flow/stagger_balance.tcl $(PART_RESULTS)/$(PART_VIEW_STAGE).v

@@ -54,9 +54,20 @@ export CLOCK_SLEW_REPAIR_NS = 0.135
 # sample and scan ports with fill to +0.005 ns at fast and the hold cells
 # to 2.14%; the tree builder's own repeaters every 400 um
 # (CTS_BUF_DISTANCE) left 5 pins at up to 0.2197 ns and group 3 8.508 ns
-# after the lockup latches.
+# after the lockup latches. With TopMetal1 straps near 50 um instead of
+# 75 um, one ring_clk pin read 0.2070 ns with fill at a repeat threshold of
+# 0.165 ns; from 0.155 ns all pins met 0.2 ns.
 export CLOCK_SLEW_WIRES = 1
-export CLOCK_SLEW_REPEAT_NS = 0.165
+export CLOCK_SLEW_REPEAT_NS = 0.155
+
+# The mean gaps between the stagger groups at fast are evened after the tree
+# by delay cells ahead of the muxes of groups 1 and 2 (flow/
+# stagger_balance.tcl). Without it the gap between groups 0 and 1 came out
+# between 0.976 and 1.014 ns with fill in the builds of runs/fill-margin.rst,
+# against the 1 ns limit, while the gap between groups 1 and 2 was 1.083
+# and 1.092 ns with fill at step Q and the second TopMetal1 trial.
+export STAGGER_BALANCE = 1
+export STAGGER_PARTITION_NETLIST ?= build/ddmp_part/results/ihp-sg13g2/ddmp_part/base/6_final.v
 
 # Hold is repaired on the routed layout alone. After the tree, the
 # placement estimate of the trees is 0.2 to 0.3 ns slower than the routed
@@ -79,10 +90,12 @@ export PORT_HOLD_UNCERTAINTY = 0.10
 export PORT_HOLD_INPUTS = smp_* rdo_ready ring_sel ring_ce ring_se ring_ue ring_si scan_in*
 
 # The retiming flip-flops at the scan outputs get the same. They clock on
-# group 0's longest trunk, whose resistance sign-off's extraction reads at
-# about twice the router's (clknet_3_0_0_clk: 1,856 against 824 ohm), and
-# the chain of group 3 ending at scan_retime_19 failed sign-off's hold at
-# fast by 0.025 ns where the router read +0.115 ns.
+# group 0's longest trunk. When the router's extraction took a tenth of the
+# technology LEF's cut resistance (since set from the LEF, flow/
+# layer_rc.tcl), it read that trunk at about half of sign-off's resistance,
+# and the chain of group 3 ending at scan_retime_19 failed sign-off's hold
+# at fast by 0.025 ns where the router read +0.115 ns. The extra
+# uncertainty was kept after that fix; no build has tried it without.
 export PORT_HOLD_OUTPUTS = scan_out*
 
 # The routed repair counts the fill as 15% more wire capacitance, near its

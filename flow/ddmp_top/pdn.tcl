@@ -9,7 +9,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOPMETAL1 PITCH
 # The pitch divides the partition pitch, so that one VDD and VSS pair of
-# TopMetal1 straps runs down the middle of every channel.
+# TopMetal1 straps runs down the middle of every channel. It is near 50 um:
+# with straps near 75 um the static drop in bist mode was 2.18% of the
+# supply, over the 2% limit, once the grid's vias took the technology LEF's
+# cut resistance; near 50 um it was 1.62%.
 set strap_width 4.0
 set strap_spacing 6.0
 set block [ord::get_db_block]
@@ -23,7 +26,7 @@ foreach inst [$block getInsts] {
 set partitions [lsort -real -index 0 $partitions]
 set channel_middle [expr {([lindex $partitions 0 1] + [lindex $partitions 1 0]) / 2}]
 set partition_pitch [expr {[lindex $partitions 1 0] - [lindex $partitions 0 0]}]
-set pitch [expr {round($partition_pitch / round($partition_pitch / 75.0) * 100) / 100.0}]
+set pitch [expr {round($partition_pitch / round($partition_pitch / 50.0) * 100) / 100.0}]
 set pair [expr {2 * $strap_width + $strap_spacing}]
 set offset [expr {round(fmod($channel_middle - $pair / 2 - $core_left, $pitch) * 100) / 100.0}]
 
