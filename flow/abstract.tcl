@@ -29,3 +29,25 @@ set views $::env(ABSTRACT_DIR)
 file mkdir $views
 write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+
+# INPUT GATES ON EVERY LAYER
+# The abstract gives each input's gate area on one layer, Metal2 to Metal5
+# (53 of the 136 inputs on Metal5), from which the router counts it. The
+# router then counts no gate on the top's wires into the pin below that
+# layer, while sign-off's antenna check counts the gate area on every layer:
+# on the layout of commit 57e88cc it failed two top nets into u_part0's
+# inputs on Metal3 (ratios 242.85 and 413.07 against 200) that the router's
+# check had passed. The gate area is therefore written without its layer,
+# so that the top's router repairs the same nets.
+set lef_file $views/$::env(DESIGN_NAME).lef
+set lef [open $lef_file]
+set text [read $lef]
+close $lef
+set gates [regsub -all -line {^(\s*ANTENNAGATEAREA\s+[0-9.]+)\s+LAYER\s+\S+\s*;} $text {\1 ;} text]
+if {$gates == 0} {
+  error "no input gate area with a layer in $lef_file"
+}
+set lef [open $lef_file w]
+puts -nonewline $lef $text
+close $lef
+puts "Input gate areas written for every layer: $gates"

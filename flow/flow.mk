@@ -74,7 +74,10 @@ $(STAMPS)/%.sha256: $$($$*_INPUTS) stamp-check
 # SDC is written from what the stage read, so a constraint that changes
 # nothing else must still rerun the stages after it.
 PART_SETTINGS = flow/common.mk flow/layer_rc.tcl flow/design.mk flow/ddmp_part/config.mk $(sort $(wildcard sdc/ddmp_part/*))
-TOP_SETTINGS = flow/common.mk flow/layer_rc.tcl flow/design.mk flow/ddmp_top/config.mk $(sort $(wildcard sdc/ddmp_top/*))
+# Every stage of the top reads the partition's views: its LEF lands in the
+# database at the first stage, and its timing views in every stage's timing.
+TOP_SETTINGS = flow/common.mk flow/layer_rc.tcl flow/design.mk flow/ddmp_top/config.mk $(sort $(wildcard sdc/ddmp_top/*)) \
+               $(PART_VIEWS)
 
 # SYNTHESIS
 PART_synth_INPUTS = $(PART_JSON) $(call design_files,$(PART_JSON)) $(PART_SDC) $(wildcard $(dir $(PART_SDC))*.tcl) \
