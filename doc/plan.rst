@@ -911,6 +911,14 @@ planned. A trial with 10 um (run record Partition halo trial) gave a 921.6 um wi
 partition, but at global route it needed 2.65% of its cell area in hold
 buffers against 0.58%, over the 2% limit, and lost 0.16 ns of setup slack.
 
+The partition's view (its abstract LEF) carries the antenna figures of its
+pins. The abstract gives an input's gate area on the one layer from which
+the partition's own wiring reaches a gate; the view gives it on every
+layer instead, as sign-off's antenna check counts it, so that the top's
+router repairs the wires into the partition's inputs that the check would
+fail. The top also puts a diode beside each partition input and beside
+each gate that a partition output drives.
+
 Die
 ~~~
 
@@ -1049,8 +1057,11 @@ As built:
        and VSS 5 um apart, across the whole die
    * - Top
      - TopMetal1
-     - Straps 4 um wide and 6 um apart, in pairs about 74 um apart, one
-       pair down the middle of each channel, in the band and the channels
+     - Straps 4 um wide and 6 um apart, in pairs about 51 um apart (a
+       pitch that divides the partition pitch), one pair down the middle of
+       each channel, in the band and the channels. With pairs about 74 um
+       apart the static drop in bist reached 2.18%, over the 2% limit, once
+       the grid's cuts took the technology LEF's resistance
    * - Top
      - TopMetal1 stubs
      - At both ends of each partition strap: south to its rail's side of
@@ -1300,6 +1311,14 @@ so in shift the clock reaches the four groups at staggered times.
   the latches at slow, and must land no later than about 8.5 ns.
 - The mean clock arrivals of adjacent groups stay at least 1 ns apart at
   fast, so their current peaks do not overlap.
+- The trims leave about as much over 1 ns as the group trees' difference
+  moves with a layout change (0.976 to 1.014 ns between groups 0 and 1 at
+  fast with fill over several builds). After the tree, the flow therefore
+  evens the gaps: it may put delay cells between the chain and the
+  ``clk1`` input of group 1's or group 2's mux, wherever one raises the
+  smallest of the three mean gaps at fast in shift. Such a cell moves only
+  that group, and only in shift; group 3, whose place the chain sets, does
+  not move.
 - The top's ring segments of groups 1 and 3 are clocked through a ring mux
   after their group mux, one cell more than the rest of their group. The
   tree builder balances them with their group, and the stagger check counts

@@ -1,6 +1,77 @@
 Genista-DDMP release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 of Genista-DDMP is commit e2c9367. It is release 1.1 with
+margin for fill in its clock network and hold: the project's checks now
+read the fill extracted as grounded metal at the sign-off corners'
+capacitance and hold it to the usual limits, and the flow's extraction
+takes the technology LEF's cut resistance as sign-off's does. The RTL is
+that of 1.1; both levels' layouts are new (``runs/release-1.2.rst``,
+``runs/fill-margin.rst``).
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+- Checks on the fill bound: the flat timing, stagger and clock-slew checks
+  read sign-off's corner capacitance (1.12 at slow, 0.88 at fast) and the
+  hand-off's extraction with every metal fill shape held at ground. With
+  fill, flat timing fails below +0.020 ns of hold or on negative setup, and
+  the stagger and clock-slew checks fail their usual limits. Release 1.1
+  fails them (``runs/excerpts/fill-bound-1.1``).
+- Parasitics: every session of the flow gives the cut layers the
+  technology LEF's resistance (20 ohm a Via1 to Via4 cut), where the
+  platform's layer file gave a tenth of it. The router's hold now agrees
+  with sign-off's within 0.007 ns at both levels, and the project's static
+  IR check reads the grid with the LEF's cuts too.
+- Supply grid: the top's TopMetal1 straps are about 51 um apart instead of
+  about 74 um. With the LEF's cuts, the 1.1 grid's drop in bist was 2.18%;
+  now the worst mode reads 1.82% (shift).
+- Hold is repaired on the routed layout alone, with no padding: to
+  0.11 ns in the partition and 0.07 ns at the top, where the repair also
+  counts the fill as 15% more wire capacitance and gives the registers at
+  the sample, readout, ring and scan ports 0.1 ns of hold uncertainty.
+  ``make hold-cell-classes`` sorts the hold cells by the path class that
+  needs them.
+- Clock trees: tree cells are sized from 0.15 ns (partition) and 0.135 ns
+  (top) at placement. Each SRAM that the tree would give a shorter clock
+  lead takes its clock from a tap of one to three buffers; every lead is
+  above its 1.1 value (partition 1.15 to 1.21 ns, top 1.28 to 1.58 ns at
+  slow). At the top, clock nets that the largest buffer cannot bring under
+  the threshold get wires of twice the width and spacing, a repeater where
+  their estimate stays over 0.155 ns, and a clock gate over it a buffer
+  beside it. ``make clock-trees`` reads both levels' trees from root to
+  leaf.
+- Stagger: after the tree, the flow evens the mean gaps between the
+  stagger groups at fast with delay cells ahead of the muxes of groups 1
+  and 2, which move those groups in shift alone; group 3 keeps its place.
+  The smallest gap with fill is 1.031 ns (1.000 ns before).
+- Partition view: each input's gate area is given on every layer, as
+  sign-off's antenna check counts it; the abstract had given it on one
+  layer, from which alone the top's router counted it. The top's stages
+  now rerun when the partition's views change.
+- The design review table has rows R33 to R37.
+
+Known limits
+~~~~~~~~~~~~
+
+- Hold cells take 1.76% of the top's cell area, under the 2% requirement
+  and over the 1.5% aim of this release; 560 of the 974 cells are on the
+  configuration word from the ring (stagger group 1) into the
+  configuration bank (group 3), whose trees share only the clock port. A
+  trunk ahead of the group muxes, which would narrow that, was not built.
+- The thinnest margins on the fill bound: the top's worst clock pin
+  0.1967 ns at slow against 0.2 ns, the smallest mean stagger gap
+  1.031 ns at fast against 1 ns.
+- The routed repair does not time bist mode.
+- Static IR is higher than 1.1's figures, which were read with the
+  platform's cut resistance and understate 1.1's drop; every mode is
+  under 2%.
+- The other limits of release 1.1 below stand, except the clock slew with
+  fill and the top's hold with fill, which are now met and checked.
+
 Release 1.1
 -----------
 

@@ -236,6 +236,33 @@ reached or the figure was not measured.
      - 0
      - 0
      - 722,942
+   * - Top, whole run at 57e88cc (``release-1.2``)
+     - 57e88cc
+     - filled GDS, stopped: antenna check fails on 2 nets
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 720,729
+   * - Partition, whole run (``release-1.2``)
+     - e2c9367
+     - filled GDS, sign-off PASS
+     - +1.066
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 629,809
+   * - Top, whole run (``release-1.2``)
+     - e2c9367
+     - filled GDS, sign-off PASS
+     - 0.000 (latch)
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 720,729
 
 The sign-off figures of the whole runs are in ``runs/signoff.csv``, written
 by ``signoff run --record``.

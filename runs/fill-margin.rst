@@ -325,6 +325,24 @@ at the top.
        fast (shift) and flip-flop setup +0.076 ns at slow, group 3
        8.419 ns after the latches at slow and smallest mean gap 1.000 ns
        at fast; every project check of the fill bound passes
+   * - R
+     - TopMetal1 straps near 50 um instead of 75 um, repeaters from
+       0.155 ns, and the stagger balance after the tree (section Stagger
+       balance below; commit 57e88cc)
+     - as M; only its TopMetal2 fill moves, with the top's straps
+     - 1.76%; sign-off's hold +0.0468 ns (``--only slack``); clock slew
+       with fill 0.1967 ns; with fill flat hold +0.060 ns at fast
+       (capture) and flip-flop setup +0.377 ns at slow, group 3 8.264 ns
+       after the latches at slow and smallest mean gap 1.031 ns at fast;
+       static IR worst 1.82% (shift); every project check passes; the
+       top's whole sign-off run fails its antenna check on two nets into a
+       partition's inputs (``runs/release-1.2.rst``)
+   * - S
+     - the partition's view gives each input's gate area on every layer,
+       as sign-off's antenna check counts it (commit e2c9367, release 1.2)
+     - as M
+     - as R to the digit in the flow's summary; the router repairs the two
+       nets, and sign-off's antenna check passes (``--only antenna``)
 
 After the steps
 ---------------
@@ -597,3 +615,61 @@ slow and 1.018 ns at fast on this layout, without fill). The gap needs trees who
 flow holds, or steps built from cells with a smaller slow-to-fast ratio;
 the supply grid needs the denser straps. Both change the top's layout
 again, so release 1.2 waits for them.
+
+Stagger balance
+---------------
+
+Step R takes the first way. The stagger steps stay as they are; after the
+tree, the flow measures the mean edge of each group at fast in shift
+(``flow/stagger_balance.tcl``: the top's flip-flops at their clock pins,
+and each partition's 6,262 flip-flops, counted from its netlist, behind its
+clock pin) and puts a delay cell between the stagger chain and the
+``clk1`` input of group 1's or group 2's mux wherever that raises the
+smallest of the three mean gaps, one cell at a time, trying
+``sg13g2_dlygate4sd1_1``, ``sg13g2_buf_2`` and ``sg13g2_buf_1`` at each
+mux. Such a cell delays that group's clock alone, and only in shift: the
+taps of the later steps are ahead of it, so group 3 does not move, and in
+every other mode the mux passes ``clk``. Its report is
+``stagger_balance.rpt`` among the top's reports.
+
+On the build of step R the estimate after the tree read the gaps at
+0.951, 1.032 and 1.006 ns (early edges with the constraints' 0.95 derate);
+one ``sg13g2_buf_2`` ahead of group 1 took them to 0.990, 0.993 and
+1.006 ns, and no further cell raised the smallest. The stagger check on the
+routed layout, without derates:
+
+.. list-table:: Mean gaps at fast (ns)
+   :header-rows: 1
+
+   * - Build
+     - Groups 0-1
+     - Groups 1-2
+     - Groups 2-3
+     - Group 3 after the latches at slow
+   * - Step Q (17776ed), with fill
+     - 1.000
+     - 1.083
+     - 1.039
+     - 8.419
+   * - Second TopMetal1 trial, with fill
+     - 0.976
+     - 1.092
+     - 1.056
+     - (8.200 without fill)
+   * - Step R (57e88cc), without fill
+     - 1.034
+     - 1.038
+     - 1.068
+     - 8.234
+   * - Step R (57e88cc), with fill
+     - 1.031
+     - 1.042
+     - 1.075
+     - 8.264
+
+The balance works on the placement estimate, which put the gap between
+groups 0 and 1 about 0.02 ns above the routed figure on the second trial's
+layout; the smallest gap on the routed layout is the check's, and the
+three gaps together are bounded by group 3's place. With fill they sum to
+3.148 ns on step R's layout, so no balance can give more than 1.049 ns
+each.
