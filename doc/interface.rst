@@ -215,7 +215,9 @@ transfer that has the reflection's load bit set takes effect, and at the
 reload after a core reset. At the start of every later interval the phase
 advances by its step, ``phi <- (phi + step) mod length``, whether the
 reflection is enabled or not. Start phase and step must be below the code
-length; other values give an unspecified replica.
+length; other values give an unspecified replica. A change of ``code_type``
+from E1 to C/A needs ``load_phase``, because the running phase can exceed the
+C/A length; without it the replica is unspecified until the next load.
 
 Carrier wipe-off
 ~~~~~~~~~~~~~~~~
@@ -287,7 +289,9 @@ The incoherent period of a reflection is ``period_length`` intervals (0 acts
 as 1). At the start of each interval, after the misses of the ending interval
 are recorded, every enabled reflection advances its interval-in-period
 counter. When the advanced count reaches ``period_length`` or more, the
-counter returns to 0 and a new period begins. A reflection that becomes
+counter returns to 0 and a new period begins. The advance uses the enables
+and ``period_length`` of the ending interval; a configuration applied at the
+same start takes effect after it. A reflection that becomes
 enabled, including by the reload after a core reset, starts a new period with
 its counter at 0. The core keeps, for each
 reflection and pass, whether the map holds unread data (valid) and whether it
@@ -330,7 +334,8 @@ A record is five words, sent in this order: header, ``|A|^2``, ``|B|^2``,
      - ``LEFT_OUT``: the reflection was left out of an interval of that
        period
    * - ``[0]``
-     - ``SHORT``: fewer intervals were integrated than ``period_length``
+     - ``SHORT``: fewer intervals were integrated than the ``period_length``
+       in force when the record is read out
 
 An enabled reflection's pass misses an interval when it does not complete in
 it, because the reflection was left out or the pass was abandoned. Misses are
@@ -398,7 +403,10 @@ angle ``e`` is ``z`` modulo 2^16.
 The threshold, the loop exponents and the loop enables are those in force
 during the interval whose peak is measured. The new values are used from the
 first pass of the next interval. An update that is not ready when that pass
-starts is discarded.
+starts is discarded. An update is ready when that pass starts at least
+``20 l + 242`` cycles after the last pass of the measured interval ends, ``l``
+being the lanes in use in that pass; at the nominal sample rate every update
+is ready.
 
 At each interval start except the first after a core reset, one skip is
 counted in ``calibration_skips`` if the ending interval gives no update: no
@@ -406,8 +414,8 @@ reflection was admitted, passes were abandoned, no peak was above the
 threshold, or the update was not ready. The loop enables do not matter for
 this count. A configuration transfer with ``load_calibration`` set, and the
 reload after a core reset, set ``g`` and ``phase_B`` to ``initial_gain`` and
-``initial_phase``; an update of the same interval start is then dropped and
-no skip is counted.
+``initial_phase``; an update of the same interval start is then dropped
+without a skip; an ending interval that gave no update still counts one.
 
 Readout interface
 -----------------
@@ -418,7 +426,9 @@ A word moves at each rising edge of ``clk`` at which ``rdo_valid`` and
 Records are never interleaved, so every fifth word from the first after reset
 is a header. Records are buffered in a 256-word FIFO at the top, and a
 partition's record is moved into it only when the FIFO has room for the
-whole record.
+whole record. With ``rdo_ready`` held low, the FIFO and its read path keep 52
+records (260 words) and each partition's buffer two more; later records are
+dropped and counted.
 
 Ring
 ----
@@ -645,7 +655,8 @@ cycles old when captured.
        above the threshold. Bits 96 to 108 are set when the partitions' peak
        messages of an interval have been compared, and cleared when an
        interval ends without them (abandoned passes or no admitted
-       reflection).
+       reflection). Bits 97 to 108 give the largest cell whether or not it
+       is above the threshold.
    * - ``[98:97]``
      - Peak reflection
    * - ``[102:99]``
@@ -665,6 +676,10 @@ cycles old when captured.
      - ``admitted``: the reflections admitted in the current interval
    * - ``[143:136]``
      - 0
+
+Until the reload after a core reset is applied, ``gain`` reads 16,384 and
+``phase`` 0; ``epoch_samples`` and the peak fields read 0 until the first
+closed epoch and the first compare.
 
 BIST segment
 ~~~~~~~~~~~~
@@ -718,14 +733,15 @@ Partition status segment
    * - ``[44:41]``
      - ``bist_fail`` of map SRAMs 0 to 3
    * - ``[53:45]``
-     - Address of the first BIST failure
+     - Address of the first BIST failure (0 when no SRAM failed)
    * - ``[55:54]``
-     - SRAM of the first BIST failure
+     - SRAM of the first BIST failure (0 when no SRAM failed)
    * - ``[63:56]``
      - 0
 
 All bits are read-only and copied from the partition's core domain through a
-handshake that repeats continuously.
+handshake that repeats continuously, so they are at most 16 ``ring_clk``
+cycles old when captured.
 
 Clocks, resets and handshakes
 -----------------------------
@@ -930,7 +946,8 @@ register stages, so the partitions work in lockstep.
      - Start the partition's BIST and hold processing in reset (level)
    * - ``bist_done``, ``bist_fail[3:0]``
      - out
-     - BIST finished; failing map SRAMs
+     - BIST finished; failing map SRAMs. Both are cleared when
+       ``bist_start`` falls.
    * - ``ring_sel``, ``ring_ce``, ``ring_se``, ``ring_ue``
      - in
      - Ring controls
@@ -983,7 +1000,8 @@ The peak message is 13 words on ``peak_data``, one per cycle with
    * - Word
      - Content
    * - 0
-     - ``[15]`` peak found, ``[9:8]`` reflection, ``[7:6]`` local bin,
+     - ``[15]`` a cell was searched since ``pass_open``; with 0, words 1 to
+       12 are undefined. ``[9:8]`` reflection, ``[7:6]`` local bin,
        ``[5:0]`` delay, other bits 0
    * - 1 to 3
      - ``PA``, 48 bits, zero-extended

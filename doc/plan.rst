@@ -86,8 +86,8 @@ calibration update, which must be ready when the first pass starts.
 
    * - Step
      - Cycles
-   * - Apply the pending configuration, step the code phases, record the
-       misses and advance the periods
+   * - Record the misses, advance the periods, apply the pending
+       configuration and step the code phases
      - 4
    * - Admission, comparing ``N`` with one threshold per reflection count,
        fixed by ``LANES``
