@@ -14,7 +14,9 @@ LOAD_FACTOR = 1.25
 MODES = ["func", "bist", "shift", "capture"]
 # The larger of these two loads sets the planned split of the limit.
 REFERENCE_MODES = ["func", "shift"]
-# Planned shares at the reference load, before the factor.
+# Planned shares at the reference load, before the factor. Each level must
+# keep within its share in every mode, and the levels together within the
+# limit.
 SHARE_PCT = {"top": 1.0, "partition": 0.6}
 RAILS = ["VDD", "VSS"]
 
@@ -93,10 +95,13 @@ def main():
                 sums[rail] += scaled[rail]
             share = LOAD_FACTOR * SHARE_PCT[role]
             over = [rail for rail in RAILS if scaled[rail] > share / 100 * args.supply_v * 1000]
+            if over:
+                failures.append(f"{mode} {name}: " + ", ".join(f"{rail} {scaled[rail] / args.supply_v / 10:.3f}%"
+                                                              for rail in over) + f" over its {share:g}% share")
             table.append(f"{mode:<8} {name:<12} {stages.get(name, ''):<14} {power * 1000:>9.1f} "
                          f"{scaled['VDD']:>8.2f} {scaled['VSS']:>8.2f} "
                          f"{scaled['VDD'] / args.supply_v / 10:>8.3f} {scaled['VSS'] / args.supply_v / 10:>8.3f}  "
-                         + (f"over its {share:g}% share on {', '.join(over)}" if over else "within its share"))
+                         + (f"FAIL over its {share:g}% share on {', '.join(over)}" if over else "within its share"))
             for rail in RAILS:
                 drop, instance, x, y = drops[rail]
                 notes.append(f"{mode} {name} {rail}: worst {drop * 1000:.2f} mV at {instance} ({x:.0f}, {y:.0f}) "

@@ -189,7 +189,8 @@ check-tm2-spacing-selftest:
 # corner: the partition fed at its TopMetal1 pins, the top at its TopMetal2
 # taps with each partition drawing that mode's partition power. The
 # workload's instance powers come from the sign-off power check, which runs
-# the bench on the final netlist.
+# the bench on the final netlist. Each level must keep within its share of
+# the limit in every mode, and both together within the limit.
 IR_OUT = $(PHYSICAL_OUT)/ir-modes
 IR_MODES = func bist shift capture
 IR_SUPPLY_V = 1.2

@@ -141,23 +141,28 @@ def ir_modes(work, python):
             open(os.path.join(path, "done"), "w").close()
 
     cases = []
-    # 1.25 x (12 + 6) mV = 22.5 mV is within 24 mV; 1.25 x (14 + 6) = 25 mV is not.
-    for label, top_mv, expect_pass in (("18 mV over both levels", 12.0, True), ("20 mV over both levels", 14.0, False)):
-        folder = os.path.join(work, label.split()[0])
+    # Shares at 1.25 times the load: 15 mV for the top and 9 mV for the
+    # partition, and 24 mV for both together.
+    for label, top_mv, part_mv, expect_pass in (
+            ("17.5 mV over both levels", 11.5, 6.0, True),
+            ("20 mV over both levels", 14.0, 6.0, False),
+            ("a top over its share, both levels within the limit", 13.0, 4.0, False),
+            ("a partition over its share, both levels within the limit", 8.0, 8.0, False)):
+        folder = os.path.join(work, "_".join(label.split()[:4]))
         level(os.path.join(folder, "top"), top_mv, 0.3)
-        level(os.path.join(folder, "part"), 6.0, 0.05)
+        level(os.path.join(folder, "part"), part_mv, 0.05)
         cases.append((label, [python, script, "--top", "top", os.path.join(folder, "top"),
                               "--partition", "part", os.path.join(folder, "part")], expect_pass))
     folder = os.path.join(work, "missing")
     level(os.path.join(folder, "top"), 5.0, 0.3)
     level(os.path.join(folder, "part"), 5.0, 0.05, skip=("func",))
+    cases.append(("no workload run in the partition", [python, script, "--top", "top", os.path.join(folder, "top"),
+                                                       "--partition", "part", os.path.join(folder, "part")], False))
     folder = os.path.join(work, "unsolved")
     level(os.path.join(folder, "top"), float("nan"), 0.3)
     level(os.path.join(folder, "part"), 5.0, 0.05)
     cases.append(("an unsolved grid", [python, script, "--top", "top", os.path.join(folder, "top"),
                                        "--partition", "part", os.path.join(folder, "part")], False))
-    cases.append(("no workload run in the partition", [python, script, "--top", "top", os.path.join(folder, "top"),
-                                                       "--partition", "part", os.path.join(folder, "part")], False))
     return cases
 
 
