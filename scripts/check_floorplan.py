@@ -42,6 +42,12 @@ SCAN_END_DISTANCE_UM = 60.0
 SCAN_CHAIN_MAX_FLOPS = 1950
 # Synchronizer stages are registers stage1 and stage2 inside their module.
 SYNCHRONIZER_FIRST_STAGE = r"\.stage1\b"
+# Supply taps of the top: three a rail on the north edge and three on the
+# south, each reached by a straight TopMetal2 strap from its own edge that
+# keeps the technology LEF's TopMetal2 spacing to the other rail.
+TAP_LAYER = "TopMetal2"
+TAPS_PER_EDGE = 3
+TAP_SPACING_UM = 2.0
 
 
 # LEF
@@ -184,6 +190,62 @@ def read_def(path, lef_vias):
         if head:
             nets[head.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry)
     return die, rows, components, pins, special, nets
+
+
+def read_supply_geometry(path, layer):
+    """Each supply net's pin ports and special shapes on one layer, as boxes in um."""
+    text = open(path).read()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    ports, shapes = {}, {}
+    for entry in section(text, "PINS").split(";"):
+        head = re.search(r"-\s+(\S+)\s+\+ NET (\S+)", entry)
+        if not head or not re.search(r"\+ USE (POWER|GROUND)", entry):
+            continue
+        for port in re.finditer(r"\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)\s+"
+                                r"\+ (?:PLACED|FIXED|COVER) \( (\S+) (\S+) \) N\b", entry):
+            if port.group(1) != layer:
+                continue
+            x1, y1, x2, y2, x, y = (float(v) / units for v in port.groups()[1:])
+            ports.setdefault(head.group(2), []).append((x + x1, y + y1, x + x2, y + y2))
+
+    # Generated vias: the layer's metal is the cut array with its enclosure.
+    via_boxes = {}
+    if re.search(r"^VIAS ", text, re.M):
+        for match in re.finditer(r"^\s*- (\S+)(.*?);", section(text, "VIAS"), re.M | re.S):
+            body = match.group(2)
+            names = re.search(r"\+ LAYERS (\S+) \S+ (\S+)", body)
+            if not names or layer not in names.groups():
+                continue
+            cut = [float(v) / units for v in re.search(r"\+ CUTSIZE (\S+) (\S+)", body).groups()]
+            spacing = [float(v) / units for v in re.search(r"\+ CUTSPACING (\S+) (\S+)", body).groups()]
+            enclosure = [float(v) / units for v in re.search(r"\+ ENCLOSURE (\S+) (\S+) (\S+) (\S+)", body).groups()]
+            rows, columns = (int(v) for v in re.search(r"\+ ROWCOL (\d+) (\d+)", body).groups())
+            ex, ey = enclosure[0:2] if names.group(1) == layer else enclosure[2:4]
+            half_x = (columns * cut[0] + (columns - 1) * spacing[0]) / 2 + ex
+            half_y = (rows * cut[1] + (rows - 1) * spacing[1]) / 2 + ey
+            via_boxes[match.group(1)] = (half_x, half_y)
+
+    for entry in section(text, "SPECIALNETS").split(";"):
+        head = re.match(r"\s*- (\S+)", entry)
+        if not head:
+            continue
+        boxes = shapes.setdefault(head.group(1), [])
+        for match in re.finditer(r"(?:ROUTED|NEW) (\S+) (\d+)([^\n]*)", entry):
+            if match.group(1) != layer and not any(name in via_boxes for name in match.group(3).split()):
+                continue
+            half = float(match.group(2)) / units / 2
+            points = [(float(x) / units, float(y) / units)
+                      for x, y in re.findall(r"\( (-?\d+) (-?\d+)(?: -?\d+)? \)", match.group(3))]
+            via = [name for name in match.group(3).split() if name in via_boxes]
+            if via and points:
+                half_x, half_y = via_boxes[via[0]]
+                x, y = points[-1]
+                boxes.append((x - half_x, y - half_y, x + half_x, y + half_y))
+            elif match.group(1) == layer and len(points) >= 2:
+                for (xa, ya), (xb, yb) in zip(points, points[1:]):
+                    boxes.append((min(xa, xb) - (half if ya != yb else 0), min(ya, yb) - (half if xa != xb else 0),
+                                  max(xa, xb) + (half if ya != yb else 0), max(ya, yb) + (half if xa != xb else 0)))
+    return ports, shapes
 
 
 # GEOMETRY
@@ -384,6 +446,29 @@ def check_level(level, def_path, settings, limits, report, max_chain_flops=SCAN_
         pin_layers = sorted({l for p in pins if p.net == net for l in p.layers})
         report.check(f"supply_layer_{net}", highest == supply_layer and pin_layers == [supply_layer],
                      f"grid up to {highest}, pins on {', '.join(pin_layers) or 'nothing'} (target {supply_layer})")
+
+    # SUPPLY TAPS
+    # Each tap must be reached from its die edge by a straight strap of its
+    # own width, which must keep clear of the other rail.
+    if level == "top":
+        ports, shapes = read_supply_geometry(def_path, TAP_LAYER)
+        for net, other in (("VDD", "VSS"), ("VSS", "VDD")):
+            faults, counts = [], {"north": 0, "south": 0}
+            blocking = shapes.get(other, []) + ports.get(other, [])
+            for x1, y1, x2, y2 in ports.get(net, []):
+                side = "north" if die[3] - y2 < y1 - die[1] else "south"
+                counts[side] += 1
+                strap = (x1 - TAP_SPACING_UM, y2, x2 + TAP_SPACING_UM, die[3]) if side == "north" else \
+                        (x1 - TAP_SPACING_UM, die[1], x2 + TAP_SPACING_UM, y1)
+                crossed = [b for b in blocking if overlaps(strap, b)]
+                if crossed:
+                    faults.append(f"the tap at x {(x1 + x2) / 2:.1f} um, {die[3] - y2 if side == 'north' else y1 - die[1]:.2f} um "
+                                  f"inside the {side} edge, is cut off by {other} at y {crossed[0][1]:.2f} to {crossed[0][3]:.2f} um")
+            report.check(f"supply_taps_{net}",
+                         counts == {"north": TAPS_PER_EDGE, "south": TAPS_PER_EDGE} and not faults,
+                         f"{counts['north']} taps on the north edge and {counts['south']} on the south on {TAP_LAYER} "
+                         f"(target {TAPS_PER_EDGE} each), {len(faults)} cut off from their edge "
+                         f"with {TAP_SPACING_UM:g} um of spacing" + (f"; {faults[0]}" if faults else ""))
 
     # NAMES
     # A Verilog netlist cannot give a net and a cell one name.
