@@ -1023,6 +1023,11 @@ Grids:
   straps running east-west across the whole die. Where a TopMetal2 strap
   crosses a partition it lands on the TopMetal1 pins of that partition. The
   north SRAMs are reached through stacked vias from the top grid.
+- All current enters at the taps on the north and south edges, and with
+  5 um ring lines its spread along the edges was most of the top's drop.
+  At each edge the first TopMetal2 strap of each rail inside the ring is
+  therefore widened into the free space beside it, and each tap runs to
+  the innermost of these lines of its rail.
 - The partitions' TopMetal1 straps are the only north-south metal over the
   partitions, so they run to the partition's north and south edges, and the
   top joins each end with a short TopMetal1 stub: to the ring below the
@@ -1053,8 +1058,23 @@ As built:
        the south edge to the north edge; these are the supply pins
    * - Top
      - TopMetal2
-     - Core ring 5 um wide, 5 um apart; straps 5 um wide every 80 um, VDD
-       and VSS 5 um apart, across the whole die
+     - Core ring 5 um wide, 5 um apart, VSS outside; straps 5 um wide every
+       80 um, VDD and VSS 5 um apart, across the whole die
+   * - Top
+     - TopMetal2 edge lines
+     - At each edge the first strap of each rail inside the ring, widened to
+       29.5 um (under the kit's 30 um limit for metal without slits) and 5 um
+       from the other rail: south VDD 11.9 to 41.4 um (merged with the
+       ring's VDD line) and VSS 46.4 to 75.9 um, north VSS 2,366.4 to
+       2,395.9 um and VDD 2,331.9 to 2,361.4 um. TopMetal1 straps and
+       partition pins under them get a via every 6 um
+   * - Top
+     - TopMetal2 taps
+     - Straps 20 um wide from the die edge to the innermost edge line of
+       their rail. The lines of the other rail that a tap crosses are opened
+       5 um clear of it. Under each opening of the VSS ring a TopMetal1
+       bridge joins the two pieces; the openings inside the core have none,
+       since a bridge there would cut the rows' stacked vias
    * - Top
      - TopMetal1
      - Straps 4 um wide and 6 um apart, in pairs about 51 um apart (a
@@ -1071,15 +1091,21 @@ As built:
      - Metal5
      - Straps 2 um wide, pitch 24 um, over the top's SRAMs
 
-The TopMetal2 lines are 5 um wide and 5 um apart, which meets the kit's
-TM2.bR spacing whichever side of its width threshold a line is taken to be,
-and the project's spacing check measures it on the final layout.
+Every two TopMetal2 lines of different rails are at least 5 um apart, which
+meets the kit's TM2.bR spacing whichever side of its width threshold a line
+is taken to be, and the project's spacing check measures it on the final
+layout.
 
 Taps:
 
 - Each rail has six taps on TopMetal2, three on the north edge and three on
-  the south edge, at about 1/6, 1/2 and 5/6 of the width (555, 1,665 and
-  2,775 um at the minimum die). VDD and VSS taps sit in pairs.
+  the south edge, near 1/6, 1/2 and 5/6 of the width. VSS taps stand 25 um
+  west of those points and VDD taps 25 um east (621, 1,913 and 3,204 um for
+  VSS, 671, 1,963 and 3,254 um for VDD).
+- Each tap reaches the die edge, so a chip strap meets it in a straight line
+  without crossing the other rail. VSS is the ring's outer line, so it is
+  opened where a VDD tap passes. The project's floorplan check holds every
+  tap to this.
 - No point of the die is more than about 1.2 mm from a tap.
 
 TopMetal2 spacing (the kit's TM2.bR):
@@ -1087,8 +1113,9 @@ TopMetal2 spacing (the kit's TM2.bR):
 - Two TopMetal2 lines need 5 um between them where one is wider than 5 um
   and they run side by side for more than 50 um. Straps, taps and any ring
   are included.
-- Our TopMetal2 straps are about 5 um wide and run the width of the die, so
-  each TopMetal2 neighbour, VDD to VSS included, is kept at least 5 um away.
+- Our TopMetal2 lines run the width of the die and the edge lines are
+  29.5 um wide, so each TopMetal2 neighbour, VDD to VSS included, is kept at
+  least 5 um away.
 - The technology LEF carries the width rule but not the 50 um run length, so
   we measure the spacing on the final layout ourselves.
 
