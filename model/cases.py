@@ -995,10 +995,12 @@ def build_calibration(lanes):
 
     # From interval 4 channel B is the stronger one and the peak sits in cell 255 of
     # partition 2, the last cell that its peak search visits. Intervals 2 and 5 see noise
-    # alone: no peak, the loops hold and count a skip. Interval 6 starts once the passes
-    # of interval 5 are done, to show its outcome, and its short epoch admits nothing.
+    # alone: no peak, the loops hold and count a skip. Interval 6 starts 40 cycles after the
+    # last pass of interval 5, before its peak messages are compared, and its short epoch
+    # admits nothing.
     late_scene = calibration_scene(109, config, [(0, 63, 11, 1200, (13, 10), 0x2AAAAA)])
-    lengths = [samples] * (intervals - 1) + [passes_done(lanes, 1, samples) // SLOT + 1]
+    last_pass = pass_deadline(run_passes(lanes) - 1, samples)
+    lengths = [samples] * (intervals - 1) + [-(-(last_pass + 40) // SLOT)]
     starts = scene_samples(run, scene, config, intervals, samples, lengths=lengths, silent=(2, 5),
                            scenes={4: late_scene, 5: late_scene, 6: late_scene})
     peak = lambda core, interval: core.intervals[interval - 1].peak
@@ -1013,8 +1015,14 @@ def build_calibration(lanes):
     set_up(run, config, ['status'])
     run.start()
     for interval in range(2, intervals + 1):
-        run.wait_slot(starts[interval] + 40)
+        # the skip of interval 5 shows once its compare has ended
+        run.wait_slot(starts[interval] + (60 if interval == intervals else 40))
         run.read(require={'status': ['gain', 'phase', 'calibration_skips', 'interval_count']})
+
+        # the skip of interval 2 is not counted before interval 3 starts
+        if interval == 2:
+            run.wait_slot(starts[2] + (last_pass + 1500) // SLOT)
+            run.read(require={'status': ['calibration_skips', 'interval_count']})
     run.end()
     return run
 

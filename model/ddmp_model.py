@@ -598,6 +598,9 @@ class Core:
         if ending is not None:
             outcome = ending.calibration
             if outcome[0] == 'update':
+                if self._compared(ending) > t:
+                    raise ModelError('update of interval %d compared after the next interval start'
+                                     % ending.index)
                 if 'calibration' in loaded:
                     raise ModelError('calibration load and loop update at one interval start')
                 if interval.schedule:
@@ -609,7 +612,7 @@ class Core:
                 self.skips = None if self.skips is None else min(self.skips + 1, 255)
             elif outcome[0] == 'unknown':
                 self.skips = None
-            log.set(ending.last_pass_end, settle, 'calibration_skips', self.skips)
+            log.set(t, max(settle, self._compared(ending) + STATUS_SETTLE), 'calibration_skips', self.skips)
 
         interval.phi = list(self.phi)
         interval.gain = self.gain
@@ -658,7 +661,7 @@ class Core:
                 top = candidate + (partition,)
         config = interval.config
         found = top is not None and top[0] > 64 * config.peak_threshold
-        window = (interval.last_pass_end, t_end + STATUS_SETTLE)
+        window = (interval.last_pass_end, max(t_end, self._compared(interval)) + STATUS_SETTLE)
         if interval.abandoned:
             values = dict(peak_found=None, peak_reflection=None, peak_bin=None, peak_delay=None)
         elif found:
@@ -682,6 +685,10 @@ class Core:
         else:
             interval.calibration = ('none',)
         self.ending = interval
+
+    def _compared(self, interval):
+        """Latest cycle at which the top has compared the peak messages of an interval."""
+        return interval.last_pass_end + 20 * self.lanes + 400
 
     def finish(self, t_end):
         """End of the run: the current interval runs to completion if the run lasts long enough."""

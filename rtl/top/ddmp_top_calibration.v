@@ -88,6 +88,7 @@ module ddmp_top_calibration (
     reg       ended;                    // an interval ended since the last take
     reg       late;                     // the set in flight missed its take, drop it
     reg       cancel;                   // a load overrides the set in flight
+    reg       peak_missed;              // no peak in a set compared before its interval ended
 
     wire       cordic_done;
     wire       divider_done;
@@ -177,6 +178,8 @@ module ddmp_top_calibration (
     wire drop        = late | late_now | cancel | cancel_now;
     wire no_set      = ended_now & ~interval_complete;
     wire no_peak     = evaluating & ~peak & ~late & ~late_now;
+    wire peak_skip   = no_peak & (ended | ended_now);
+    wire held_skip   = ended_now & peak_missed;
     wire go_compute  = evaluating & peak & ~drop;
     wire commit      = (state == READY) & ~load & ~take & (ended | ended_now);
 
@@ -367,9 +370,22 @@ module ddmp_top_calibration (
     assign phase = phase_register;
 
     // SKIP COUNT
+    // A set without a peak is counted at the interval start that ends its interval, as a
+    // missing set is, so that the status never shows the skip of an interval still running.
+    // A compare that ends after that start counts at once.
     reg  [7:0] skips;
-    wire [1:0] skip_events = {1'b0, no_set} + {1'b0, no_peak} + {1'b0, late_now};
-    wire [8:0] skips_sum   = {1'b0, skips} + {7'd0, skip_events};
+    wire [2:0] skip_events = {2'd0, no_set} + {2'd0, peak_skip} + {2'd0, held_skip} + {2'd0, late_now};
+    wire [8:0] skips_sum   = {1'b0, skips} + {6'd0, skip_events};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            peak_missed <= 1'b0;
+        end else if (no_peak & ~(ended | ended_now)) begin
+            peak_missed <= 1'b1;
+        end else if (ended_now) begin
+            peak_missed <= 1'b0;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
