@@ -28,6 +28,8 @@ BIST_MARCH = 10 * 512     # March C- accesses of a 512-word SRAM, one per cycle,
 DRAIN = 400               # cycles for the FIFO to empty once rdo_ready is high
 TRANSFER_GUARD = 64       # cycles kept between a configuration takeover and a strobe
 STALL_DELIVERY = (1, 32)  # records one partition gets through a long rdo_ready stall
+CORE_RESET_CYCLES = 8     # shortest core reset
+E1_TEST_MODE_WORDS = 20   # words of the ring run loaded with the ring on clk
 
 OP_START, OP_WAIT_SLOT, OP_WAIT_CYCLES, OP_WAIT_RING = 0x01, 0x02, 0x03, 0x04
 OP_CAPTURE, OP_SHIFT, OP_UPDATE, OP_CHECK = 0x10, 0x11, 0x12, 0x13
@@ -347,7 +349,7 @@ class Run:
         the ring runs on clk; the testbench keeps each ring operation in the ring_clk cycle that
         it takes in functional use and holds the ring controls high for one clk cycle of it, so
         the control timeline is unchanged. Only ring operations are modelled in test mode: no
-        sample, reset or BIST may fall there.
+        sample or BIST may fall there, and a core reset only as placed by an update.
         """
         if self.bist_state:
             raise BuildError('%s: test pins changed while bist_run is set' % self.name)
@@ -406,15 +408,18 @@ class Run:
             self.ring.reset()
             self.ring_reset_pending = True
         if which & 1:
-            reload = self.ring.configuration()
-            reload_lo = release_lo
-            reload_hi = release_hi + 30 * RING_RATIO
-            self._event(assert_lo, assert_hi, 'hold')
-            self._event(release_lo, release_hi, 'release', reload, reload_lo, reload_hi)
-            self.core_resets.append((assert_lo, assert_hi, release_lo, release_hi))
+            self._core_reset(assert_lo, assert_hi, release_lo, release_hi)
         self.t_lo, self.t_hi = release_lo, release_hi + 1
         if which & 1 and self.ordered and not self.drops_level:
             self.order(1)
+
+    def _core_reset(self, assert_lo, assert_hi, release_lo, release_hi):
+        reload = self.ring.configuration()
+        reload_lo = release_lo
+        reload_hi = release_hi + 30 * RING_RATIO
+        self._event(assert_lo, assert_hi, 'hold')
+        self._event(release_lo, release_hi, 'release', reload, reload_lo, reload_hi)
+        self.core_resets.append((assert_lo, assert_hi, release_lo, release_hi))
 
     # ring operations
 
@@ -452,8 +457,18 @@ class Run:
         if require:
             self.requirements.append((len(self.checks) - 1, len(self.captures) - 1, require))
 
-    def update(self):
-        self._command(OP_UPDATE)
+    def update(self, reset_edge=0):
+        """One update cycle.
+
+        With `reset_edge`, a minimum core reset also starts at that falling edge of clk after
+        the update edge, which is a rising edge of ring_clk, or of clk in test mode.
+        """
+        if reset_edge:
+            self.order(0)
+            argument = reset_edge | (CORE_RESET_CYCLES << 8)
+        else:
+            argument = 0
+        self._command(OP_UPDATE, argument)
         t_lo, t_hi = self.t_lo, self.t_hi + 1.5 * RING_RATIO
         self.last_update = (t_lo, t_hi)
         written = self.ring.update()
@@ -474,6 +489,18 @@ class Run:
                 reload = self.ring.configuration()
                 self._event(t_lo, t_hi, 'bist', run, reload, t_hi, t_hi + 30 * RING_RATIO)
         self._advance(RING_RATIO, 2 * RING_RATIO + 1)
+        if reset_edge:
+            if self.bist_state:
+                raise BuildError('a core reset during BIST is not modelled')
+            assert_lo = t_lo + reset_edge - 1
+            assert_hi = t_hi + reset_edge + 2
+            release_lo = assert_lo + CORE_RESET_CYCLES
+            release_hi = assert_hi + CORE_RESET_CYCLES
+            self._core_reset(assert_lo, assert_hi, release_lo, release_hi)
+            self.t_lo = max(self.t_lo, release_lo)
+            self.t_hi = max(self.t_hi, release_hi + 2)
+            if self.ordered and not self.drops_level:
+                self.order(1)
 
     def segments(self, **override):
         values = {'config': self.intent['config'].to_int(), 'e1': self.intent['e1'],
@@ -493,12 +520,12 @@ class Run:
         self.update()
         self.intent['config'] = config.without_loads()
 
-    def write_e1(self, index, word, data):
+    def write_e1(self, index, word, data, reset_edge=0):
         if not self.ring.is_open('e1'):
             raise BuildError('E1 SIB closed')
         self.intent['e1'] = e1_word(index, word, data)
         self.shift(self.ring.vector({}, self.segments()))
-        self.update()
+        self.update(reset_edge)
 
     def write_e1_behind(self, index, word, data):
         """Load an E1 word with an update that follows another one within a few ring cycles.
@@ -1415,6 +1442,44 @@ def build_ring(lanes):
     run.capture()
     run.shift(pattern[::-1])
     run.check()
+
+    # E1 transfers cut by core resets. Code 0 is loaded whole, each word with a minimum core
+    # reset one clk cycle later in its transfer than the word before: words 0 to 19 with the
+    # ring on clk, the others in functional use. Three E1 reflections read every word in
+    # intervals 1 to 3, whose records come out in the interval after.
+    code = e1_code_bits(112)
+    run.test_pins(1, 0)
+    run.set_sibs('e1')
+    for word in range(64):
+        if word == E1_TEST_MODE_WORDS:
+            run.test_pins(0, 0)
+        edge = word + 1 if word < E1_TEST_MODE_WORDS else word + 1 - E1_TEST_MODE_WORDS
+        run.write_e1(0, word, code_word(code, word), reset_edge=edge)
+
+    samples = epoch_length(lanes, 3, shortest=20 * lanes)
+    step = CODE_LENGTH[1] // 3
+    config = Configuration().set(period_length=1, shift=0, peak_threshold=0, load_calibration=1)
+    for reflection in range(3):
+        # seven words apart, each reading from the first quarter chip of a word
+        start = 256 * 7 * reflection + 63
+        config.set_reflection(reflection, **e1_reflection(0, start, step, 0x004000 * reflection, 20000))
+    read = set()
+    for reflection in range(3):
+        for interval in range(1, 4):
+            quarters = phase_at(config.reflections[reflection], interval) + np.arange(-63, samples)
+            read |= set(int(word) for word in (quarters % CODE_LENGTH[1]) >> 8)
+    if read != set(range(64)):
+        raise BuildError('ring: E1 words %s are not read' % sorted(set(range(64)) - read))
+    run.empty_slots(int(run.t_hi) // SLOT + 3 - len(run.slots))
+    run.wait_slot(len(run.slots) - 1)
+    run.set_sibs('config')
+    run.write_config(config)
+    run.wait_ring(20)
+    run.ready(0)
+    run.ordered = True
+    run.drops(0)
+    run.empty_slots(int(run.t_hi) // SLOT + 3 - len(run.slots))
+    scene_samples(run, Scene(111), config, 4, samples)
     run.end()
     return run
 

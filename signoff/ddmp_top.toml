@@ -71,7 +71,7 @@ reason = "Asserted asynchronously and released through the two-stage reset synch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.ring_active", "u_ring.bist_run_register", "u_ring.config_wait_register", "u_ring.u_config_tx.request_register", "u_ring.u_config_rx.acknowledge_register", "u_ring.u_e1_tx.request_register", "u_ring.u_e1_rx.acknowledge_register", "u_ring.u_snapshot.u_tx.request_register", "u_ring.u_snapshot.u_rx.acknowledge_register"]
+from = ["u_ring.ring_active", "u_ring.bist_run_register", "u_ring.config_wait_register", "u_ring.u_config_tx.request_register", "u_ring.u_config_rx.acknowledge_register", "u_ring.u_e1_tx.request_register", "u_ring.e1_written_register", "u_ring.u_snapshot.u_tx.request_register", "u_ring.u_snapshot.u_rx.acknowledge_register"]
 reason = "Single-bit flags and the requests and acknowledges of the ring handshakes, each into a two-stage synchronizer"
 
 [[crossing]]

@@ -934,15 +934,36 @@ module ddmp_tb;
     end
   end
 
+  // A core reset placed by an update: rst_n falls at the given falling edge of clk after the
+  // update edge, of ring_clk or, in test mode, of clk.
+  bit placed_reset_busy = 1'b0;
+
+  task automatic placed_reset(input bit on_clk, input int edge_count, input int length);
+    if (on_clk) @(posedge clk);
+    else @(posedge ring_clk);
+    repeat (edge_count) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+    placed_reset_busy = 1'b0;
+  endtask
+
   // In test mode the ring runs on clk. Each operation keeps the ring_clk cycle that it takes in
   // functional use, and its controls are high for the one rising edge of clk that follows the
   // first falling edge of clk in that cycle; ring_so is read at that falling edge.
-  task automatic ring_operation(input bit capture, input bit update);
+  task automatic ring_operation(input bit capture, input bit update, input int reset_edge = 0,
+                                input int reset_length = 0);
     @(negedge ring_clk);
     if (test_mode) @(negedge clk);
     ring_sel = 1'b1;
     ring_ce = capture;
     ring_ue = update;
+    if (reset_length > 0) begin
+      placed_reset_busy = 1'b1;
+      fork
+        placed_reset(test_mode, reset_edge, reset_length);
+      join_none
+    end
     if (test_mode) begin
       @(negedge clk);
       ring_sel = 1'b0;
@@ -954,6 +975,7 @@ module ddmp_tb;
     ring_ce = 1'b0;
     ring_ue = 1'b0;
     @(negedge clk);
+    while (placed_reset_busy) @(negedge clk);
   endtask
 
   task automatic ring_shift(input int length, input int first_word);
@@ -1084,7 +1106,11 @@ module ddmp_tb;
 
         OpRingCapture: ring_operation(1'b1, 1'b0);
 
-        OpRingUpdate: ring_operation(1'b0, 1'b1);
+        OpRingUpdate: begin
+          if (argument[31:8] != 0 && argument[7:0] == 0)
+            report_error("RING_UPDATE places a core reset at no falling edge");
+          ring_operation(1'b0, 1'b1, int'(argument[7:0]), int'(argument[31:8]));
+        end
 
         OpRingShift, OpRingCheck: begin
           length = int'(argument);

@@ -352,7 +352,9 @@ module ddmp_ring (
 
     // Core end, one word held until the code store has written it
     reg  e1_request_register;
+    reg  e1_written_register;
     wire e1_arrive;
+    wire e1_taken;
 
     ddmp_handshake_rx u_e1_rx (
         .clk         (e1_clk),
@@ -361,8 +363,20 @@ module ddmp_ring (
         .ready       (ring_ready),
         .accept      (~e1_request_register),
         .take        (e1_arrive),
-        .acknowledge (e1_acknowledge)
+        .acknowledge (e1_taken)
     );
+
+    // The ring sees the acknowledge only once the store has written the word. A core reset
+    // between the take and the write then leaves the request up, and the word is taken again.
+    always @(posedge e1_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            e1_written_register <= 1'b0;
+        end else begin
+            e1_written_register <= e1_taken & (e1_written_register | ~e1_request_register);
+        end
+    end
+
+    assign e1_acknowledge = e1_written_register;
 
     wire e1_core_clock;
 
