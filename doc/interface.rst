@@ -411,7 +411,10 @@ is ready.
 At each interval start except the first after a core reset, one skip is
 counted in ``calibration_skips`` if the ending interval gives no update: no
 reflection was admitted, passes were abandoned, no peak was above the
-threshold, or the update was not ready. The loop enables do not matter for
+threshold, or the update was not ready. A skip for a missing peak is
+counted when the partitions' peak messages have been compared, if that is
+after the interval start, and a skip for an update that was not ready at
+the first pass of the next interval. The loop enables do not matter for
 this count. A configuration transfer with ``load_calibration`` set, and the
 reload after a core reset, set ``g`` and ``phase_B`` to ``initial_gain`` and
 ``initial_phase``; an update of the same interval start is then dropped
@@ -796,7 +799,8 @@ when it sees the synchronized request, then acknowledges.
   ring is in reset.
 - A core reset during a transfer drops the acknowledge. The ring then holds
   its request, and the core takes the same held value again after its reset,
-  so no value is lost or mixed.
+  so no value is lost or mixed. An E1 word is acknowledged only once the code
+  store has written it.
 - After its own reset the core requests a reload of the whole configuration
   from the ring's update registers. The reload acts as if every load bit were
   set. Until it arrives, processing runs with every reflection disabled.
