@@ -58,9 +58,35 @@ proc read_repair_modes {} {
       set_mode $mode
       port_hold_uncertainty $::env(PORT_HOLD_UNCERTAINTY) $::env(PORT_HOLD_INPUTS) \
         [expr {[info exists ::env(PORT_HOLD_OUTPUTS)] ? $::env(PORT_HOLD_OUTPUTS) : ""}]
+      if {[info exists ::env(PORT_HOLD_TIGHT_INPUTS)]} {
+        port_hold_uncertainty $::env(PORT_HOLD_TIGHT_UNCERTAINTY) $::env(PORT_HOLD_TIGHT_INPUTS) ""
+      }
     }
   }
+  if {[info exists ::env(PORT_HOLD_EARLY_INPUTS)]} {
+    set_mode capture
+    port_hold_early $::env(PORT_HOLD_EARLY) $::env(PORT_HOLD_EARLY_INPUTS)
+  }
   set_mode func
+}
+
+# EARLY INPUTS
+# An input that reaches every flip-flop, such as scan_en in capture, cannot
+# take hold uncertainty on its registers without tightening every path
+# between them. The repair sees it launched earlier instead: its minimum
+# input delay, on the same reference as the constraints give it, is lowered
+# by the given time.
+proc port_hold_early {value inputs} {
+  rename ::sta::scenes ::sta::scenes_of_all_modes
+  rename mode_scenes ::sta::scenes
+  try {
+    set reference [at_mean_arrival clk]
+  } finally {
+    rename ::sta::scenes mode_scenes
+    rename ::sta::scenes_of_all_modes ::sta::scenes
+  }
+  set_input_delay {*}$reference -min [expr {-$value}] [get_ports $inputs]
+  puts "Minimum input delay -$value ns on [llength [get_ports $inputs]] ports in [sta::cmd_mode_name], from [lrange $reference 1 end]"
 }
 
 # PORT REGISTERS

@@ -74,20 +74,33 @@ export STAGGER_PARTITION_NETLIST ?= build/ddmp_part/results/ihp-sg13g2/ddmp_part
 # wires, and 634 to 739 hold cells went in on ends, mostly between stagger
 # groups, that met hold by 0.05 to 0.1 ns without them once routed. The
 # routed repair pads no end that meets its aim: padding put 444 to 1,171
-# cells on 7 to 15 missing ends. It aims at 0.07 ns. The registers behind
-# the sample, readout, ring and scan inputs get 0.1 ns of hold uncertainty in the repair's
-# constraints instead of 0.05 ns: their ports count from the mean clock
-# arrival, which the partitions' flip-flops set, and the fill as grounded
-# metal slows the top's tree more, so that the sample port's input
-# registers kept 0.011 ns in shift at fast with fill. Aiming the whole
+# cells on 7 to 15 missing ends. It aims at 0.07 ns. Aiming the whole
 # level at 0.1 ns instead took the hold cells from 1.07% to 1.78% of the
 # cell area.
 export HOLD_SLACK_MARGIN = 0
 export TREE_HOLD_REPAIR = 0
 export ROUTE_HOLD_MARGIN = 0.07
 export ROUTE_HOLD_MISSED_ONLY = 1
+
+# The ports count from the mean clock arrival. The repair sees the
+# partitions as macros, so its mean is that of the top's own flip-flops,
+# while sign-off reads the layout flat and counts the partitions' too. The
+# top's mean is the later one, by about 0.1 ns at fast and 0.2 ns at slow,
+# and the fill as grounded metal slows the top's tree further. The
+# registers behind the sample, readout, ring and scan inputs therefore get
+# 0.1 ns of hold uncertainty in the repair's constraints, and those behind
+# the sample, readout and scan inputs, whose paths are the shortest,
+# 0.2 ns. The ring ports reach hundreds of registers that need no more
+# (0.2 ns on all of them took the hold cells to 3.3% of the cell area).
+# scan_en reaches every flip-flop, so its registers cannot take that
+# uncertainty without tightening every path between them; the repair's
+# capture mode launches it 0.15 ns earlier instead.
 export PORT_HOLD_UNCERTAINTY = 0.10
 export PORT_HOLD_INPUTS = smp_* rdo_ready ring_sel ring_ce ring_se ring_ue ring_si scan_in*
+export PORT_HOLD_TIGHT_UNCERTAINTY = 0.20
+export PORT_HOLD_TIGHT_INPUTS = smp_* rdo_ready scan_in*
+export PORT_HOLD_EARLY_INPUTS = scan_en
+export PORT_HOLD_EARLY = 0.15
 
 # The retiming flip-flops at the scan outputs get the same. They clock on
 # group 0's longest trunk. When the router's extraction took a tenth of the
