@@ -221,13 +221,15 @@ KIT_FILLER = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayou
 PART_FILL_INPUTS = $(TOP_RESULTS)/3_place.def
 PART_FILL_ARGS = --crossings $(TOP_RESULTS)/3_place.def
 
-# The top's clock wires keep fill 1.5 um off on their own layer and 1 um
+# The top's clock wires keep fill 2.5 um off on their own layer and 1.5 um
 # off on the layers above and below. With fill at the metal spacing, the
 # extraction with grounded fill put 115 ps more on the top's tree to the
 # readout registers and 70 ps more on the partitions' trees, and the ports'
-# hold in shift at fast fell from +0.046 to -0.001 ns.
+# hold in shift at fast fell from +0.046 to -0.001 ns. With 1.5 and 1 um, a
+# sg13g2_buf_8 driving 0.11 pF of tree wire reached 0.2027 ns of slew at
+# slow with fill (0.16 ns without).
 TOP_FILL_INPUTS = $(TOP_RESULTS)/6_final.def
-TOP_FILL_ARGS = --clock-def $(TOP_RESULTS)/6_final.def --clock-clearance 1.5 --clock-clearance-adjacent 1.0
+TOP_FILL_ARGS = --clock-def $(TOP_RESULTS)/6_final.def --clock-clearance 2.5 --clock-clearance-adjacent 1.5
 
 $(eval $(call level,PART,ddmp_part))
 $(eval $(call level,TOP,ddmp_top))
