@@ -157,7 +157,7 @@ $$($(1)_RESULTS)/6_final.gds: $$(STAMPS)/$(1)_gds.sha256
 # fills its top metals, flow/fill.py fills Activ and Metal1 to Metal5, and
 # the fill shapes join the routed GDS. The database and its DEF hold no
 # fill.
-$(1)_fill_INPUTS = $$($(1)_RESULTS)/6_final.gds flow/fill.py $$($(1)_FILL_INPUTS)
+$(1)_fill_INPUTS = $$($(1)_RESULTS)/6_final.gds flow/fill.py flow/flow.mk $$($(1)_FILL_INPUTS)
 $$($(1)_WORK)/fill/$(2).gds: $$(STAMPS)/$(1)_fill.sha256
 	mkdir -p $$(@D)
 	rm -f $$@ $$(@D)/scratch_filled.gds
@@ -221,15 +221,16 @@ KIT_FILLER = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayou
 PART_FILL_INPUTS = $(TOP_RESULTS)/3_place.def
 PART_FILL_ARGS = --crossings $(TOP_RESULTS)/3_place.def
 
-# The top's clock wires keep fill 2.5 um off on their own layer and 1.5 um
-# off on the layers above and below. With fill at the metal spacing, the
+# The top's clock wires keep fill 5 um off on their own layer and 3 um off
+# on the layers above and below. With fill at the metal spacing, the
 # extraction with grounded fill put 115 ps more on the top's tree to the
 # readout registers and 70 ps more on the partitions' trees, and the ports'
-# hold in shift at fast fell from +0.046 to -0.001 ns. With 1.5 and 1 um, a
-# sg13g2_buf_8 driving 0.11 pF of tree wire reached 0.2027 ns of slew at
-# slow with fill (0.16 ns without).
+# hold in shift at fast fell from +0.046 to -0.001 ns. A sg13g2_buf_8
+# driving 0.11 pF of tree wire (0.159 ns of slew at slow without fill)
+# reached 0.2027 ns with fill at 1.5 and 1 um, 0.2018 ns at 2.5 and
+# 1.5 um, and 0.1982 ns at 5 and 3 um.
 TOP_FILL_INPUTS = $(TOP_RESULTS)/6_final.def
-TOP_FILL_ARGS = --clock-def $(TOP_RESULTS)/6_final.def --clock-clearance 2.5 --clock-clearance-adjacent 1.5
+TOP_FILL_ARGS = --clock-def $(TOP_RESULTS)/6_final.def --clock-clearance 5.0 --clock-clearance-adjacent 3.0
 
 $(eval $(call level,PART,ddmp_part))
 $(eval $(call level,TOP,ddmp_top))
