@@ -6,14 +6,13 @@ map processor. Four copies of the hardened partition ``ddmp_part`` stand along
 its south edge, the four top-level SRAMs along its north edge, and the top's
 logic fills the band between them. The block has one supply (``VDD`` and
 ``VSS``), a core clock, a ring clock and no analog parts. It is built at
-``LANES`` = 28. The block handed off is release 1.1 (commit ca6f8bb,
-``runs/release-1.1.rst``): the layout of release 1.0 (commit bae62a1,
-``runs/release-1.0.rst``) with both levels filled, and with the top's clock
-tree sized up in 16 places for the clock-path slew. The partition's routed
-database is that of 1.0. Each table names the layout it was measured on:
-those of ca6f8bb were measured again for 1.1, and those of bae62a1 were
-not, where the top's tree change moves a figure by a few picoseconds or
-not at all.
+``LANES`` = 28.
+
+The block handed off is release 1.3 (commit c9b47bd,
+``runs/release-1.3.rst``). Each table names the build it was measured on,
+which is the release build of c9b47bd wherever nothing else is said. The
+partition's RTL, constraints and flow settings are those of release 1.2
+(commit e2c9367).
 
 The ports, the ring registers and the protocols are defined in the interface
 specification. The floorplan, clocks and budgets are derived in the design
@@ -57,6 +56,10 @@ top.
      - Timing of every mode at slow and fast, and a summary with the slacks
        and the clock latency from the ports (the top flat with the
        partitions' netlists)
+   * - ``fill/``
+     - SPEF of slow and fast with the fill extracted as grounded metal, the
+       timing of every mode on it, and a comparison with the timing without
+       fill (Density and fill)
    * - ``../scan_stagger.rpt``
      - Stagger groups and the chains of both levels
    * - ``../ir_static.rpt``
@@ -99,7 +102,7 @@ The block is a rectangle of 3,875.04 x 2,421.72 um (9.38 mm², 1.6:1). Its
 core runs from x = 20.16 to 3,854.88 um and from y = 18.90 to 2,400.30 um,
 and the supply ring lies in the margin around it.
 
-.. list-table:: Hard instances of ``ddmp_top`` (bae62a1)
+.. list-table:: Hard instances of ``ddmp_top`` (final DEF, release build of c9b47bd)
    :header-rows: 1
    :widths: 34 30 22 14
 
@@ -135,6 +138,8 @@ Keep-outs:
 - Signal pins are reached from outside the outline on their own layer,
   Metal2 on the north edge and Metal3 on the east and west edges. The south
   edge has no signal pins.
+- The supply taps are reached on TopMetal2 across the north and south edges
+  (Supply).
 - We set no halo outside the outline. The chip's own spacing rules apply at
   the boundary.
 
@@ -156,8 +161,9 @@ Partitions
 
 Each partition's abstract obstructs Metal1 to TopMetal1 over its whole
 outline and leaves TopMetal2 free. Over the partitions the top has only its
-TopMetal2 straps (5 um wide at an 80 um pitch) and their vias down onto the
-partitions' TopMetal1 strap pins. The partitions keep 10 um halos at the top,
+TopMetal2 supply lines and their vias down onto the partitions' TopMetal1
+strap pins: straps 5 um wide at an 80 um pitch, and the two 29.5 um edge
+lines of the south edge (Supply). The partitions keep 10 um halos at the top,
 and so do the top's SRAMs. Inside a partition the map SRAMs keep 20 um halos.
 The partition's tables below are generated from its abstract.
 
@@ -168,18 +174,32 @@ Supply
 
 The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V nominal. Each
 rail has six taps on TopMetal2, three on the north edge and three on the
-south edge, at x = 646, 1,938 and 3,229 um (a sixth, a half and five sixths
-of the width). A tap is a 20 x 5 um piece of the block's TopMetal2 ring. The
-``VSS`` ring is the outer one and the ``VDD`` ring runs 5 um inside it, so
-each ``VDD`` tap is 10 um further in than its ``VSS`` partner (supply pin
-table above).
+south edge. The ``VSS`` taps are at x = 621, 1,913 and 3,204 um and the
+``VDD`` taps at x = 671, 1,963 and 3,254 um, 25 um either side of a sixth,
+a half and five sixths of the width. Each tap is a TopMetal2 strap 20 um
+wide that runs from the die edge to the innermost of its rail's edge lines
+(below, and the supply pin table above). A chip strap therefore reaches
+every tap in a straight line on TopMetal2 without crossing the other rail.
+The project's floorplan check holds every tap to this, with 2 um of spacing
+to the other rail. Its tap rules pass on both the placed and the final
+layout of the release build.
 
-Note that a ``VDD`` tap can be reached from outside only past the ``VSS``
-side of the ring. On TopMetal2 that would short the two rails. TopMetal1 is
-free under the ``VSS`` side beside the south taps in the layout, but the
-abstract obstructs it. We have not tried a chip-level connection to the taps.
+Inside the outline:
 
-.. list-table:: Load and current per mode, typical corner, before the 1.25 factor (project IR check, the layout of bae62a1)
+- Every line of the other rail that a tap crosses is opened 5 um clear of
+  it. Under each opening of the ``VSS`` ring line, the outer one, a
+  TopMetal1 bridge joins the two pieces. The openings in lines inside the
+  core have no bridge, and their pieces are joined through the grid.
+- At each edge the first TopMetal2 strap of each rail inside the ring is
+  29.5 um wide: on the south edge ``VDD`` from y = 11.9 to 41.4 um (merged
+  with the ring's ``VDD`` line) and ``VSS`` from 46.4 to 75.9 um, on the
+  north edge ``VDD`` from 2,331.9 to 2,361.4 um and ``VSS`` from 2,366.4 to
+  2,395.9 um. The taps end on these edge lines, which spread the current
+  along the edges (design plan, section Power).
+
+A chip-level connection to the taps has not been tried.
+
+.. list-table:: Load and current per mode, typical corner, before the 1.25 factor (project IR check, release build of c9b47bd)
    :header-rows: 1
    :widths: 12 16 30 14 14 14
 
@@ -190,33 +210,35 @@ abstract obstructs it. We have not tried a chip-level connection to the taps.
      - Mean per tap (mA)
      - One partition (mW)
    * - ``func``
-     - 114.6
+     - 117.4
      - Workload run of three reflections, simulated on the final netlist
-     - 95.5
-     - 15.9
-     - 23.8
+     - 97.8
+     - 16.3
+     - 24.2
    * - ``bist``
-     - 267.0
-     - Estimate, every SRAM accessed in each cycle
-     - 222.5
-     - 37.1
-     - 52.3
+     - 269.0
+     - Estimate, every SRAM read and written in each cycle, processing held
+       in reset
+     - 224.2
+     - 37.4
+     - 52.5
    * - ``shift``
-     - 264.5
-     - Estimate, random fill (every flip-flop toggles with probability 0.5 a cycle)
-     - 220.4
-     - 36.7
-     - 52.3
+     - 266.7
+     - Estimate, random fill (every register toggles with probability 0.5 a
+       cycle)
+     - 222.3
+     - 37.0
+     - 52.7
    * - ``capture``
-     - 235.9
+     - 238.0
      - Estimate, as shift with ``scan_en`` low
-     - 196.6
-     - 32.8
-     - 46.8
+     - 198.3
+     - 33.1
+     - 47.2
 
 The power includes the four partitions. The per-tap figure is the rail
-current shared evenly over six taps. The real split between the taps was not
-solved.
+current divided evenly among the six taps. The real split between the taps
+was not solved.
 
 IR budget
 ~~~~~~~~~
@@ -225,9 +247,11 @@ The specification's limit is a static drop of 2% per rail at 1.25 times the
 larger of two loads (the workload and random-fill shift), for both levels of
 the block together. It is measured from ideal sources at the taps. The plan
 gives the top 1.0% and the partition 0.6% at that load, which is 1.25% and
-0.75% at 1.25 times it. Every mode is checked at 1.25 times its own load.
+0.75% at 1.25 times it. Every mode is checked at 1.25 times its own load, and
+the project's IR check fails a mode where either level is over its share or
+the two together are over 2%.
 
-.. list-table:: Worst static drop at 1.25 times each mode's load, % of 1.2 V (project IR check, the layout of bae62a1)
+.. list-table:: Worst static drop at 1.25 times each mode's load, % of 1.2 V (project IR check, release build of c9b47bd)
    :header-rows: 1
 
    * - Mode
@@ -235,29 +259,29 @@ gives the top 1.0% and the partition 0.6% at that load, which is 1.25% and
      - Partition, VDD and VSS
      - Both levels, VDD and VSS
    * - ``func``
-     - 0.646, 0.649
-     - 0.174, 0.212
-     - 0.820, 0.861
+     - 0.483, 0.504
+     - 0.247, 0.286
+     - 0.730, 0.791
    * - ``bist``
-     - 1.172, 1.182
-     - 0.153, 0.173
-     - 1.325, 1.355
+     - 1.038, 0.880
+     - 0.213, 0.234
+     - 1.251, 1.114
    * - ``shift``
-     - 1.189, 1.198
-     - 0.279, 0.380
-     - 1.468, 1.578
+     - 1.048, 0.907
+     - 0.416, 0.336
+     - 1.464, 1.242
    * - ``capture``
-     - 1.061, 1.068
-     - 0.278, 0.380
-     - 1.339, 1.448
+     - 0.936, 0.810
+     - 0.415, 0.335
+     - 1.351, 1.144
 
 - The 2% covers the drop from the taps to the cells. The drop from the
   chip's supply to the taps is outside it and belongs to the chip.
 - Timing was signed off at 1.08 V at the cells (slow corner), and the static
   drop was checked separately.
-- The sign-off command's own IR check, on the workload alone, reads 0.32% on
-  ``VDD`` and 0.33% on ``VSS`` at the top (limit 1%) and 0.02% and 0.03% in
-  the partition (limit 0.6%), bae62a1.
+- The sign-off command's own IR check, on the workload alone, reads 0.14% on
+  ``VDD`` and 0.12% on ``VSS`` at the top (limit 1%) and 0.02% and 0.03% in
+  the partition (limit 0.6%).
 
 Clocks and resets
 -----------------
@@ -291,7 +315,7 @@ measured from the port by the sign-off command on extracted wires. The port
 budgets below count from that arrival, so the chip's tree should reach
 ``clk`` early by this delay to clock its registers together with the block's.
 
-.. list-table:: Mean insertion delay from the port (ns, sign-off timing of bae62a1)
+.. list-table:: Mean insertion delay from the port (ns, sign-off timing of the release build of c9b47bd)
    :header-rows: 1
 
    * - Clock
@@ -301,47 +325,47 @@ budgets below count from that arrival, so the chip's tree should reach
      - Fast
    * - ``clk``
      - ``func``, ``bist``
-     - 2.760
-     - 1.751
-     - 1.167
+     - 2.965
+     - 1.890
+     - 1.275
    * - ``clk``
      - ``capture``
-     - 2.776
-     - 1.762
-     - 1.177
+     - 2.952
+     - 1.879
+     - 1.265
    * - ``ring_clk``
      - ``func``, ``bist``
-     - 1.975
-     - 1.250
-     - 0.836
+     - 2.453
+     - 1.555
+     - 1.042
    * - ``clk``
      - ``shift``
-     - 2.760
-     - 1.763
-     - 1.185
+     - 2.955
+     - 1.901
+     - 1.299
    * - ``group1_clk`` (ring inputs)
      - ``shift``
-     - 5.285
-     - 3.338
-     - 2.258
+     - 5.316
+     - 3.344
+     - 2.254
    * - ``group3_clk`` (readout port, ``ring_so``)
      - ``shift``
-     - 10.358
-     - 6.541
-     - 4.449
+     - 10.347
+     - 6.548
+     - 4.469
    * - ``clk`` of ``ddmp_part``, from its own pin
      - ``func``
-     - 1.560
-     - 0.991
-     - 0.674
+     - 1.886
+     - 1.187
+     - 0.778
 
 Each top figure is the arrival at the register that the sign-off timing
 takes as the budgets' reference pin, the one nearest the mean. The
 partition's figures are the sign-off command's means. At the partition's
-port registers the spread about the mean is at most 0.067 ns on ``clk``
-(limit 0.5 ns) and 0.044 ns on ``ring_clk`` (limit 1.5 ns), both at slow,
-and the worst clock-pin slew at the typical corner is 94 ps (limit 150 ps).
-The top passes the same clock check of the sign-off command on bae62a1.
+port registers the spread about the mean is at most 0.127 ns on ``clk``
+(limit 0.5 ns) and 0.061 ns on ``ring_clk`` (limit 1.5 ns), both at slow,
+and the worst clock-pin slew at the typical corner is 100 ps (limit 150 ps).
+The top passes the same clock check of the sign-off command.
 
 The hand-off timing reports give the whole range of clock latency from the
 port, over every register and SRAM clock pin, with the constraints' 5% early
@@ -349,7 +373,7 @@ and late derates. The top is timed flat with the partitions' netlists. The
 earliest ``clk`` pins are SRAM clock pins, which lead the flip-flops (SRAM
 clock lead below).
 
-.. list-table:: Clock latency from the port, earliest to latest (ns, hand-off timing reports, bae62a1)
+.. list-table:: Clock latency from the port, earliest to latest (ns, hand-off timing reports of the release build of c9b47bd)
    :header-rows: 1
 
    * - Clock
@@ -358,24 +382,24 @@ clock lead below).
      - Fast
    * - ``clk``
      - ``func``, ``bist``, ``capture``
-     - 1.462 to 3.067
-     - 0.574 to 1.216
+     - 0.849 to 3.368
+     - 0.350 to 1.440
    * - ``clk``
      - ``shift``
-     - 1.470 to 2.906
-     - 0.587 to 1.183
+     - 0.849 to 3.223
+     - 0.350 to 1.393
    * - ``ring_clk``
      - ``func``, ``bist``
-     - 1.137 to 2.159
-     - 0.452 to 0.844
+     - 1.397 to 2.732
+     - 0.568 to 1.150
    * - ``clk`` of ``ddmp_part``, from its own pin
      - all
-     - 0.602 to 1.701
-     - 0.233 to 0.665
+     - 0.570 to 2.080
+     - 0.261 to 0.859
    * - ``ring_clk`` of ``ddmp_part``, from its own pin
      - ``func``, ``bist``
-     - 0.697 to 0.847
-     - 0.276 to 0.336
+     - 0.831 to 1.019
+     - 0.332 to 0.423
 
 The stagger groups' clock edges in shift are in the scan figures below.
 
@@ -386,81 +410,82 @@ The constraints hold every pin of the clock paths to 0.2 ns of transition,
 in every mode and at every corner. The project's clock-slew check reads each
 pin of the clock network at slow and fast, on the partition alone and on the
 top flat with the partitions' netlists, with sign-off's wire capacitance of
-each corner (1.12 times the nominal extraction at slow, 0.88 times at fast)
-and without fill. The worst pins are the same in all four modes.
+each corner (1.12 times the nominal extraction at slow, 0.88 times at fast).
+It reads every mode once without fill and once with every metal fill shape
+of the GDS extracted as grounded metal, which bounds the fill's effect, and
+holds both readings to the limit. The worst pins are the same in all four
+modes.
 
-.. list-table:: Worst clock-path slew in all four modes (ns, project clock-slew check, the layout of ca6f8bb)
+.. list-table:: Worst clock-path slew in all four modes (ns, project clock-slew check, release build of c9b47bd)
    :header-rows: 1
 
    * - Level
      - Slow
      - Fast
-     - Worst pin at slow
+     - Slow with fill
+     - Fast with fill
    * - Partition
-     - 0.1839
-     - 0.0691
-     - ``clkbuf_7_8__f_clk/X`` (``sg13g2_buf_2``)
+     - 0.1696
+     - 0.0761
+     - 0.1864
+     - 0.0875
    * - Top, flat
-     - 0.1957
-     - 0.0753
-     - ``clkbuf_9_7__f__00528_/X`` (``sg13g2_buf_2``)
+     - 0.1696
+     - 0.0963
+     - 0.1982
+     - 0.1209
 
-At slow the SRAM clock pins reach at most 0.114 ns (``A_BIST_CLK`` of the
-readout FIFO) and the flip-flop clock pins 0.166 ns at the top and 0.146 ns
-in the partition. Read at nominal capacitance, as release 1.0 read them,
-the worst pins were 0.170 ns and 0.184 ns; at 1.12 times, the top of 1.0
-had four pins at 0.2016 ns, and the top's tree is now sized up from
-0.155 ns at placement.
-
-These figures hold no fill. Read once on the hand-off's slow SPEF with the
-fill as grounded metal (func mode, sessions of the project's clock-slew
-check run by hand on the build of ca6f8bb), the partition had 14 clock pins
-over 0.2 ns (worst 0.205 ns, ``clkbuf_7_8__f_clk/X``) and the top 62
-(worst 0.213 ns, the leaves of ``clkbuf_9_7__f__00528_``). The chip should
-take the block's clock-path slew as up to about 0.21 ns at slow where it
-extracts the block with its fill.
+The partition's worst pin at slow is ``clkbuf_leaf_238__00268_/A``
+(``sg13g2_buf_1``), with and without fill, and it is also the top's worst
+pin without fill. With fill the top's worst pin at both corners is
+``clkbuf_2_0_0__00561_/A``, at the far end of the net that the root buffer
+of a clock gate's tree (``sg13g2_buf_8``) drives.
+At slow without fill the SRAM clock pins reach at most 0.121 ns
+(``A_BIST_CLK`` of the readout FIFO) and the flip-flop clock pins 0.161 ns.
+The chip should take the block's clock-path slew as up to 0.2 ns at slow
+where it extracts the block with its fill.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
 
 The SRAM inputs need far more hold time than a flip-flop, so each SRAM's
 clock is taken from near the root of the tree and leads the flip-flops
-around it (design plan, section SRAM clock lead). An SRAM's clock is not
-moved onto a tree net whose slew would pass 0.18 ns at placement, so an SRAM
-on a long net keeps a shorter lead and the hold repair covers the rest. The
-lead is part of the block's tree and is already in its timing views. It is
-not seen at the ports.
+around it (design plan, section SRAM clock lead). Where a move up the tree
+would take a net's slew past 0.18 ns at placement, the SRAM takes its clock
+from a tap of one to three buffers on a higher tree net instead. The lead is
+part of the block's tree and is already in its timing views. It is not seen
+at the ports.
 
-.. list-table:: SRAM clock lead over the flip-flops around it (ns, flow's final report of each level, bae62a1)
+.. list-table:: SRAM clock lead over the flip-flops around it (ns, flow's final report of each level, release build of c9b47bd)
    :header-rows: 1
 
    * - SRAM
      - Slow
      - Fast
    * - ``u_stream.u_buffers.u_buffer0.u_macro``
-     - 0.807
-     - 0.334
+     - 1.736
+     - 0.787
    * - ``u_stream.u_buffers.u_buffer1.u_macro``
-     - 0.830
-     - 0.343
+     - 1.999
+     - 0.946
    * - ``u_stream.u_replica.u_code_store.u_macro``
-     - 0.962
-     - 0.413
+     - 1.679
+     - 0.743
    * - ``u_readout.u_fifo.u_sram.u_macro``
-     - 0.674
-     - 0.285
+     - 1.326
+     - 0.638
    * - ``g_sram[0]`` in each partition
-     - 0.878
-     - 0.376
+     - 1.156
+     - 0.513
    * - ``g_sram[1]`` in each partition
-     - 0.464
-     - 0.201
+     - 1.157
+     - 0.486
    * - ``g_sram[2]`` in each partition
-     - 0.692
-     - 0.298
+     - 1.154
+     - 0.501
    * - ``g_sram[3]`` in each partition
-     - 0.670
-     - 0.279
+     - 1.213
+     - 0.510
 
 Port timing
 -----------
@@ -613,7 +638,7 @@ segment of the ring.
      - ``[53:45]``, ``[55:54]``
      - Address and SRAM of the first failure
 
-.. list-table:: BIST on the final netlists of the top and partitions (gate-level runs, the layout of bae62a1)
+.. list-table:: BIST on the final netlists of the top and partitions (gate-level runs, release build of c9b47bd)
    :header-rows: 1
 
    * - Item
@@ -654,7 +679,7 @@ Rules:
 - Shift at 50 MHz (20 ns) with ``test_mode``, ``scan_en`` and
   ``scan_stagger`` high, and a 50% duty cycle. The lockup latches open again
   at the falling edge, so the high phase must last at least 9 ns: group 3
-  clocks up to 8.46 ns after the latches' rising edge at slow, and its
+  clocks up to 8.34 ns after the latches' rising edge at slow, and its
   flip-flops must capture before the latches open. With ``scan_stagger``
   high the four groups are clocked in turn within the first half of the
   period. We hold each group to 27% of the flip-flops, against the
@@ -686,11 +711,13 @@ Rules:
   and must stay still while the tester shifts and captures.
 
 The stagger targets are checked on the final netlists at the slow, typical
-and fast corners. Group 3 must clock no later than 8.5 ns after the lockup
-latches' edge at slow, adjacent groups must stay at least 1 ns apart on
-average at fast, and no group may hold more than 27% of the flip-flops.
+and fast corners, and again at slow and fast with every metal fill shape
+extracted as grounded metal. Group 3 must clock no later than 8.5 ns after
+the lockup latches' edge at slow, adjacent groups must stay at least 1 ns
+apart on average at fast, and no group may hold more than 27% of the
+flip-flops.
 
-.. list-table:: Scan figures (project checks on the layout of bae62a1)
+.. list-table:: Scan figures (hand-off scan report and project stagger check, release build of c9b47bd)
    :header-rows: 1
    :widths: 7 10 15 17 12 9 13 9 8
 
@@ -705,57 +732,61 @@ average at fast, and no group may hold more than 27% of the flip-flops.
      - Mean gap, fast (ns)
    * - 0
      - 0 to 3, 16
-     - 1,860 (1,860)
+     - 1,861 (1,861)
      - 1,565 and 1,566 (1,565 and 1,566)
-     - 8,137 (25.0%)
-     - 2.377
-     - 2.791
-     - 1.043
+     - 8,138 (25.0%)
+     - 2.773
+     - 3.223
+     - 1.185
      - -
    * - 1
      - 4 to 7, 17
      - 1,834 (1,835)
      - 1,565 and 1,566 (1,566 and 1,567)
      - 8,096 (24.9%)
-     - 4.958
-     - 5.527
-     - 2.147
-     - 1.104
+     - 5.234
+     - 5.717
+     - 2.219
+     - 1.033
    * - 2
      - 8 to 11, 18
-     - 1,878 (1,879)
+     - 1,879 (1,880)
      - 1,565 and 1,566 (1,566 and 1,567)
-     - 8,140 (25.0%)
-     - 7.401
-     - 8.093
-     - 3.193
-     - 1.046
+     - 8,141 (25.1%)
+     - 7.724
+     - 8.533
+     - 3.299
+     - 1.080
    * - 3
      - 12 to 15, 19
      - 1,862 (1,863)
      - 1,565 and 1,566 (1,566 and 1,567)
      - 8,124 (25.0%)
-     - 9.926
-     - 10.813
-     - 4.305
-     - 1.112
+     - 10.188
+     - 11.066
+     - 4.381
+     - 1.082
    * - All
      - 20
-     - Longest load 1,879 shift cycles (37.6 us)
+     - Longest load 1,880 shift cycles (37.6 us)
      -
-     - 32,497
+     - 32,499
      -
-     - Group 3, 8.464 after the lockup latches
+     - Group 3, 8.339 after the lockup latches
      -
-     - 1.046 smallest
+     - 1.033 smallest
 
 Edges are measured from the ``clk`` port with the constraints' 5% early and
-late derates. The latest edge is a late arrival, the mean is taken over the
-early and late arrivals of every flip-flop, and the mean gap is taken to the
-group before.
+late derates, on sign-off's wire capacitance of each corner and without
+fill. The latest edge is a late arrival, the mean is taken over the early
+and late arrivals of every flip-flop, and the mean gap is taken to the group
+before. With the fill extracted as grounded metal, group 3 clocks 8.261 ns
+after the lockup latches at slow and the smallest mean gap at fast is
+1.024 ns, between groups 0 and 1.
+
 Every chain shifted at its length in the gate-level runs on the final
-netlists of bae62a1, also with the stagger cells delayed, and the delayed
-run failed the one chain whose lockup latch was made a buffer.
+netlists of the release build, also with the stagger cells delayed, and the
+delayed run failed the one chain whose lockup latch was made a buffer.
 
 Density and fill
 ----------------
@@ -775,11 +806,11 @@ What the chip must still do:
   fill spacing to it (0.42 um on Activ and Metal1 to Metal5, 3 um on the top
   metals) and 0.42 um (3 um on the top metals) to the block's pins.
 - Nothing over the block: TopMetal1 and TopMetal2 are filled inside the
-  outline, to 37.5% and 38.9% of the top (release build of ca6f8bb).
+  outline, to 36.8% and 41.4% of the top (release build of c9b47bd).
 - The chip's own density windows of 800 um that straddle the block's edge
   take the block's densities below as they are.
 
-.. list-table:: Density of each layer before and after fill: whole outline, and in brackets the lowest 800 um window (project density table on the release build of ca6f8bb; its whole-outline figures equal the kit's density deck's in the whole sign-off runs)
+.. list-table:: Density of each layer before and after fill: whole outline, and in brackets the lowest 800 um window (project density table on the release build of c9b47bd; its whole-outline figures equal the kit's density deck's in the whole sign-off runs)
    :header-rows: 1
 
    * - Layer
@@ -790,58 +821,58 @@ What the chip must still do:
      - Top after
    * - Activ
      - 35 to 55%; window 25 to 65%
-     - 33.65% (34.05%)
-     - 36.25% (36.88%)
-     - 32.37% (31.33%)
-     - 36.27% (34.89%)
+     - 33.71% (34.08%)
+     - 36.25% (36.91%)
+     - 32.30% (31.01%)
+     - 36.58% (34.91%)
    * - GatPoly
      - 15% or more
      - 20.52%
      - 20.52%
-     - 20.13%
-     - 20.13%
+     - 19.99%
+     - 19.99%
    * - Metal1
      - 35 to 60%; window 25 to 75%
-     - 30.70% (30.28%)
-     - 44.45% (44.92%)
-     - 29.03% (27.42%)
-     - 45.29% (43.46%)
+     - 30.77% (30.35%)
+     - 44.44% (44.89%)
+     - 29.02% (27.47%)
+     - 45.20% (43.49%)
    * - Metal2
      - 35 to 60%; window 25 to 75%
-     - 18.25% (14.41%)
-     - 36.13% (33.84%)
-     - 16.72% (13.75%)
-     - 37.36% (33.56%)
+     - 18.25% (14.44%)
+     - 36.10% (33.79%)
+     - 16.72% (13.77%)
+     - 36.31% (31.93%)
    * - Metal3
      - 35 to 60%; window 25 to 75%
-     - 20.67% (16.87%)
-     - 38.11% (36.08%)
-     - 19.54% (15.84%)
-     - 38.97% (35.70%)
+     - 20.67% (16.79%)
+     - 37.97% (35.75%)
+     - 19.58% (15.76%)
+     - 38.30% (34.39%)
    * - Metal4
      - 35 to 60%; window 25 to 75%
-     - 23.23% (19.42%)
-     - 43.08% (40.09%)
-     - 20.63% (15.40%)
-     - 44.55% (40.15%)
+     - 23.36% (19.57%)
+     - 42.85% (39.44%)
+     - 20.77% (15.56%)
+     - 43.80% (39.61%)
    * - Metal5
      - 35 to 60%; window 25 to 75%
-     - 8.32% (8.90%)
-     - 45.54% (43.88%)
-     - 9.06% (6.38%)
-     - 44.57% (40.93%)
+     - 8.28% (8.85%)
+     - 45.64% (43.88%)
+     - 9.07% (6.27%)
+     - 44.45% (40.73%)
    * - TopMetal1
      - 25 to 70%
      - 12.82%
      - 37.94%
-     - 12.91%
-     - 37.48%
+     - 13.91%
+     - 36.83%
    * - TopMetal2
      - 25 to 70%
      - 0.00%
-     - 26.58%
-     - 12.99%
-     - 38.92%
+     - 25.89%
+     - 16.80%
+     - 41.44%
 
 The timing of record, that of the sign-off command and of the hand-off
 Liberty, SPEF and timing reports, is extracted from the database and holds
@@ -849,9 +880,11 @@ no fill. The hand-off adds a bound on the fill's effect: every metal fill
 shape is added to the extraction as grounded metal, which gives every wire
 at least the capacitance of the real floating fill, and every mode is timed
 again at slow and fast (``fill/<level>_fill_timing.rpt``). Every slack with
-fill is met; the largest setup losses and hold changes are below.
+fill is met, and the project's flat timing check holds the hold slack with
+fill to at least +0.020 ns. The largest setup losses and hold changes are
+below.
 
-.. list-table:: Worst slacks without fill and with the fill extracted as grounded metal (ns, hand-off of ca6f8bb)
+.. list-table:: Worst slacks without fill and with the fill extracted as grounded metal (ns, hand-off of the release build of c9b47bd)
    :header-rows: 1
 
    * - Level, check
@@ -860,40 +893,47 @@ fill is met; the largest setup losses and hold changes are below.
      - With fill
    * - Partition, setup
      - func slow
-     - +0.691
-     - +0.670
+     - +1.049
+     - +0.977
    * - Partition, setup, largest loss
-     - capture and shift slow
-     - +4.284
-     - +3.991
+     - capture slow
+     - +4.394
+     - +4.131
    * - Partition, hold
      - every mode, fast
-     - +0.061
-     - +0.072
+     - +0.104
+     - +0.102
+   * - Partition, hold, largest loss
+     - every mode, slow
+     - +0.318
+     - +0.287
    * - Top, flip-flop setup
      - func slow
-     - +0.430
-     - +0.416
+     - +0.257
+     - +0.235
    * - Top, flip-flop setup, largest loss
-     - capture and shift slow
-     - +2.538
-     - +1.824
+     - capture slow
+     - +2.700
+     - +2.301
+   * - Top, hold
+     - capture fast
+     - +0.055
+     - +0.055
    * - Top, hold
      - shift fast
-     - +0.046
-     - +0.0004
-   * - Top, hold
-     - func fast
-     - +0.051
-     - +0.001
+     - +0.065
+     - +0.062
+   * - Top, hold, largest loss
+     - shift slow
+     - +0.237
+     - +0.209
 
 At the top, setup is met with the lockup latches borrowing in every mode,
-with and without fill. Fill adds capacitance to every net, and it slows
-the top's long, deep clock trees more than the partitions' short ones, which
-costs the top's hold where a top register captures from a partition or from
-a port timed against a partition's register. The partition's own hold
-gains, since its data wires slow more than its clock. In these figures the
-fill is held at ground; real fill floats, and adds less.
+with and without fill. In func at slow the fill slows the top's clock
+trees by 0.22 to 0.26 ns and the partition's by 0.13 ns
+(``make clock-trees``), and the worst hold of either level moves by at
+most 0.031 ns. In these figures the fill is held at ground. Real fill floats,
+and adds less.
 
 Known limits
 ------------
@@ -906,62 +946,67 @@ Known limits
      - Figure
      - Run
    * - The timing of record holds no fill. Bounded with the fill as
-       grounded metal, the top's hold in shift at fast keeps almost nothing
-       (Density and fill)
-     - +0.0004 ns (ports to the readout registers; +0.046 ns without fill)
-     - hand-off of ca6f8bb
-   * - Metal2 is the densest-needed layer after fill
-     - 36.1% in the partition against 35% (Density and fill)
-     - whole runs of ca6f8bb
-   * - The supply current is known per rail, not per tap, and a chip-level
-       connection to the ``VDD`` taps, which lie inside the ``VSS`` ring,
-       was not tried
-     - 222.5 mA a rail in ``bist``, 37.1 mA a tap on average
-     - layout of bae62a1
+       grounded metal, the top's worst hold is at fast in capture (Density
+       and fill)
+     - +0.055 ns with and without fill, against +0.020 ns
+     - hand-off, release build of c9b47bd
+   * - TopMetal2 in the partition and Metal2 at both levels are the layers
+       closest to their minimum density after fill
+     - TopMetal2 25.89% against 25%, Metal2 36.10% (partition) and
+       36.31% (top) against 35% (Density and fill)
+     - release build of c9b47bd
+   * - The supply current is known per rail, not per tap, and no
+       chip-level connection to the taps was tried
+     - 224.2 mA a rail in ``bist``, 37.4 mA a tap on average
+     - release build of c9b47bd
    * - The test-mode supply loads are estimates, not simulated
-     - ``bist`` 267.0 mW, ``shift`` 264.5 mW
-     - layout of bae62a1
+     - ``bist`` 269.0 mW, ``shift`` 266.7 mW
+     - release build of c9b47bd
    * - Group 3's latest edge in shift at slow is close to its 8.5 ns target
-     - 8.395 ns, 105 ps of margin
-     - layout of ca6f8bb
+     - 8.339 ns, 161 ps of margin (8.261 ns with fill)
+     - release build of c9b47bd
    * - The smallest stagger gap at fast is close to its 1 ns target
-     - 1.044 ns, 44 ps of margin
-     - layout of ca6f8bb
+     - 1.024 ns with fill, 24 ps of margin (1.033 ns without)
+     - release build of c9b47bd
    * - The top's chains are longer than a partition's, so they set the
        length of a scan load
-     - 1,879 shift cycles against 1,567 in a partition
-     - layout of bae62a1
+     - 1,880 shift cycles against 1,567 in a partition
+     - release build of c9b47bd
    * - The clock-path slew at slow is close to its limit at the top, read
-       at sign-off's 1.12 times the wire capacitance and without fill
-     - 0.1957 ns against 0.200 ns (Clock slew)
-     - layout of ca6f8bb
+       at sign-off's 1.12 times the wire capacitance with the fill as
+       grounded metal
+     - 0.1982 ns against 0.200 ns (Clock slew)
+     - release build of c9b47bd
    * - The die is over the requirements' estimate, since the partition's
-       cells came out about 40% larger than estimated
+       cells came out about 40% larger than estimated (design plan,
+       section Floorplan)
      - 9.38 mm² against 7 mm²
-     - 07774bd, layout of bae62a1
+     - release build of c9b47bd
    * - One mutant at the top (``wait_start`` of the buffer reader left
        without reset) has no test that catches it, and counts only where
        its equivalence proof finishes in time
-     - 30 of 30 caught (bar 26) with the proof, 29 without
-     - bae62a1
+     - 30 of 30 caught, with that mutant proved equivalent and one other
+       set aside by rule
+     - whole sign-off run, release build of c9b47bd
    * - The testbench uses its own shells of the three SRAMs around the kit's
        core models, to inject read faults and to watch the SRAM ports, and
        its own model of the kit's clock gate cell. The gate-level runs use
        the kit's shells and cell models.
      - every bench run on RTL and netlists
-     - bae62a1
-   * - The testbench's runs take longer than their aim
-     - 48 and 50 s at the top in two whole sign-off runs, against 40 s
-     - bae62a1
+     - testbench of c9b47bd
+   * - The testbench's runs on RTL are close to their aim
+     - 38.0 s together (top 32.0 s, partition 6.0 s) against 40 s
+     - whole sign-off runs, release build of c9b47bd
    * - The top's DRC takes most of its whole sign-off run, in the extra rule
        decks that run on one core
-     - 88 of the top's 89 minutes at bae62a1
-     - bae62a1
+     - 41 of the top's 65 minutes, 40 of them in one extra deck
+     - whole sign-off run, release build of c9b47bd
    * - Hold cells take a large share of the top's cell area, mostly on the
        configuration word that passes from stagger group 1 to group 3
-     - 1.91% against the 2% target
-     - layout of ca6f8bb
+     - 1.85% against the 2% target, 527 of the 1,014 hold cells on that
+       word
+     - release build of c9b47bd
    * - Nothing in the design keeps ``scan_stagger`` low while ``scan_en`` is
-       low; the tester must (Scan test)
+       low. The tester must (Scan test)
      - not timed with the stagger on outside shift
-     - bae62a1
+     - RTL of c9b47bd

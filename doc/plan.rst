@@ -555,6 +555,15 @@ partition's 350 sat on paths that meet hold without them.
   0.02 ns that the flat timing check asks on the fill bound at fast: at
   0.045 ns, ``rdo_ready`` into the FIFO's output registers kept 0.005 ns
   there in shift.
+- The ports count from the mean clock arrival. The repair reads each
+  partition as a macro, so its mean is that of the top's own flip-flops,
+  while sign-off reads the top flat and counts the partitions' too; the
+  top's mean is the later one, by about 0.09 ns at fast and 0.2 ns at slow
+  in capture. The registers behind ``smp_*``, ``rdo_ready`` and
+  ``scan_in*`` therefore take 0.2 ns of hold uncertainty in the repair's
+  constraints and those behind the ring inputs 0.1 ns, and ``scan_en``,
+  which reaches every flip-flop, is launched 0.15 ns earlier in the
+  repair's capture mode.
 - No hold exception covers the configuration word between groups 1 and 3.
   In capture and shift no handshake holds while ATPG loads arbitrary state,
   and the transfer meets hold at fast without hold cells.
@@ -1178,14 +1187,17 @@ What takes no fill:
   spacing, that of the top metals).
 - Pins, grown by 2 um, and a 1.5 um margin inside the outline, for the
   wires and fill that come from outside.
-- At the top, a band round every clock wire: 1.5 um on its own layer and
-  1 um on the layers above and below. The top's trees are long and deep
+- At the top, a band round every clock wire: 5 um on its own layer and
+  3 um on the layers above and below. The top's trees are long and deep
   (up to 15 stages from the group 3 mux), and with fill at the metal
   spacing the extraction with grounded fill put 115 ps more on the tree to
   the readout registers than without fill, against 70 ps on the partitions'
-  trees, so that the ports' hold in shift at fast fell to -0.001 ns. The
-  bands gave back 1.4 ps of it, at 0.15 points of Metal2 density. The
-  partition's trees are short and its bound passed without them.
+  trees, so that the ports' hold in shift at fast fell to -0.001 ns. Bands
+  of 1.5 and 1 um gave back 1.4 ps of it, at 0.15 points of Metal2
+  density, but left a ``sg13g2_buf_8`` driving 0.11 pF of tree wire at
+  0.2027 ns of slew with fill (0.2018 ns at 2.5 and 1.5 um); the bands of
+  5 and 3 um bring it to 0.1982 ns. The partition's trees are short and its
+  bound passed without them.
 - In the partition, the bands where the top's supply straps cross it:
   every shape of the top's supply grid that lies over a partition
   (TopMetal2 straps, and the ends of the TopMetal1 straps that join the

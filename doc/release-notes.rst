@@ -1,6 +1,68 @@
 Genista-DDMP release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 of Genista-DDMP is commit c9b47bd. It mends three defects of
+release 1.2 at the top (the count of calibration skips, an E1 word lost to
+a core reset, and supply taps that a chip could not reach) and brings the
+top's static drop within its share of the limit in every mode. The
+partition's RTL, views and routed layout are those of 1.2, and its fill
+follows the top's new supply straps; the top's layout is new
+(``runs/release-1.3.rst``).
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+- Calibration: a skip for a missing peak is counted at the interval start
+  that ends the measured interval, as the other causes are, or when the
+  compare ends if that is later. A status read between the compare and the
+  next strobe no longer shows the skip of an interval still running.
+- E1 code loading: the core acknowledges an E1 word to the ring only once
+  the code store has written it, so a core reset between the take and the
+  write leaves the request up and the word is written after the reset.
+- Supply taps: every tap is a 20 um TopMetal2 strap from the die edge to
+  its rail's innermost edge line, so a chip strap reaches it in a straight
+  line without crossing the other rail. VSS taps stand at 621, 1,913 and
+  3,204 um, VDD taps at 671, 1,963 and 3,254 um, on both edges. The
+  floorplan check fails on a tap cut off from its edge.
+- Supply grid: at each edge the first TopMetal2 strap of each rail inside
+  the ring is widened to 29.5 um. The top's worst static drop at 1.25 times
+  the load fell from 1.408% to 1.048% (shift), within the top's 1.25%
+  share in every mode. The IR check now fails a level over its share.
+- Hold at the ports: the top's repair gives the registers behind the
+  sample, readout and scan inputs 0.2 ns of hold uncertainty and launches
+  ``scan_en`` 0.15 ns earlier in capture, since its port reference, the
+  mean clock arrival of the top's own flip-flops, lies after the flat one
+  that sign-off takes.
+- Fill: the top's fill keeps 5 um off clock wires on their own layer and
+  3 um on the layers beside them.
+- Interface specification: the rules above, and twelve cases a reader had
+  to guess (calibration loads and readiness, the order of the period
+  advance, ``SHORT``, E1 to C/A, the stalled readout's depth, the peak and
+  start-up status fields, the partition status and BIST fields, and the
+  peak link's word 0), are stated as the design does them.
+
+Known limits
+~~~~~~~~~~~~
+
+- Hold cells take 1.85% of the top's cell area, under the 2% requirement
+  and over the 1.5% aim.
+- The thinnest margins on the fill bound: the top's worst clock pin
+  0.1982 ns at slow against 0.2 ns, the smallest mean stagger gap
+  1.024 ns at fast against 1 ns, the top's flat hold +0.055 ns.
+- The top's repair counts its ports from the mean clock arrival of the
+  top's own flip-flops, which lies after the flat one that sign-off takes;
+  margins at the port registers cover the difference.
+- A core reset just after the ring's sampling edge of a status transfer
+  could, by analysis, give one status capture of mixed snapshots; the
+  handshake module is shared with the partition and was not changed.
+- No chip-level connection to the supply taps was tried.
+- The release runs (``make release``) were not run for 1.3.
+- The other limits of release 1.2 below stand, except the static IR, now
+  within each level's share.
+
 Release 1.2
 -----------
 

@@ -263,6 +263,91 @@ reached or the figure was not measured.
      - 0
      - 0
      - 720,729
+   * - Top, grid regenerated on the database of e2c9367 after the tree,
+       seven grid and tap trials, shift drop at the placement estimate
+       (``supply-edges``)
+     - e2c9367
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Top, new taps and edge lines, calibration and E1 fixes
+       (``supply-edges``, ``port-hold``)
+     - 6de1a8b
+     - filled GDS; flat hold -0.041 ns (-0.081 ns with fill)
+     - 0.000 (latch)
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 721,861
+   * - Top, 0.2 ns hold uncertainty on every port register (``port-hold``)
+     - -
+     - filled GDS; hold cells 3.28%
+     - 0.000 (latch)
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 733,453
+   * - Top, 0.2 ns on the sample and scan inputs (``port-hold``)
+     - -
+     - filled GDS; flat hold with fill +0.003 ns
+     - 0.000 (latch)
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 721,892
+   * - Top, readout input added (``port-hold``)
+     - dc77bb7
+     - filled GDS; one clock pin 0.2027 ns with fill
+     - 0.000 (latch)
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 722,411
+   * - Top, tree cells sized from 0.125 ns (``port-hold``)
+     - 7137783
+     - filled GDS; flat hold -0.005 ns (-0.039 ns with fill)
+     - 0.000 (latch)
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 721,532
+   * - Top, ports counting from the partitions' flip-flops too
+       (``port-hold``)
+     - -
+     - filled GDS; flat hold -0.036 ns, setup -0.069 ns with fill
+     - 0.000 (latch)
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 721,320
+   * - Partition, whole run (``release-1.3``)
+     - c9b47bd
+     - filled GDS, sign-off PASS
+     - +1.066
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 629,809
+   * - Top, whole run (``release-1.3``)
+     - c9b47bd
+     - filled GDS, sign-off PASS
+     - 0.000 (latch)
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 722,411
 
 The sign-off figures of the whole runs are in ``runs/signoff.csv``, written
 by ``signoff run --record``.
