@@ -9,8 +9,8 @@ commit; the checkout was not moved. The release runs (``make release``)
 were not run for this release.
 
 The locked limits were not beside the clone while the whole runs ran, so
-their ``lock`` check reads N/A ("there is no ../shared/lock, so nothing was
-compared") and the verdicts count one check fewer than 1.2's. Once the
+their ``lock`` check reads N/A (it found no locked limits to compare) and
+the verdicts count one check fewer than 1.2's. Once the
 limits were placed beside the same clone, ``signoff run --only lock`` passed
 at both levels (2 of 2 items each): the limits that the whole runs read are
 the locked ones.
