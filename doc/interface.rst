@@ -624,8 +624,8 @@ are not used. The store serves one access per cycle, with the replica
 generators ahead of a ring write, so a write waits at most two cycles. A
 reflection that uses a code while it is written reads old or new words, word
 by word: load a code only while no enabled reflection selects it. An update
-less than 12 ``ring_clk`` cycles after the previous E1 update may replace it
-before it is written.
+less than 12 ``ring_clk`` cycles (20 ``clk`` cycles in test mode) after the
+previous E1 update may replace it before it is written.
 
 Status segment
 ~~~~~~~~~~~~~~
