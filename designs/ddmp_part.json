@@ -90,6 +90,7 @@
   "plusargs": [
    "+test=workload",
    "+test=calibration",
+   "+test=resets",
    "+test=bist_fault"
   ]
  },

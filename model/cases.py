@@ -34,7 +34,8 @@ E1_TEST_MODE_WORDS = 20   # words of the ring run loaded with the ring on clk
 OP_START, OP_WAIT_SLOT, OP_WAIT_CYCLES, OP_WAIT_RING = 0x01, 0x02, 0x03, 0x04
 OP_CAPTURE, OP_SHIFT, OP_UPDATE, OP_CHECK = 0x10, 0x11, 0x12, 0x13
 OP_READY, OP_DROPS, OP_ORDER = 0x20, 0x21, 0x22
-OP_RESET, OP_RESET_ASYNC, OP_FIGURE, OP_FAULT, OP_TEST_PINS, OP_END = 0x30, 0x31, 0x40, 0x50, 0x60, 0x7F
+OP_RESET, OP_RESET_ASYNC, OP_RESET_TIMED = 0x30, 0x31, 0x32
+OP_FIGURE, OP_FAULT, OP_TEST_PINS, OP_END = 0x40, 0x50, 0x60, 0x7F
 CLK_NS = 7.883
 
 
@@ -411,6 +412,26 @@ class Run:
             self._core_reset(assert_lo, assert_hi, release_lo, release_hi)
         self.t_lo, self.t_hi = release_lo, release_hi + 1
         if which & 1 and self.ordered and not self.drops_level:
+            self.order(1)
+
+    def core_reset_timed(self, length, delay_ps):
+        """Core reset low for exactly `length` clk periods, asserted `delay_ps` after the command.
+
+        Both edges fall at no clock edge in general, so the release can come at any point of a
+        clk cycle.
+        """
+        if self.test_mode:
+            raise BuildError('%s: a reset in test mode is not modelled' % self.name)
+        if not 0 <= delay_ps < 1 << 24:
+            raise BuildError('%s: a timed reset %d ps after its command' % (self.name, delay_ps))
+        self.order(0)
+        self._command(OP_RESET_TIMED, 1 | (length << 8) | (delay_ps << 32))
+        delay = delay_ps / 1000.0 / CLK_NS
+        assert_lo, assert_hi = self.t_lo + delay, self.t_hi + delay
+        release_lo, release_hi = assert_lo + length, assert_hi + length
+        self._core_reset(assert_lo, assert_hi, release_lo, release_hi)
+        self.t_lo, self.t_hi = release_lo, release_hi + 1
+        if self.ordered and not self.drops_level:
             self.order(1)
 
     def _core_reset(self, assert_lo, assert_hi, release_lo, release_hi):
@@ -1252,6 +1273,21 @@ def build_resets(lanes):
     run.write_config(config_e)
     run.wait_slot(run.next_slot(starts[6] + 30))
     run.drops(0)
+
+    # Core resets of the minimum length across the status handshakes, which repeat on their own,
+    # once the samples have ended and the last records are out. Each falls 0 to 7.5 ns after a
+    # ring_clk edge, in steps of 0.5 ns, and lasts exactly 8 clk periods, so that its release
+    # comes at any point of a clk cycle; the gaps of 40 to 55 ring_clk cycles before them move
+    # it across the ring_clk cycles of the handshake. The bench checks that no holding register
+    # loads between the ring's sampling of its acknowledge and its copy.
+    run.wait_slot(len(run.slots) - 1)
+    run.wait_cycles(DRAIN + 2000)
+    run.drops(2)
+    for gap in range(40, 56):
+        for step in range(16):
+            run.wait_ring(gap)
+            run.core_reset_timed(CORE_RESET_CYCLES, 500 * step)
+    run.wait_ring(40)
     run.end()
     return run
 

@@ -91,6 +91,64 @@ package ddmp_tb_watch;
     return -1;
   endfunction
 
+  // Status snapshots: 0 is the top's, 1 to 4 those of partitions 0 to 3. Their holding register
+  // must not load from the ring edge whose first synchronizer stage sampled the acknowledge until
+  // one core clock period after the copy edge that follows two edges later, so that every copy
+  // takes one whole snapshot however the two clock trees place the edges. The gates of hold and
+  // of the copy report their edges here; edges of a gate opened by scan_en are not counted.
+  localparam int Snapshots = 5;
+  localparam realtime CopyMargin = 7.883;
+  bit snapshot_gate_found [2 * Snapshots] = '{default: 1'b0};
+  realtime hold_loaded_at [Snapshots] = '{default: -1.0};
+  realtime copied_at [Snapshots] = '{default: -1.0};
+  int copies_checked = 0;
+  int loads_seen = 0;
+  int gate_models = 0;                   // clock gates of the bench's model in this build
+
+  function automatic string snapshot_name(input int number);
+    return number == 0 ? "top" : $sformatf("partition %0d", number - 1);
+  endfunction
+
+  // 2 * snapshot for the gate of hold, one more for the gate of the copy, or -1
+  function automatic int snapshot_gate(input string path);
+    string name;
+    string tail;
+    string kinds [2] = '{"hold_gate.gate", "copy_gate.gate"};
+    name = ddmp_tb_faults::plain(path);
+    for (int number = 0; number < Snapshots; number++)
+      for (int kind = 0; kind < 2; kind++) begin
+        tail = {number == 0 ? ".dut" : $sformatf(".part%0d", number - 1), ".ring.snapshot.", kinds[kind]};
+        if (name.len() >= tail.len() && name.substr(name.len() - tail.len(), name.len() - 1) == tail)
+          return 2 * number + kind;
+      end
+    return -1;
+  endfunction
+
+  function automatic void snapshot_load(input int number);
+    loads_seen++;
+    hold_loaded_at[number] = $realtime;
+    if (copied_at[number] >= 0.0 && $realtime - copied_at[number] <= CopyMargin)
+      complain($sformatf("status snapshot of the %s: hold loads %.3f ns after a copy edge", snapshot_name(number),
+                         $realtime - copied_at[number]));
+  endfunction
+
+  // sampled_at: the ring edge two before this copy edge, at which the acknowledge was sampled
+  function automatic void snapshot_copy(input int number, input realtime sampled_at);
+    copies_checked++;
+    copied_at[number] = $realtime;
+    if (sampled_at >= 0.0 && hold_loaded_at[number] >= sampled_at)
+      complain($sformatf("status snapshot of the %s: hold loads %.3f ns before a copy edge, after the ring sampled the acknowledge",
+                         snapshot_name(number), $realtime - hold_loaded_at[number]));
+  endfunction
+
+  function automatic int snapshots_watched();
+    int count;
+    count = 0;
+    for (int number = 0; number < Snapshots; number++)
+      count += int'(snapshot_gate_found[2 * number] && snapshot_gate_found[2 * number + 1]);
+    return count;
+  endfunction
+
   function automatic int partitions_watched();
     int count;
     count = 0;
@@ -138,18 +196,36 @@ module sg13g2_slgcp_1 (
 );
 
   int role = -1;
+  int snapshot = -1;
   logic state;
+  logic scan_open;
+  realtime edges [2] = '{-1.0, -1.0};   // the two rising edges of CLK before this one
 
   initial begin
     role = ddmp_tb_watch::gate_role($sformatf("%m"));
     if (role >= 0) ddmp_tb_watch::gate_found[role] = 1'b1;
+    ddmp_tb_watch::gate_models++;
+    snapshot = ddmp_tb_watch::snapshot_gate($sformatf("%m"));
+    if (snapshot >= 0) ddmp_tb_watch::snapshot_gate_found[snapshot] = 1'b1;
   end
 
   // A plain always block, since several gates write the bench's enable table
   always @*
     if (!CLK) begin
       state = GATE | SCE;
+      scan_open = SCE;
       if (role >= 0) ddmp_tb_watch::gate_enable[role] = GATE;
+    end
+
+  // Gates of a status snapshot report the edges that they pass
+  always @(posedge CLK)
+    if (snapshot >= 0) begin
+      if (state === 1'b1 && scan_open === 1'b0) begin
+        if (snapshot % 2 == 0) ddmp_tb_watch::snapshot_load(snapshot / 2);
+        else ddmp_tb_watch::snapshot_copy(snapshot / 2, edges[1]);
+      end
+      edges[1] = edges[0];
+      edges[0] = $realtime;
     end
 
   assign GCLK = CLK & state;
@@ -446,6 +522,7 @@ module ddmp_tb;
   localparam logic [7:0] OpOrder = 8'h22;
   localparam logic [7:0] OpReset = 8'h30;
   localparam logic [7:0] OpResetAsync = 8'h31;
+  localparam logic [7:0] OpResetTimed = 8'h32;
   localparam logic [7:0] OpFigure = 8'h40;
   localparam logic [7:0] OpFault = 8'h50;
   localparam logic [7:0] OpTestPins = 8'h60;
@@ -612,6 +689,13 @@ module ddmp_tb;
         $display("NOTE a readout word was still offered at the end");
     end
 
+    // Netlist runs whose cells come from the kit's library have no gate of the bench's model
+    if (ddmp_tb_watch::gate_models != 0 && ddmp_tb_watch::snapshots_watched() != ddmp_tb_watch::Snapshots) begin
+      $display("ERROR the status snapshot check found the clock gates of %0d of %0d snapshots",
+               ddmp_tb_watch::snapshots_watched(), ddmp_tb_watch::Snapshots);
+      errors++;
+    end
+
     // summary
     $display("SUMMARY test %s: %0d cycles, %0d slots, %0d words, %0d records received, %0d matched,",
              test_name, cycle, slots_driven, words_received, records_received, records_matched,
@@ -623,6 +707,12 @@ module ddmp_tb;
       $display("X-CHECK control outputs unknown at %0d of %0d edges checked", unknown_edges, known_edges);
     $display("ENABLE-CHECK %0d SRAM ports and the code lines of %0d partitions watched",
              ddmp_tb_watch::ports_watched, ddmp_tb_watch::partitions_watched());
+    if (ddmp_tb_watch::gate_models == 0)
+      $display("STATUS-CHECK not run: this build has no clock gate of the bench's model");
+    else
+      $display("STATUS-CHECK %0d of %0d status snapshots watched, %0d copies and %0d loads of their holding registers checked",
+               ddmp_tb_watch::snapshots_watched(), ddmp_tb_watch::Snapshots, ddmp_tb_watch::copies_checked,
+               ddmp_tb_watch::loads_seen);
     if (complete) begin
       if (figure_asked)
         $display("FIGURE reflections %0d", (errors == 0 && all_matched != 0) ? figure_value : 0);
@@ -1047,6 +1137,15 @@ module ddmp_tb;
     if (!on_clk) @(negedge clk);
   endtask
 
+  // A core reset low for exactly `length` clk periods, asserted `delay_ps` after the command, so that
+  // its release can come at any point of a clk cycle.
+  task automatic apply_timed_reset(input int length, input int delay_ps);
+    #(delay_ps / 1000.0);
+    rst_n = 1'b0;
+    #(length * period_ns);
+    rst_n = 1'b1;
+  endtask
+
   // SRAM FAULTS
   function automatic void arm_fault(input logic [55:0] argument);
     int number;
@@ -1147,6 +1246,11 @@ module ddmp_tb;
         OpReset, OpResetAsync: begin
           if (argument[1:0] == 2'd0) report_error("RESET names no reset");
           apply_reset(argument[1:0], int'(argument[31:8]), command[63:56] == OpResetAsync, int'(argument[11:8]));
+        end
+
+        OpResetTimed: begin
+          if (argument[1:0] != 2'd1) report_error("RESET_TIMED names a reset other than the core's");
+          else apply_timed_reset(int'(argument[31:8]), int'(argument[55:32]));
         end
 
         OpFigure: begin
