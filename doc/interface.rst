@@ -801,6 +801,11 @@ when it sees the synchronized request, then acknowledges.
   its request, and the core takes the same held value again after its reset,
   so no value is lost or mixed. An E1 word is acknowledged only once the code
   store has written it.
+- In the status handshakes the core loads the holding register and the ring
+  copies it. The ring copies no transfer whose request was up during a core
+  reset or in the two ``ring_clk`` cycles after ``rst_n`` rises, so that a
+  copy never meets a reload. The status segments may show values from
+  before a core reset until 16 ``ring_clk`` cycles after ``rst_n`` rises.
 - After its own reset the core requests a reload of the whole configuration
   from the ring's update registers. The reload acts as if every load bit were
   set. Until it arrives, processing runs with every reflection disabled.

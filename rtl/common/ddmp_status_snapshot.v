@@ -6,6 +6,7 @@ module ddmp_status_snapshot #(
     input              ring_reset_n,
     input              clk,
     input              core_rst_n,
+    input              core_reset_pin_n, // core reset before its synchronizer
     input              scan_en,
     input              ready,          // ring out of reset, synchronized to clk
     input  [WIDTH-1:0] status,         // live value, core domain
@@ -55,12 +56,44 @@ module ddmp_status_snapshot #(
         hold <= status;
     end
 
+    // CORE RESET SEEN FROM THE RING
+    // A core reset after the ring has sampled the acknowledge drops it, and the core, out of
+    // reset and still seeing the request, takes again and reloads hold while the ring copies.
+    // This chain is cleared straight from the core's reset pin and released two ring edges
+    // after it. The ring copies no transfer whose request was up while the chain was low, so
+    // hold is still from before the reset at every copy edge that the ring has not yet
+    // stopped: the reload comes at least the reset's minimum length after it falls.
+    reg core_running_1;
+    reg core_running_2;
+
+    always @(posedge ring_clock or negedge core_reset_pin_n) begin
+        if (!core_reset_pin_n) begin
+            core_running_1 <= 1'b0;
+            core_running_2 <= 1'b0;
+        end else begin
+            core_running_1 <= 1'b1;
+            core_running_2 <= core_running_1;
+        end
+    end
+
+    reg copy_allowed;
+
+    always @(posedge ring_clock or negedge ring_reset_n) begin
+        if (!ring_reset_n) begin
+            copy_allowed <= 1'b0;
+        end else if (!core_running_2) begin
+            copy_allowed <= 1'b0;
+        end else if (!request) begin
+            copy_allowed <= 1'b1;
+        end
+    end
+
     // RING COPY
     wire copy_clock;
 
     ddmp_clock_gate u_copy_gate (
         .clk     (ring_clock),
-        .enable  (copy),
+        .enable  (copy & copy_allowed),
         .scan_en (scan_en),
         .gclk    (copy_clock)
     );

@@ -623,18 +623,19 @@ module ddmp_part #(
                      product_overruns, records_sent, record_drops};
 
     ddmp_part_ring u_ring (
-        .ring_clock   (ring_clock),
-        .ring_reset_n (ring_reset_n),
-        .ring_sel     (ring_sel),
-        .ring_ce      (ring_ce),
-        .ring_se      (ring_se),
-        .ring_ue      (ring_ue),
-        .ring_si      (ring_si),
-        .ring_so      (ring_so),
-        .clk          (clk),
-        .core_rst_n   (core_rst_n),
-        .scan_en      (scan_en),
-        .status       (status)
+        .ring_clock       (ring_clock),
+        .ring_reset_n     (ring_reset_n),
+        .ring_sel         (ring_sel),
+        .ring_ce          (ring_ce),
+        .ring_se          (ring_se),
+        .ring_ue          (ring_ue),
+        .ring_si          (ring_si),
+        .ring_so          (ring_so),
+        .clk              (clk),
+        .core_rst_n       (core_rst_n),
+        .core_reset_pin_n (rst_n),
+        .scan_en          (scan_en),
+        .status           (status)
     );
 
     // SCAN

@@ -10,6 +10,7 @@ module ddmp_part_ring (
     output        ring_so,
     input         clk,
     input         core_rst_n,
+    input         core_reset_pin_n,  // rst_n before its synchronizer
     input         scan_en,
     input  [63:0] status
 );
@@ -41,14 +42,15 @@ module ddmp_part_ring (
     ddmp_status_snapshot #(
         .WIDTH (56)
     ) u_snapshot (
-        .ring_clock   (ring_clock),
-        .ring_reset_n (ring_reset_n),
-        .clk          (clk),
-        .core_rst_n   (core_rst_n),
-        .scan_en      (scan_en),
-        .ready        (ring_ready),
-        .status       (status[55:0]),
-        .snapshot     (status_copy)
+        .ring_clock       (ring_clock),
+        .ring_reset_n     (ring_reset_n),
+        .clk              (clk),
+        .core_rst_n       (core_rst_n),
+        .core_reset_pin_n (core_reset_pin_n),
+        .scan_en          (scan_en),
+        .ready            (ring_ready),
+        .status           (status[55:0]),
+        .snapshot         (status_copy)
     );
 
     // SIB

@@ -13,6 +13,7 @@ module ddmp_ring (
     input          e1_clk,                // core end of the E1 transfer
     input          status_clk,            // core end of the status snapshot
     input          core_rst_n,
+    input          core_reset_pin_n,      // rst_n before its synchronizer
     input          scan_en,
     output [413:0] config_data,
     output         config_take,
@@ -415,14 +416,15 @@ module ddmp_ring (
     ddmp_status_snapshot #(
         .WIDTH (161)
     ) u_snapshot (
-        .ring_clock   (ring_clock_tail),
-        .ring_reset_n (ring_reset_n),
-        .clk          (status_clk),
-        .core_rst_n   (core_rst_n),
-        .scan_en      (scan_en),
-        .ready        (ring_ready),
-        .status       ({bist_status, status[135:132], config_wait_register, status[130:0]}),
-        .snapshot     (snapshot)
+        .ring_clock       (ring_clock_tail),
+        .ring_reset_n     (ring_reset_n),
+        .clk              (status_clk),
+        .core_rst_n       (core_rst_n),
+        .core_reset_pin_n (core_reset_pin_n),
+        .scan_en          (scan_en),
+        .ready            (ring_ready),
+        .status           ({bist_status, status[135:132], config_wait_register, status[130:0]}),
+        .snapshot         (snapshot)
     );
 
     // STATUS SEGMENT
