@@ -103,7 +103,7 @@ package ddmp_tb_watch;
   realtime copied_at [Snapshots] = '{default: -1.0};
   int copies_checked = 0;
   int loads_seen = 0;
-  int gate_models = 0;                   // clock gates of the bench's model in this build
+  bit modelled [Snapshots] = '{default: 1'b0};   // the level has clock gates of the bench's model
 
   function automatic string snapshot_name(input int number);
     return number == 0 ? "top" : $sformatf("partition %0d", number - 1);
@@ -139,6 +139,28 @@ package ddmp_tb_watch;
     if (sampled_at >= 0.0 && hold_loaded_at[number] >= sampled_at)
       complain($sformatf("status snapshot of the %s: hold loads %.3f ns before a copy edge, after the ring sampled the acknowledge",
                          snapshot_name(number), $realtime - hold_loaded_at[number]));
+  endfunction
+
+  // Level of a clock gate: 1 to 4 inside partitions 0 to 3, else 0 (the top)
+  function automatic int gate_level(input string path);
+    string name;
+    string part;
+    name = ddmp_tb_faults::plain(path);
+    for (int number = 1; number < Snapshots; number++) begin
+      part = $sformatf(".part%0d.", number - 1);
+      for (int i = 0; i + part.len() <= name.len(); i++)
+        if (name.substr(i, i + part.len() - 1) == part) return number;
+    end
+    return 0;
+  endfunction
+
+  // Levels whose gates are of the bench's model but whose snapshot gates were not found
+  function automatic int snapshots_missing();
+    int count;
+    count = 0;
+    for (int number = 0; number < Snapshots; number++)
+      count += int'(modelled[number] && !(snapshot_gate_found[2 * number] && snapshot_gate_found[2 * number + 1]));
+    return count;
   endfunction
 
   function automatic int snapshots_watched();
@@ -204,7 +226,7 @@ module sg13g2_slgcp_1 (
   initial begin
     role = ddmp_tb_watch::gate_role($sformatf("%m"));
     if (role >= 0) ddmp_tb_watch::gate_found[role] = 1'b1;
-    ddmp_tb_watch::gate_models++;
+    ddmp_tb_watch::modelled[ddmp_tb_watch::gate_level($sformatf("%m"))] = 1'b1;
     snapshot = ddmp_tb_watch::snapshot_gate($sformatf("%m"));
     if (snapshot >= 0) ddmp_tb_watch::snapshot_gate_found[snapshot] = 1'b1;
   end
@@ -689,10 +711,11 @@ module ddmp_tb;
         $display("NOTE a readout word was still offered at the end");
     end
 
-    // Netlist runs whose cells come from the kit's library have no gate of the bench's model
-    if (ddmp_tb_watch::gate_models != 0 && ddmp_tb_watch::snapshots_watched() != ddmp_tb_watch::Snapshots) begin
-      $display("ERROR the status snapshot check found the clock gates of %0d of %0d snapshots",
-               ddmp_tb_watch::snapshots_watched(), ddmp_tb_watch::Snapshots);
+    // A netlist whose cells come from the kit's library has no gate of the bench's model, and its
+    // level is not watched; a level with such gates must show both gates of its snapshot.
+    if (ddmp_tb_watch::snapshots_missing() != 0) begin
+      $display("ERROR the status snapshot check missed the clock gates of %0d snapshots on levels of the bench's gate model",
+               ddmp_tb_watch::snapshots_missing());
       errors++;
     end
 
@@ -707,12 +730,10 @@ module ddmp_tb;
       $display("X-CHECK control outputs unknown at %0d of %0d edges checked", unknown_edges, known_edges);
     $display("ENABLE-CHECK %0d SRAM ports and the code lines of %0d partitions watched",
              ddmp_tb_watch::ports_watched, ddmp_tb_watch::partitions_watched());
-    if (ddmp_tb_watch::gate_models == 0)
-      $display("STATUS-CHECK not run: this build has no clock gate of the bench's model");
-    else
-      $display("STATUS-CHECK %0d of %0d status snapshots watched, %0d copies and %0d loads of their holding registers checked",
-               ddmp_tb_watch::snapshots_watched(), ddmp_tb_watch::Snapshots, ddmp_tb_watch::copies_checked,
-               ddmp_tb_watch::loads_seen);
+    $display("STATUS-CHECK %0d of %0d status snapshots watched, %0d copies and %0d loads of their holding registers checked%s",
+             ddmp_tb_watch::snapshots_watched(), ddmp_tb_watch::Snapshots, ddmp_tb_watch::copies_checked,
+             ddmp_tb_watch::loads_seen, ddmp_tb_watch::snapshots_watched() == ddmp_tb_watch::Snapshots ? "" :
+             "; the others stand in netlists whose cells are not the bench's model and are not checked");
     if (complete) begin
       if (figure_asked)
         $display("FIGURE reflections %0d", (errors == 0 && all_matched != 0) ? figure_value : 0);
