@@ -76,6 +76,8 @@ CROSSING_MARGIN = 3.1
 # along each layer's routing direction. Metal5 is mostly free, so its
 # first tier is sparser, to stay well under the 60% maximum.
 METAL_CLEARANCE = 0.43
+# Half the width of a clock wire, in um, for the clock clearances
+CLOCK_WIRE_HALF = 0.1
 HORIZONTAL = {"Metal1", "Metal3", "Metal5"}
 METAL_TIERS = {
     "default": [(4.0, 4.0, 0.5), (4.0, 1.0, 0.45), (2.0, 1.0, 0.45), (1.0, 1.0, 0.45)],
@@ -157,16 +159,21 @@ def def_crossings(path, master):
     return units, boxes, wires
 
 
-def def_clock_wires(path):
-    """From a DEF: {layer: [box]} of the routed wires of the nets that it marks USE CLOCK, in DEF units,
-    with the DEF's units. Wire ends are taken half a width long."""
+def def_clock_wires(path, long_um=0.0):
+    """From a DEF, in DEF units, with the DEF's units: {layer: [box]} of the patches (RECT) of the nets
+    that it marks USE CLOCK, which stand at their pins, and {layer: [box]} of all the routed wires of
+    those among them with at least long_um of wire (none if long_um is 0). A wire is its centre line,
+    a via a point."""
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
     nets = text[text.find("\nNETS "):text.find("\nEND NETS")]
-    wires = {}
+    all_patches = {}
+    long_wires = {}
     for entry in re.split(r";\s*$", nets, flags=re.M):
         if "+ USE CLOCK" not in entry:
             continue
+        wires = {}
+        patches = {}
         for path_text in re.split(r"\n\s+(?:NEW|\+ ROUTED|\+ FIXED) ", entry)[1:]:
             words = re.findall(r"\([^)]*\)|\S+", path_text.split(" + ")[0])
             layer, last, patch = words[0], None, False
@@ -174,8 +181,9 @@ def def_clock_wires(path):
                 if word.startswith("(") and patch:
                     # A patch, relative to the last point
                     x0, y0, x1, y1 = map(int, word[1:-1].split())
-                    wires.setdefault(layer, []).append((last[0] + min(x0, x1), last[1] + min(y0, y1),
-                                                        last[0] + max(x0, x1), last[1] + max(y0, y1)))
+                    box = (last[0] + min(x0, x1), last[1] + min(y0, y1), last[0] + max(x0, x1), last[1] + max(y0, y1))
+                    wires.setdefault(layer, []).append(box)
+                    patches.setdefault(layer, []).append(box)
                     patch = False
                 elif word.startswith("("):
                     values = word[1:-1].split()
@@ -194,7 +202,13 @@ def def_clock_wires(path):
                     # A via: the wire goes on from the same point on another layer.
                     wires.setdefault(layer, []).append((last[0], last[1], last[0], last[1]))
                     last = None
-    return units, wires
+        length = sum(max(box[2] - box[0], box[3] - box[1]) for boxes in wires.values() for box in boxes) / units
+        for layer, boxes in patches.items():
+            all_patches.setdefault(layer, []).extend(boxes)
+        if long_um > 0 and length >= long_um:
+            for layer, boxes in wires.items():
+                long_wires.setdefault(layer, []).extend(boxes)
+    return units, all_patches, long_wires
 
 
 def scratch(args):
@@ -237,20 +251,28 @@ def scratch(args):
 
     clock_bands = {}
     if args.clock_def:
-        units, wires = def_clock_wires(args.clock_def)
+        units, patches, long_wires = def_clock_wires(args.clock_def, args.clock_long_um)
         scale = 1.0 / (units * layout.dbu)
         names = list(METALS)
-        for layer, boxes in wires.items():
-            if layer not in METALS:
-                continue
-            region = db.Region([db.Box(*(round(value * scale) for value in box)) for box in boxes])
-            # The clock's own layer and the layers next to it
-            index = names.index(layer)
-            for near in names[max(index - 1, 0):index + 2]:
-                clearance = args.clock_clearance if near == layer else args.clock_clearance_adjacent
-                if clearance > 0:
-                    band = region.sized(um(layout, clearance))
-                    clock_bands[near] = clock_bands.get(near, db.Region()) + band
+        # The clock nets' pin patches keep the clearances; all wires of long clock nets keep the long ones.
+        for kind, own, adjacent, reach in ((patches, args.clock_clearance, args.clock_clearance_adjacent, 1),
+                                           (long_wires, args.clock_long_clearance, args.clock_long_clearance_adjacent,
+                                            args.clock_long_reach)):
+            for layer, boxes in kind.items():
+                if layer not in METALS:
+                    continue
+                # The DEF gives wire centre lines and via points; each is taken half a wire width
+                # wider all round, since a region drops boxes without area.
+                half = round(CLOCK_WIRE_HALF / layout.dbu)
+                region = db.Region([db.Box(*(round(value * scale) for value in box)).enlarged(half, half)
+                                    for box in boxes])
+                # The clock's own layer and the layers within reach above and below it
+                index = names.index(layer)
+                for near in names[max(index - reach, 0):index + reach + 1]:
+                    clearance = own if near == layer else adjacent
+                    if clearance > 0:
+                        band = region.sized(um(layout, clearance))
+                        clock_bands[near] = clock_bands.get(near, db.Region()) + band
 
     for name, number in METALS.items():
         metal = shapes_of(layout, top, number, srams | partitions)
@@ -375,9 +397,17 @@ def main():
     one.add_argument("--partition", default="ddmp_part", help="master whose outline takes no fill at the top")
     one.add_argument("--crossings", help="the top's DEF, whose supply straps cross this partition")
     one.add_argument("--clock-def", help="the level's DEF, whose clock nets keep fill farther off")
-    one.add_argument("--clock-clearance", type=float, default=0.0, help="um from a clock wire to fill on its layer")
+    one.add_argument("--clock-clearance", type=float, default=0.0,
+                     help="um from a clock net's pin patches to fill on their layer")
+    one.add_argument("--clock-long-um", type=float, default=0.0,
+                     help="clock nets with at least this much wire keep the long clearances below (0: none)")
+    one.add_argument("--clock-long-clearance", type=float, default=0.0, help="um from a long clock net's wire to fill on its layer")
+    one.add_argument("--clock-long-clearance-adjacent", type=float, default=0.0,
+                     help="um from a long clock net's wire to fill on the layers above and below it")
+    one.add_argument("--clock-long-reach", type=int, default=1,
+                     help="layers above and below a long clock net's wire that keep the adjacent clearance")
     one.add_argument("--clock-clearance-adjacent", type=float, default=0.0,
-                     help="um from a clock wire to fill on the layers above and below it")
+                     help="um from a clock net's pin patches to fill on the layers above and below them")
     two = steps.add_parser("merge")
     two.add_argument("--gds", required=True)
     two.add_argument("--top", required=True)

@@ -214,23 +214,33 @@ $$(IMG_DIR)/$(2)_routed.png: $$(STAMPS)/$(1)_routed_image.sha256
 endef
 
 # The partition's TopMetal2 fill leaves free the bands where the top's
-# supply straps cross it, which it reads from the top's placed DEF.
+# supply straps cross it, which it reads from the top's placed DEF. Its fill
+# keeps no clearance from clock nets: 5 um on their pin patches' layer and
+# 3 um on the layers beside them, as at the top, took the partition's
+# Metal2 to 31.4% and Metal3 to 34.7% after fill, under the 35% minimum.
 FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_FILLER = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
   klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py -rd no_activ -rd no_metal
 PART_FILL_INPUTS = $(TOP_RESULTS)/3_place.def
 PART_FILL_ARGS = --crossings $(TOP_RESULTS)/3_place.def
 
-# The top's clock wires keep fill 5 um off on their own layer and 3 um off
-# on the layers above and below. With fill at the metal spacing, the
-# extraction with grounded fill put 115 ps more on the top's tree to the
-# readout registers and 70 ps more on the partitions' trees, and the ports'
-# hold in shift at fast fell from +0.046 to -0.001 ns. A sg13g2_buf_8
-# driving 0.11 pF of tree wire (0.159 ns of slew at slow without fill)
-# reached 0.2027 ns with fill at 1.5 and 1 um, 0.2018 ns at 2.5 and
-# 1.5 um, and 0.1982 ns at 5 and 3 um.
+# The top's clock nets keep fill 5 um off their pin patches (the DEF's RECT
+# shapes at their pins) on the patches' layer and 3 um on the layers above
+# and below. With fill at the metal spacing, the extraction with grounded
+# fill put 115 ps more on the top's tree to the readout registers and 70 ps
+# more on the partitions' trees, and the ports' hold in shift at fast fell
+# from +0.046 to -0.001 ns. A sg13g2_buf_8 driving 0.11 pF of tree wire
+# (0.159 ns of slew at slow without fill) reached 0.2027 ns with fill at
+# 1.5 and 1 um, 0.2018 ns at 2.5 and 1.5 um, and 0.1982 ns at 5 and 3 um.
+# Bands that wide along every clock wire would take 34 to 43% of the
+# outline on Metal1 to Metal5, more than the fill can spare. Clock nets with
+# a millimetre of wire or more keep fill 10 um off all their wires on their
+# own layer and 8 um on the two layers above and below: a 1.5 mm ring_clk
+# trunk net on Metal5 read 0.1712 ns of slew at slow without fill and
+# 0.2135 ns with fill at its wires.
 TOP_FILL_INPUTS = $(TOP_RESULTS)/6_final.def
-TOP_FILL_ARGS = --clock-def $(TOP_RESULTS)/6_final.def --clock-clearance 5.0 --clock-clearance-adjacent 3.0
+TOP_FILL_ARGS = --clock-def $(TOP_RESULTS)/6_final.def --clock-clearance 5.0 --clock-clearance-adjacent 3.0 \
+  --clock-long-um 1000 --clock-long-clearance 10.0 --clock-long-clearance-adjacent 8.0 --clock-long-reach 2
 
 $(eval $(call level,PART,ddmp_part))
 $(eval $(call level,TOP,ddmp_top))

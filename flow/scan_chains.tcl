@@ -336,9 +336,21 @@ if {[llength $lockup_ports]} {
       $iterm connect $latched
     }
     [$latch findITerm GATE_N] connect $clock_net
-    [$latch findITerm Q] connect $latched
     place_on $latch [lindex $loads 0]
     tie_high $latch RESET_B scan_tie_lockup_$port
+
+    # The latch stands beside its scan pin and its chain may start in a
+    # partition a millimetre away. Driving that wire itself (0.15 pF), the
+    # latch's output slewed 0.96 ns, and the half cycle from the latch's
+    # opening to the partition's first flip-flop in func mode failed by
+    # 0.27 ns with fill. A buffer beside the latch drives the wire instead.
+    set latch_out [odb::dbNet_create $block scan_lockup_${port}_q]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] scan_lockup_buf_$port]
+    [$latch findITerm Q] connect $latch_out
+    [$buffer findITerm A] connect $latch_out
+    [$buffer findITerm X] connect $latched
+    place_on $buffer [lindex $loads 0]
+    $buffer setDoNotTouch 1
 
     # The scan input reaches the latch through a delay cell. The port counts
     # from the mean clock arrival, which in a flat analysis takes in the
@@ -375,5 +387,5 @@ if {[llength $lockup_ports]} {
     place_on $flop [$chain_end getFirstOutput]
     tie_high $flop RESET_B scan_tie_retime_$port
   }
-  puts "Lockup latches, their delay cells and retiming flops: [llength $lockup_ports] each, on $::env(SCAN_LOCKUP_CLOCK)"
+  puts "Lockup latches, their delay cells, output buffers and retiming flops: [llength $lockup_ports] each, on $::env(SCAN_LOCKUP_CLOCK)"
 }

@@ -61,6 +61,9 @@ proc read_repair_modes {} {
       if {[info exists ::env(PORT_HOLD_TIGHT_INPUTS)]} {
         port_hold_uncertainty $::env(PORT_HOLD_TIGHT_UNCERTAINTY) $::env(PORT_HOLD_TIGHT_INPUTS) ""
       }
+      if {[info exists ::env(PORT_HOLD_MID_INPUTS)] && $::env(PORT_HOLD_MID_INPUTS) ne ""} {
+        port_hold_uncertainty $::env(PORT_HOLD_MID_UNCERTAINTY) $::env(PORT_HOLD_MID_INPUTS) ""
+      }
     }
   }
   if {[info exists ::env(PORT_HOLD_EARLY_INPUTS)]} {

@@ -18,10 +18,12 @@ export PLACE_DENSITY = 0.70
 export SCAN_CHAIN_PORTS = 0 1 2 3
 
 # Clock tree
-# Tree cells are sized up from 0.15 ns at placement. From 0.17 ns the
+# Tree cells are sized up from 0.14 ns at placement. From 0.17 ns the
 # routed tree reached 0.205 ns at slow with the fill extracted as grounded
-# metal, 1.21 times the sizing threshold.
-export CLOCK_SLEW_REPAIR_NS = 0.15
+# metal, 1.21 times the sizing threshold. From 0.15 ns one layout kept a
+# sg13g2_buf_2 whose seven leaf buffers read 0.148 ns at placement, and
+# 0.192 ns routed at slow, 0.2028 ns with fill.
+export CLOCK_SLEW_REPAIR_NS = 0.14
 
 # Hold is repaired on the routed layout alone, to 0.11 ns, with no padding
 # of ends that meet that. On the placement and global-route estimates, which

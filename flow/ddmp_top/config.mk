@@ -89,16 +89,23 @@ export ROUTE_HOLD_MISSED_ONLY = 1
 # and the fill as grounded metal slows the top's tree further. The
 # registers behind the sample, readout, ring and scan inputs therefore get
 # 0.1 ns of hold uncertainty in the repair's constraints, and those behind
-# the sample, readout and scan inputs, whose paths are the shortest,
-# 0.2 ns. The ring ports reach hundreds of registers that need no more
-# (0.2 ns on all of them took the hold cells to 3.3% of the cell area).
+# the sample and scan inputs, whose paths are the shortest, 0.2 ns. The
+# readout FIFO's output registers behind rdo_ready get 0.15 ns: their paths
+# also carry the port's setup budget, and at 0.2 ns the routed repair could
+# not pad them without a setup miss of 0.015 to 0.048 ns with fill (every
+# round undone), while at 0.1 ns the flat check read +0.003 ns of hold with
+# fill on an earlier layout. The ring ports reach hundreds of registers that
+# need no more (0.2 ns on all of them took the hold cells to 3.3% of the
+# cell area).
 # scan_en reaches every flip-flop, so its registers cannot take that
 # uncertainty without tightening every path between them; the repair's
 # capture mode launches it 0.15 ns earlier instead.
 export PORT_HOLD_UNCERTAINTY = 0.10
 export PORT_HOLD_INPUTS = smp_* rdo_ready ring_sel ring_ce ring_se ring_ue ring_si scan_in*
 export PORT_HOLD_TIGHT_UNCERTAINTY = 0.20
-export PORT_HOLD_TIGHT_INPUTS = smp_* rdo_ready scan_in*
+export PORT_HOLD_TIGHT_INPUTS = smp_* scan_in*
+export PORT_HOLD_MID_UNCERTAINTY = 0.15
+export PORT_HOLD_MID_INPUTS = rdo_ready
 export PORT_HOLD_EARLY_INPUTS = scan_en
 export PORT_HOLD_EARLY = 0.15
 

@@ -2,10 +2,10 @@ source flow/free_kept_cells.tcl
 
 # SCAN CHAIN ENDS
 # Now that the pins are placed, each lockup latch and retiming flop, with
-# its tie cell, is fixed in the rows nearest to its own scan pin, so that
-# the undelayed clock meets the chain right at the pins. Fixed cells keep
-# the global and detailed placement from pulling them south to the
-# partitions, whose pins they also drive.
+# its tie cell, and then the latch's output buffer, is fixed in the rows
+# nearest to its own scan pin, so that the undelayed clock meets the chain
+# right at the pins. Fixed cells keep the global and detailed placement
+# from pulling them south to the partitions, whose pins they also drive.
 set block [ord::get_db_block]
 
 # Rows, and the spans taken in each so far. The hook is sourced inside a
@@ -85,6 +85,11 @@ foreach port $::env(SCAN_LOCKUP_PORTS) {
     }
     set cells [list [$block findInst scan_${kind}_$port] [$block findInst scan_tie_${kind}_$port]]
     set farthest [expr {max($farthest, [fix_beside $cells $pin_x $pin_y])}]
+    # The latch's output buffer comes after, so that the latch keeps its
+    # place at the pin.
+    if {$kind eq "lockup"} {
+      fix_beside [list [$block findInst scan_lockup_buf_$port]] $pin_x $pin_y
+    }
   }
 }
 puts [format "Lockup latches and retiming flops fixed beside their scan pins, at most %.1f um away" \
