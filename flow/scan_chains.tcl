@@ -345,7 +345,7 @@ if {[llength $lockup_ports]} {
     # opening to the partition's first flip-flop in func mode failed by
     # 0.27 ns with fill. A buffer beside the latch drives the wire instead.
     set latch_out [odb::dbNet_create $block scan_lockup_${port}_q]
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] scan_lockup_buf_$port]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] scan_lockup_buf_$port]
     [$latch findITerm Q] connect $latch_out
     [$buffer findITerm A] connect $latch_out
     [$buffer findITerm X] connect $latched

@@ -83,13 +83,11 @@ foreach port $::env(SCAN_LOCKUP_PORTS) {
     if {!$found} {
       error "$pin\[$port\] is not placed"
     }
-    set cells [list [$block findInst scan_${kind}_$port] [$block findInst scan_tie_${kind}_$port]]
-    set farthest [expr {max($farthest, [fix_beside $cells $pin_x $pin_y])}]
-    # The latch's output buffer comes after, so that the latch keeps its
-    # place at the pin.
+    set cells [list [$block findInst scan_tie_${kind}_$port] [$block findInst scan_${kind}_$port]]
     if {$kind eq "lockup"} {
-      fix_beside [list [$block findInst scan_lockup_buf_$port]] $pin_x $pin_y
+      lappend cells [$block findInst scan_lockup_buf_$port]
     }
+    set farthest [expr {max($farthest, [fix_beside $cells $pin_x $pin_y])}]
   }
 }
 puts [format "Lockup latches and retiming flops fixed beside their scan pins, at most %.1f um away" \
