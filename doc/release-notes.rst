@@ -36,8 +36,9 @@ Changes since 1.2
   ``scan_en`` 0.15 ns earlier in capture, since its port reference, the
   mean clock arrival of the top's own flip-flops, lies after the flat one
   that sign-off takes.
-- Fill: the top's fill keeps 5 um off clock wires on their own layer and
-  3 um on the layers beside them.
+- Fill: the top's fill keeps 5 um off the clock nets' pin patches on their
+  own layer and 3 um on the layers beside them (described at release as off
+  the clock wires, which the fill script did not reach).
 - Interface specification: the rules above, and twelve cases a reader had
   to guess (calibration loads and readiness, the order of the period
   advance, ``SHORT``, E1 to C/A, the stalled readout's depth, the peak and

@@ -349,5 +349,42 @@ reached or the figure was not measured.
      - 0
      - 722,411
 
+   * - Top, status handshake mended, flow of 1.3 (``status-handshake``)
+     - b1f53f5
+     - filled GDS; routed repair's rounds undone
+     - 0.000 (latch)
+     - 0
+     - -0.183
+     - 0
+     - 0
+     - 712,903
+   * - Top, ``rdo_ready`` at 0.15 ns of hold uncertainty (``status-handshake``)
+     - b1f53f5 and trial settings
+     - filled GDS; setup -0.268 ns with fill at a lockup latch's chain
+     - 0.000 (latch)
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 721,543
+   * - Partition, whole run (``status-handshake``)
+     - 05c25bf
+     - filled GDS, sign-off PASS
+     - +0.857
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 637,303
+   * - Top, lockup latches buffered (``status-handshake``)
+     - 3ae9040
+     - filled GDS; clock slew 0.2092 ns at one pin
+     - 0.000 (latch)
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 721,112
+
 The sign-off figures of the whole runs are in ``runs/signoff.csv``, written
 by ``signoff run --record``.

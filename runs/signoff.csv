@@ -1,19 +1,19 @@
 name,figure,value
 ddmp_part,bench_cycles,219220
 ddmp_part,bench_reflections,3
-ddmp_part,cell_area_um2,629809
+ddmp_part,cell_area_um2,637303
 ddmp_part,core_area_um2,1.7176e+06
 ddmp_part,die_area_um2,1.75219e+06
-ddmp_part,excepted_endpoints,1784
+ddmp_part,excepted_endpoints,1828
 ddmp_part,exceptions,14
-ddmp_part,hold_slack_ns,0.10479
+ddmp_part,hold_slack_ns,0.102501
 ddmp_part,max_delays_ns,17.883
 ddmp_part,period_ns,7.883
-ddmp_part,power_mw,24.2177
-ddmp_part,setup_slack_ns,1.06639
-ddmp_part,synth_cells,24399
-ddmp_part,timed_endpoints,60067
-ddmp_part,wire_length_um,1.7666e+06
+ddmp_part,power_mw,24.8542
+ddmp_part,setup_slack_ns,0.85748
+ddmp_part,synth_cells,24405
+ddmp_part,timed_endpoints,60102
+ddmp_part,wire_length_um,2.03271e+06
 ddmp_top,bench_cycles,219220
 ddmp_top,bench_reflections,3
 ddmp_top,cell_area_um2,722411
