@@ -559,9 +559,10 @@ partition's 350 sat on paths that meet hold without them.
   partition as a macro, so its mean is that of the top's own flip-flops,
   while sign-off reads the top flat and counts the partitions' too; the
   top's mean is the later one, by about 0.09 ns at fast and 0.2 ns at slow
-  in capture. The registers behind ``smp_*``, ``rdo_ready`` and
-  ``scan_in*`` therefore take 0.2 ns of hold uncertainty in the repair's
-  constraints and those behind the ring inputs 0.1 ns, and ``scan_en``,
+  in capture. The registers behind ``smp_*`` and ``scan_in*`` therefore
+  take 0.2 ns of hold uncertainty in the repair's constraints, those behind
+  ``rdo_ready``, whose paths also carry the port's setup budget, 0.15 ns,
+  and those behind the ring inputs 0.1 ns, and ``scan_en``,
   which reaches every flip-flop, is launched 0.15 ns earlier in the
   repair's capture mode.
 - No hold exception covers the configuration word between groups 1 and 3.
@@ -750,7 +751,7 @@ We take 0.20 ns:
   kinder than the timing of record at slow; so read, the 1.0 top had four
   pins at 0.2016 ns.
 - The sizing step after the tree (flow/clock_slew_repair.tcl) sizes a tree cell up where
-  its net ends slower than 0.15 ns at placement in the partition and
+  its net ends slower than 0.14 ns at placement in the partition and
   0.135 ns at the top. At the top, a net still over its threshold whose
   driver is already a ``sg13g2_buf_16`` gets wires of twice the width and
   spacing, and a ``sg13g2_buf_16`` repeater halfway to its far loads where
@@ -1187,17 +1188,26 @@ What takes no fill:
   spacing, that of the top metals).
 - Pins, grown by 2 um, and a 1.5 um margin inside the outline, for the
   wires and fill that come from outside.
-- At the top, a band round every clock wire: 5 um on its own layer and
-  3 um on the layers above and below. The top's trees are long and deep
-  (up to 15 stages from the group 3 mux), and with fill at the metal
-  spacing the extraction with grounded fill put 115 ps more on the tree to
-  the readout registers than without fill, against 70 ps on the partitions'
-  trees, so that the ports' hold in shift at fast fell to -0.001 ns. Bands
-  of 1.5 and 1 um gave back 1.4 ps of it, at 0.15 points of Metal2
-  density, but left a ``sg13g2_buf_8`` driving 0.11 pF of tree wire at
-  0.2027 ns of slew with fill (0.2018 ns at 2.5 and 1.5 um); the bands of
-  5 and 3 um bring it to 0.1982 ns. The partition's trees are short and its
-  bound passed without them.
+- At the top, a band round every pin patch of a clock net (the short
+  shapes at its pins): 5 um on the patch's layer and 3 um on the layers
+  above and below. The top's trees are long and deep (up to 15 stages from
+  the group 3 mux), and with fill at the metal spacing the extraction with
+  grounded fill put 115 ps more on the tree to the readout registers than
+  without fill, against 70 ps on the partitions' trees, so that the ports'
+  hold in shift at fast fell to -0.001 ns. Bands of 1.5 and 1 um gave back
+  1.4 ps of it, at 0.15 points of Metal2 density, but left a
+  ``sg13g2_buf_8`` driving 0.11 pF of tree wire at 0.2027 ns of slew with
+  fill (0.2018 ns at 2.5 and 1.5 um); 5 and 3 um brought it to 0.1982 ns.
+  Bands of 5 and 3 um along every clock wire would cover 34 to 43% of the
+  top's outline on Metal1 to Metal5, more than the density rules leave.
+- At the top, a band round every wire of a clock net with 1 mm of wire or
+  more: 10 um on its own layer and 8 um on the two layers above and below.
+  On one layout a 1.5 mm ``ring_clk`` trunk net on Metal5 read 0.1712 ns
+  of slew at slow without fill, 0.2135 ns with fill up to its wires, and
+  0.1936 ns with these bands.
+- The partition's trees are short and its bound passed without bands. Its
+  Metal2 stands close to the minimum after fill (35.5%), and bands round
+  its clock pin patches took it to 31.4%.
 - In the partition, the bands where the top's supply straps cross it:
   every shape of the top's supply grid that lies over a partition
   (TopMetal2 straps, and the ends of the TopMetal1 straps that join the
@@ -1376,7 +1386,10 @@ Crossing between groups
 - The chains of groups 1 to 3 start at a negative-level lockup latch and end
   at a retiming flip-flop, both on the undelayed shift clock and placed at
   the top next to the scan pins. The scan ports are therefore timed on the
-  undelayed clock.
+  undelayed clock. A ``sg13g2_buf_4`` beside each latch drives its chain,
+  which may start in a partition a millimetre away: driven by the latch
+  alone (0.96 ns of slew), the half cycle from the latch's opening to the
+  partition's first flip-flop failed by 0.27 ns with fill in func mode.
 - The latch closes at the rising edge and opens again at the falling edge,
   10 ns later. The first flip-flop of a group must capture before that, which
   is why group 3 must land by about 8.5 ns at slow, leaving 1.5 ns.

@@ -155,7 +155,8 @@ Changes since 1.0
   each level's GDS, in its own top cell. The database, netlists and views
   hold none. The partition's top-metal fill leaves the bands where the
   top's supply straps cross it, and the top's fill keeps out of the
-  partitions, which bring their own, and off its clock wires.
+  partitions, which bring their own, and off its clock nets' pin
+  patches.
 - The hand-off GDS is the filled one. The hand-off also times every mode
   again with the fill extracted as grounded metal (``fill/``), and its
   timing reports say what their parasitics hold.
