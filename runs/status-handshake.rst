@@ -178,9 +178,16 @@ Still open
 - The project's other checks on the layout of 3ae9040 that ran passed:
   routed slack, flat timing and stagger with and without fill, hold cells
   (top 1.53%, partition 0.23%, whole design 0.52%), utilization, TopMetal2
-  spacing and the floorplan and scan targets. The IR, ICL, gate-level,
-  hand-off, density, equivalence, clock-tree and hold-class steps were not
-  run on it.
+  spacing, the floorplan and scan targets, the ring description (ICL),
+  the 13 gate-level runs of ``make gatesim`` (scan through all 20 chains,
+  memory BIST with and without a stuck bit, reset) and static IR per mode
+  (worst sum 1.364% in shift, each level within its share). The hand-off,
+  density-table, equivalence, clock-tree and hold-class steps were not run
+  on it, nor the top's whole sign-off run (below).
+- Flat timing's thinnest figures on that layout: top hold +0.022 ns without
+  fill and +0.024 ns with fill (limit +0.020 ns), top flip-flop setup
+  +0.056 ns with fill; stagger group 3 at 8.362 ns with fill (limit about
+  8.5 ns), smallest mean gap 1.058 ns (limit 1 ns).
 - The hold cells of the top follow each placement's tree, between 1.38% and
   2.49% over the layouts above; the routed repair's outcome moves with
   them.
