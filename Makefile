@@ -98,9 +98,9 @@ check-slack-selftest: $(PART_ROUTED)
 	sed '/^unrouted_nets /d' $(PART_ROUTED) > $(SLACK_OUT)/no_unrouted.rpt
 	sed 's/^\(capture  *[-0-9.]*  *[-0-9.]*  *\)[-0-9.]*/\1-0.010/' $(PART_ROUTED) > $(SLACK_OUT)/capture_hold.rpt
 	sed '/^mode /,$$d' $(PART_ROUTED) > $(SLACK_OUT)/no_modes.rpt
-	$(PYTHON) scripts/check_slack.py ddmp_part=$(PART_ROUTED)
+	SLACK_PENDING=/dev/null $(PYTHON) scripts/check_slack.py ddmp_part=$(PART_ROUTED)
 	for fault in negative empty hold drc unrouted no_unrouted capture_hold no_modes; do \
-	    ! $(PYTHON) scripts/check_slack.py ddmp_part=$(SLACK_OUT)/$$fault.rpt || exit 1; \
+	    ! SLACK_PENDING=/dev/null $(PYTHON) scripts/check_slack.py ddmp_part=$(SLACK_OUT)/$$fault.rpt || exit 1; \
 	done
 
 # CONTINUOUS INTEGRATION
