@@ -58,9 +58,11 @@ floorplan and hold-cell checks.
      - Outcome
    * - Flow of release 1.3
      - Top: every round of the routed repair that padded hold was undone
-       for a setup loss of 0.015 to 0.048 ns with its fill share, at the
-       readout FIFO's output registers behind ``rdo_ready``, and the top
-       kept -0.58 ns of hold (-0.183 ns at the final report).
+       for a setup loss of 0.015 to 0.048 ns with its fill share, and the
+       top kept -0.58 ns of hold (-0.183 ns at the final report). A trial
+       repair on a copy lost setup at the readout FIFO's output registers
+       behind ``rdo_ready``, which also carry the hold padding, and on the
+       lockup latches' paths into the partitions.
    * - ``rdo_ready``'s registers at 0.15 ns of hold uncertainty
      - Router's hold +0.017 ns, hold cells 1.24%. With fill: func setup
        -0.268 ns from lockup latch 8 to the first flip-flop of a partition
