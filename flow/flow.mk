@@ -131,8 +131,10 @@ $(call stage,$(1),5_2_route,5_1_grt.odb,)
 $(call stage,$(1),5_3_fillcell,5_2_route.odb,)
 
 # The last setup and hold misses of every mode are repaired on the routed
-# database, on extracted wires, before fill.
+# database, on extracted wires, before fill; a level may then give clock
+# buffer inputs over a slew threshold a repeater (flow/clock_slew_routed.tcl).
 $(1)_5_route_INPUTS = $$($(1)_RESULTS)/5_3_fillcell.odb $$($(1)_SETTINGS) flow/route_repair.tcl flow/timing_modes.tcl \
+  flow/clock_slew_routed.tcl \
   $(ROUTE_REPAIR_TCL) $(wildcard $(dir $($(1)_SDC))*.sdc $(dir $($(1)_SDC))*.tcl)
 $$($(1)_RESULTS)/5_route.odb: $$(STAMPS)/$(1)_5_route.sha256
 	$$($(1)_ORFS) run RUN_SCRIPT=flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair ROUTE_REPAIR_TCL=$(ROUTE_REPAIR_TCL)

@@ -20,6 +20,9 @@ set ::route_repair_hold_missed_only [expr {[info exists ::env(ROUTE_HOLD_MISSED_
 # REPAIR
 remove_fillers
 source $::env(ROUTE_REPAIR_TCL)
+if {[info exists ::env(CLOCK_SLEW_ROUTED_NS)]} {
+  source flow/clock_slew_routed.tcl
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

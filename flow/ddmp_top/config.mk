@@ -60,6 +60,14 @@ export CLOCK_SLEW_REPAIR_NS = 0.135
 export CLOCK_SLEW_WIRES = 1
 export CLOCK_SLEW_REPEAT_NS = 0.155
 
+# On the routed wires of one layout (commit 3ae9040) a ring_clk buffer input
+# that the tree's repeater had left read 0.1888 ns on extracted wires at
+# nominal capacitance and 0.2092 ns in sign-off's slow corner. After the
+# routed repair, clock buffer inputs over 0.17 ns on extracted wires get a
+# repeater (flow/clock_slew_routed.tcl). A repeater placed ahead of the
+# routed repair instead left that repair 0.147 ns short of hold.
+export CLOCK_SLEW_ROUTED_NS = 0.17
+
 # The mean gaps between the stagger groups at fast are evened after the tree
 # by delay cells ahead of the muxes of groups 1 and 2 (flow/
 # stagger_balance.tcl). Without it the gap between groups 0 and 1 came out
