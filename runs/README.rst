@@ -385,6 +385,24 @@ reached or the figure was not measured.
      - 0
      - 0
      - 721,112
+   * - Partition, whole run (``release-1.4``)
+     - 133b239
+     - filled GDS, sign-off PASS
+     - +0.857
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 637,303
+   * - Top, routed clock repeater, whole run (``release-1.4``)
+     - 133b239
+     - filled GDS, sign-off PASS
+     - 0.000 (latch)
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 721,157
 
 The sign-off figures of the whole runs are in ``runs/signoff.csv``, written
 by ``signoff run --record``.

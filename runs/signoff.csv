@@ -16,16 +16,16 @@ ddmp_part,timed_endpoints,60102
 ddmp_part,wire_length_um,2.03271e+06
 ddmp_top,bench_cycles,219220
 ddmp_top,bench_reflections,3
-ddmp_top,cell_area_um2,722411
+ddmp_top,cell_area_um2,721157
 ddmp_top,core_area_um2,9.132e+06
 ddmp_top,die_area_um2,9.38426e+06
-ddmp_top,excepted_endpoints,19030
+ddmp_top,excepted_endpoints,19138
 ddmp_top,exceptions,24
-ddmp_top,hold_slack_ns,0.063667
+ddmp_top,hold_slack_ns,0.026557
 ddmp_top,max_delays_ns,37.883
 ddmp_top,period_ns,7.883
-ddmp_top,power_mw,117.446
+ddmp_top,power_mw,119.95
 ddmp_top,setup_slack_ns,0
-ddmp_top,synth_cells,25905
-ddmp_top,timed_endpoints,80609
-ddmp_top,wire_length_um,2.47586e+06
+ddmp_top,synth_cells,25915
+ddmp_top,timed_endpoints,80644
+ddmp_top,wire_length_um,2.46142e+06

@@ -3,11 +3,13 @@ Status handshake mend and new layouts
 
 The status handshake of release 1.3 is mended in the snapshot module that
 the top's ring and every partition's ring share, so both levels were laid
-out anew. The layout of commit 3ae9040 misses one project check at the top
-(a clock-path slew, below), so it is not a release. All runs below used one
-working build on this machine, not a fresh checkout. The partition was
-built on commit 05c25bf, whose partition inputs are those of 3ae9040, and
-its final DEF and GDS are byte for byte those of the 3ae9040 build.
+out anew. The layout of commit 3ae9040 missed one project check at the top
+(a clock-path slew, below). A routed repeater step mended it at commit
+133b239, which is release 1.4 (``runs/release-1.4.rst``). The runs up to
+3ae9040 used one working build on this machine, not a fresh checkout. The
+partition was built on commit 05c25bf, whose partition inputs are those of
+3ae9040, and its final DEF and GDS are byte for byte those of the 3ae9040
+build and of release 1.4.
 
 The status handshake
 --------------------
@@ -100,6 +102,10 @@ floorplan and hold-cell checks.
        over 0.19 ns on the extracted wires (not kept)
      - The five inputs met the limit, but the routed repair kept -0.147 ns
        of hold.
+   * - After the routed repair, a repeater for each clock buffer input
+       over 0.17 ns on the extracted wires at nominal capacitance (133b239)
+     - One input, 0.1888 ns before and 0.0815 ns after. Top clock slew
+       0.1734 ns at slow without fill, every other figure as at 3ae9040.
 
 The hold cells of the top sit mostly on the configuration bank
 (``u_stream.u_scheduler``), fed from the ring's configuration word in
@@ -127,14 +133,36 @@ extracted wires with 12% more capacitance. It found five such inputs
 losses of 0.013 and 0.023 ns and kept -0.147 ns of hold. The step was not
 kept; the top was laid out again at 3ae9040.
 
+On a copy of the routed layout of 3ae9040 the same repeaters, put in after
+the routed repair instead, met the limit at all five inputs and moved the
+repair's own worst hold from -0.123 to -0.015 ns. The flow now runs that
+order (``flow/clock_slew_routed.tcl``, commit 133b239), with the threshold
+at 0.17 ns on the wires extracted at nominal capacitance, on which the
+failing pin read 0.1888 ns. On the new layout the step found that one
+input and brought it to 0.0815 ns:
+
+.. code-block:: text
+
+   Routed clock slew: 1 clock buffer inputs over 0.17 ns
+     clkbuf_4_0__f_ring_clk/A 0.1888 ns: repeater clock_routed_1
+     after: clkbuf_4_0__f_ring_clk/A 0.0815 ns
+
+The routed repair runs before the step and ends as it did at 3ae9040. The
+final netlist differs from that of 3ae9040 by the repeater and its net
+alone (compared line by line; the router appends a number to the names
+that the step gives). Hold cells
+stay at 1.53% of the top's cell area, and the project's clock-slew check
+passes with the top's worst pin at 0.1734 ns at slow without fill and the
+worst flat pin with fill at 0.1855 ns (a partition's leaf buffer).
+
 Partition sign-off
 ------------------
 
 The partition's whole run (``-j 6 --record``, working build) ends SIGNOFF
 PASS with 29 checks, the locked limits in place; the verdict lines are in
 ``runs/excerpts/ddmp_part/verdicts-3ae9040.txt`` and the density deck's
-figures in ``density-3ae9040.txt`` beside them. ``runs/signoff.csv`` holds
-its recorded figures; the top's there are still those of release 1.3.
+figures in ``density-3ae9040.txt`` beside them. The release run of 1.4
+repeated it on a clean clone with the same figures (``runs/release-1.4.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -165,31 +193,12 @@ The partition's wire length rose by 15% with the new RTL, before any flow
 setting changed (2,045,200 um on the first new layout); the cause was not
 looked into.
 
-Still open
-----------
+Outcome
+-------
 
-- The top's clock-path slew at one ``ring_clk`` pin (0.2092 ns at slow,
-  limit 0.2 ns) on the layout of 3ae9040.
-- The top's whole sign-off run on the layout of 3ae9040. A run begun on the
-  same layout was stopped after its first 16 checks had passed (lock,
-  design, size, structure, placement, antenna, equiv, grid, crossings,
-  bench, parasitics, electrical, corners, slack with 90 items, coverage,
-  rtl), to lay out the top again for the repeater trial.
-- The top's layout was rebuilt from the committed files after that trial;
-  its final netlist is identical (sha256 67cbda504b75) to the one checked.
-- The project's other checks on the layout of 3ae9040 that ran passed:
-  routed slack, flat timing and stagger with and without fill, hold cells
-  (top 1.53%, partition 0.23%, whole design 0.52%), utilization, TopMetal2
-  spacing, the floorplan and scan targets, the ring description (ICL),
-  the 13 gate-level runs of ``make gatesim`` (scan through all 20 chains,
-  memory BIST with and without a stuck bit, reset) and static IR per mode
-  (worst sum 1.364% in shift, each level within its share). The hand-off,
-  density-table, equivalence, clock-tree and hold-class steps were not run
-  on it, nor the top's whole sign-off run (below).
-- Flat timing's thinnest figures on that layout: top hold +0.022 ns without
-  fill and +0.024 ns with fill (limit +0.020 ns), top flip-flop setup
-  +0.056 ns with fill; stagger group 3 at 8.362 ns with fill (limit about
-  8.5 ns), smallest mean gap 1.058 ns (limit 1 ns).
-- The hold cells of the top follow each placement's tree, between 1.38% and
-  2.49% over the layouts above; the routed repair's outcome moves with
-  them.
+The layout of 133b239 is release 1.4. Its whole sign-off runs and every
+project check pass on a clean clone (``runs/release-1.4.rst``), the top's
+at 30 checks with sign-off hold +0.0266 ns. The thinnest margins are on the
+fill bound: the top's flat hold +0.024 ns at fast against +0.020 ns and its
+flip-flop setup +0.071 ns at slow, where release 1.3 had +0.055 and
++0.235 ns.
