@@ -8,11 +8,12 @@ logic fills the band between them. The block has one supply (``VDD`` and
 ``VSS``), a core clock, a ring clock and no analog parts. It is built at
 ``LANES`` = 28.
 
-The block handed off is release 1.3 (commit c9b47bd,
-``runs/release-1.3.rst``). Each table names the build it was measured on,
-which is the release build of c9b47bd wherever nothing else is said. The
-partition's RTL, constraints and flow settings are those of release 1.2
-(commit e2c9367).
+The block handed off is release 1.4 (commit 133b239,
+``runs/release-1.4.rst``). Each table names the build it
+was measured on, which is the release build of 133b239 wherever nothing else
+is said. Both levels have new RTL and new layouts at 1.4, since the status
+snapshot module that the top's ring and every partition's ring share was
+changed.
 
 The ports, the ring registers and the protocols are defined in the interface
 specification. The floorplan, clocks and budgets are derived in the design
@@ -102,7 +103,7 @@ The block is a rectangle of 3,875.04 x 2,421.72 um (9.38 mm², 1.6:1). Its
 core runs from x = 20.16 to 3,854.88 um and from y = 18.90 to 2,400.30 um,
 and the supply ring lies in the margin around it.
 
-.. list-table:: Hard instances of ``ddmp_top`` (final DEF, release build of c9b47bd)
+.. list-table:: Hard instances of ``ddmp_top`` (final DEF, release build of 133b239)
    :header-rows: 1
    :widths: 34 30 22 14
 
@@ -199,7 +200,7 @@ Inside the outline:
 
 A chip-level connection to the taps has not been tried.
 
-.. list-table:: Load and current per mode, typical corner, before the 1.25 factor (project IR check, release build of c9b47bd)
+.. list-table:: Load and current per mode, typical corner, before the 1.25 factor (project IR check, release build of 133b239)
    :header-rows: 1
    :widths: 12 16 30 14 14 14
 
@@ -210,31 +211,31 @@ A chip-level connection to the taps has not been tried.
      - Mean per tap (mA)
      - One partition (mW)
    * - ``func``
-     - 117.4
+     - 120.0
      - Workload run of three reflections, simulated on the final netlist
-     - 97.8
-     - 16.3
-     - 24.2
+     - 100.0
+     - 16.7
+     - 24.9
    * - ``bist``
-     - 269.0
+     - 270.0
      - Estimate, every SRAM read and written in each cycle, processing held
        in reset
-     - 224.2
-     - 37.4
-     - 52.5
+     - 225.0
+     - 37.5
+     - 52.8
    * - ``shift``
-     - 266.7
+     - 271.8
      - Estimate, random fill (every register toggles with probability 0.5 a
        cycle)
-     - 222.3
-     - 37.0
-     - 52.7
+     - 226.5
+     - 37.8
+     - 53.9
    * - ``capture``
-     - 238.0
+     - 242.3
      - Estimate, as shift with ``scan_en`` low
-     - 198.3
-     - 33.1
-     - 47.2
+     - 201.9
+     - 33.7
+     - 48.2
 
 The power includes the four partitions. The per-tap figure is the rail
 current divided evenly among the six taps. The real split between the taps
@@ -251,7 +252,7 @@ gives the top 1.0% and the partition 0.6% at that load, which is 1.25% and
 the project's IR check fails a mode where either level is over its share or
 the two together are over 2%.
 
-.. list-table:: Worst static drop at 1.25 times each mode's load, % of 1.2 V (project IR check, release build of c9b47bd)
+.. list-table:: Worst static drop at 1.25 times each mode's load, % of 1.2 V (project IR check, release build of 133b239)
    :header-rows: 1
 
    * - Mode
@@ -259,29 +260,29 @@ the two together are over 2%.
      - Partition, VDD and VSS
      - Both levels, VDD and VSS
    * - ``func``
-     - 0.483, 0.504
-     - 0.247, 0.286
-     - 0.730, 0.791
+     - 0.494, 0.503
+     - 0.234, 0.191
+     - 0.729, 0.694
    * - ``bist``
-     - 1.038, 0.880
-     - 0.213, 0.234
-     - 1.251, 1.114
+     - 1.043, 0.885
+     - 0.234, 0.186
+     - 1.277, 1.071
    * - ``shift``
-     - 1.048, 0.907
-     - 0.416, 0.336
-     - 1.464, 1.242
+     - 1.070, 0.925
+     - 0.295, 0.276
+     - 1.364, 1.201
    * - ``capture``
-     - 0.936, 0.810
-     - 0.415, 0.335
-     - 1.351, 1.144
+     - 0.954, 0.825
+     - 0.290, 0.274
+     - 1.244, 1.099
 
 - The 2% covers the drop from the taps to the cells. The drop from the
   chip's supply to the taps is outside it and belongs to the chip.
 - Timing was signed off at 1.08 V at the cells (slow corner), and the static
   drop was checked separately.
-- The sign-off command's own IR check, on the workload alone, reads 0.14% on
-  ``VDD`` and 0.12% on ``VSS`` at the top (limit 1%) and 0.02% and 0.03% in
-  the partition (limit 0.6%).
+- The sign-off command's own IR check, on the workload alone, reads 0.15% on
+  ``VDD`` and 0.12% on ``VSS`` at the top (limit 1%) and 0.03% on both rails
+  in the partition (limit 0.6%).
 
 Clocks and resets
 -----------------
@@ -315,7 +316,7 @@ measured from the port by the sign-off command on extracted wires. The port
 budgets below count from that arrival, so the chip's tree should reach
 ``clk`` early by this delay to clock its registers together with the block's.
 
-.. list-table:: Mean insertion delay from the port (ns, sign-off timing of the release build of c9b47bd)
+.. list-table:: Mean insertion delay from the port (ns, sign-off timing of the release build of 133b239)
    :header-rows: 1
 
    * - Clock
@@ -325,46 +326,46 @@ budgets below count from that arrival, so the chip's tree should reach
      - Fast
    * - ``clk``
      - ``func``, ``bist``
-     - 2.965
-     - 1.890
-     - 1.275
+     - 3.023
+     - 1.933
+     - 1.311
    * - ``clk``
      - ``capture``
-     - 2.952
-     - 1.879
-     - 1.265
+     - 3.006
+     - 1.919
+     - 1.298
    * - ``ring_clk``
      - ``func``, ``bist``
-     - 2.453
-     - 1.555
-     - 1.042
+     - 2.945
+     - 1.879
+     - 1.273
    * - ``clk``
      - ``shift``
-     - 2.955
-     - 1.901
-     - 1.299
+     - 3.016
+     - 1.952
+     - 1.341
    * - ``group1_clk`` (ring inputs)
      - ``shift``
-     - 5.316
-     - 3.344
-     - 2.254
+     - 5.495
+     - 3.455
+     - 2.337
    * - ``group3_clk`` (readout port, ``ring_so``)
      - ``shift``
-     - 10.347
-     - 6.548
-     - 4.469
+     - 10.425
+     - 6.604
+     - 4.512
    * - ``clk`` of ``ddmp_part``, from its own pin
      - ``func``
-     - 1.886
-     - 1.187
-     - 0.778
+     - 2.008
+     - 1.268
+     - 0.838
 
 Each top figure is the arrival at the register that the sign-off timing
 takes as the budgets' reference pin, the one nearest the mean. The
 partition's figures are the sign-off command's means. At the partition's
-port registers the spread about the mean is at most 0.127 ns on ``clk``
-(limit 0.5 ns) and 0.061 ns on ``ring_clk`` (limit 1.5 ns), both at slow,
-and the worst clock-pin slew at the typical corner is 100 ps (limit 150 ps).
+port registers the spread about the mean is at most 0.182 ns on ``clk``
+(limit 0.5 ns) at slow and 0.040 ns on ``ring_clk`` (limit 1.5 ns) at fast,
+and the worst clock-pin slew at the typical corner is 94 ps (limit 150 ps).
 The top passes the same clock check of the sign-off command.
 
 The hand-off timing reports give the whole range of clock latency from the
@@ -373,7 +374,7 @@ and late derates. The top is timed flat with the partitions' netlists. The
 earliest ``clk`` pins are SRAM clock pins, which lead the flip-flops (SRAM
 clock lead below).
 
-.. list-table:: Clock latency from the port, earliest to latest (ns, hand-off timing reports of the release build of c9b47bd)
+.. list-table:: Clock latency from the port, earliest to latest (ns, hand-off timing reports of the release build of 133b239)
    :header-rows: 1
 
    * - Clock
@@ -382,24 +383,24 @@ clock lead below).
      - Fast
    * - ``clk``
      - ``func``, ``bist``, ``capture``
-     - 0.849 to 3.368
-     - 0.350 to 1.440
+     - 1.060 to 3.448
+     - 0.430 to 1.501
    * - ``clk``
      - ``shift``
-     - 0.849 to 3.223
-     - 0.350 to 1.393
+     - 1.060 to 3.301
+     - 0.430 to 1.447
    * - ``ring_clk``
      - ``func``, ``bist``
-     - 1.397 to 2.732
-     - 0.568 to 1.150
+     - 1.843 to 3.238
+     - 0.762 to 1.372
    * - ``clk`` of ``ddmp_part``, from its own pin
      - all
-     - 0.570 to 2.080
-     - 0.261 to 0.859
+     - 0.709 to 2.190
+     - 0.313 to 0.911
    * - ``ring_clk`` of ``ddmp_part``, from its own pin
      - ``func``, ``bist``
-     - 0.831 to 1.019
-     - 0.332 to 0.423
+     - 1.324 to 1.536
+     - 0.526 to 0.636
 
 The stagger groups' clock edges in shift are in the scan figures below.
 
@@ -416,7 +417,7 @@ of the GDS extracted as grounded metal, which bounds the fill's effect, and
 holds both readings to the limit. The worst pins are the same in all four
 modes.
 
-.. list-table:: Worst clock-path slew in all four modes (ns, project clock-slew check, release build of c9b47bd)
+.. list-table:: Worst clock-path slew in all four modes (ns, project clock-slew check, release build of 133b239)
    :header-rows: 1
 
    * - Level
@@ -425,25 +426,26 @@ modes.
      - Slow with fill
      - Fast with fill
    * - Partition
-     - 0.1696
-     - 0.0761
-     - 0.1864
-     - 0.0875
+     - 0.1729
+     - 0.0708
+     - 0.1855
+     - 0.0778
    * - Top, flat
-     - 0.1696
-     - 0.0963
-     - 0.1982
-     - 0.1209
+     - 0.1734
+     - 0.1083
+     - 0.1855
+     - 0.1084
 
-The partition's worst pin at slow is ``clkbuf_leaf_238__00268_/A``
-(``sg13g2_buf_1``), with and without fill, and it is also the top's worst
-pin without fill. With fill the top's worst pin at both corners is
-``clkbuf_2_0_0__00561_/A``, at the far end of the net that the root buffer
-of a clock gate's tree (``sg13g2_buf_8``) drives.
-At slow without fill the SRAM clock pins reach at most 0.121 ns
-(``A_BIST_CLK`` of the readout FIFO) and the flip-flop clock pins 0.161 ns.
-The chip should take the block's clock-path slew as up to 0.2 ns at slow
-where it extracts the block with its fill.
+The partition's worst pin is ``clkbuf_leaf_0__00276_/A`` (``sg13g2_buf_8``)
+at slow, with and without fill, and at fast with fill. Without fill the
+top's worst pins are on its ``ring_clk`` tree, ``clkbuf_5_6__f__00559_/A``
+(``sg13g2_buf_4``) at slow and ``clkbuf_3_0_0__00562_/A``
+(``sg13g2_buf_16``) at fast. With fill the partitions' pin is the top's worst
+at slow, and ``clkbuf_3_0_0__00562_/A`` stays the worst at fast.
+At slow without fill the SRAM clock pins reach at most 0.117 ns
+(``A_BIST_CLK`` of a partition's ``g_sram[1]``) and the flip-flop clock pins
+0.151 ns. The chip should take the block's clock-path slew as up to 0.2 ns at
+slow where it extracts the block with its fill.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
@@ -456,36 +458,36 @@ from a tap of one to three buffers on a higher tree net instead. The lead is
 part of the block's tree and is already in its timing views. It is not seen
 at the ports.
 
-.. list-table:: SRAM clock lead over the flip-flops around it (ns, flow's final report of each level, release build of c9b47bd)
+.. list-table:: SRAM clock lead over the flip-flops around it (ns, flow's final report of each level, release build of 133b239)
    :header-rows: 1
 
    * - SRAM
      - Slow
      - Fast
    * - ``u_stream.u_buffers.u_buffer0.u_macro``
-     - 1.736
-     - 0.787
+     - 1.572
+     - 0.775
    * - ``u_stream.u_buffers.u_buffer1.u_macro``
-     - 1.999
-     - 0.946
+     - 1.768
+     - 0.897
    * - ``u_stream.u_replica.u_code_store.u_macro``
-     - 1.679
-     - 0.743
+     - 1.749
+     - 0.790
    * - ``u_readout.u_fifo.u_sram.u_macro``
-     - 1.326
-     - 0.638
+     - 1.762
+     - 0.886
    * - ``g_sram[0]`` in each partition
-     - 1.156
-     - 0.513
+     - 1.126
+     - 0.506
    * - ``g_sram[1]`` in each partition
-     - 1.157
-     - 0.486
+     - 1.167
+     - 0.502
    * - ``g_sram[2]`` in each partition
-     - 1.154
-     - 0.501
+     - 1.093
+     - 0.484
    * - ``g_sram[3]`` in each partition
-     - 1.213
-     - 0.510
+     - 1.122
+     - 0.476
 
 Port timing
 -----------
@@ -541,9 +543,11 @@ an output may change from then on.
   output is loaded with 10 fF.
 - Setup uncertainty is 0.23 ns and hold uncertainty 0.05 ns, with a 5%
   early and late derate, at every corner.
-- The readout port is the tight one. The output stage drives ``rdo_data``
-  and ``rdo_valid`` from registers at the east edge and registers
-  ``rdo_ready``, so neither the FIFO nor the arbiter is on a port path.
+- The readout port is the tight one. ``rdo_data`` and ``rdo_valid`` come
+  straight from the readout FIFO's output registers. ``rdo_ready`` is not
+  registered: through at most two gates it enables those output registers and the
+  two that record that a word moved. The FIFO's bookkeeping and the arbiter
+  run on that registered move, so neither is on a port path.
 
 Modes
 ~~~~~
@@ -638,7 +642,7 @@ segment of the ring.
      - ``[53:45]``, ``[55:54]``
      - Address and SRAM of the first failure
 
-.. list-table:: BIST on the final netlists of the top and partitions (gate-level runs, release build of c9b47bd)
+.. list-table:: BIST on the final netlists of the top and partitions (gate-level runs, release build of 133b239)
    :header-rows: 1
 
    * - Item
@@ -656,8 +660,8 @@ segment of the ring.
        (``u_stream.u_buffers.u_buffer1.u_macro``)
      - ``bist_fail`` bit 7 set, all other SRAMs pass
 
-In ``bist`` all 20 SRAMs are active in every cycle, which makes it the
-heaviest of the estimated supply loads (Supply).
+In ``bist`` all 20 SRAMs are active in every cycle, which brings its supply
+load close to that of random-fill ``shift``, the heaviest (Supply).
 
 Scan test
 ---------
@@ -672,14 +676,16 @@ negative-level lockup latch and end at a retiming flip-flop, both on ``clk``
 beside the scan pins, so every scan port is timed on the undelayed clock.
 The retiming flip-flop adds one shift cycle to each of those chains. Each
 lockup latch takes its ``scan_in`` bit through a delay cell, which closes
-hold from the scan port at the latch.
+hold from the scan port at the latch, and drives its chain through a
+``sg13g2_buf_4`` beside it, since the chain's first flip-flop may stand in a
+partition far from the pin.
 
 Rules:
 
 - Shift at 50 MHz (20 ns) with ``test_mode``, ``scan_en`` and
   ``scan_stagger`` high, and a 50% duty cycle. The lockup latches open again
   at the falling edge, so the high phase must last at least 9 ns: group 3
-  clocks up to 8.34 ns after the latches' rising edge at slow, and its
+  clocks up to 8.36 ns after the latches' rising edge at slow, and its
   flip-flops must capture before the latches open. With ``scan_stagger``
   high the four groups are clocked in turn within the first half of the
   period. We hold each group to 27% of the flip-flops, against the
@@ -717,7 +723,7 @@ the lockup latches' edge at slow, adjacent groups must stay at least 1 ns
 apart on average at fast, and no group may hold more than 27% of the
 flip-flops.
 
-.. list-table:: Scan figures (hand-off scan report and project stagger check, release build of c9b47bd)
+.. list-table:: Scan figures (hand-off scan report and project stagger check, release build of 133b239)
    :header-rows: 1
    :widths: 7 10 15 17 12 9 13 9 8
 
@@ -733,56 +739,56 @@ flip-flops.
    * - 0
      - 0 to 3, 16
      - 1,861 (1,861)
-     - 1,565 and 1,566 (1,565 and 1,566)
-     - 8,138 (25.0%)
-     - 2.773
-     - 3.223
-     - 1.185
+     - 1,566 and 1,567 (1,566 and 1,567)
+     - 8,141 (25.0%)
+     - 2.926
+     - 3.301
+     - 1.249
      - -
    * - 1
      - 4 to 7, 17
      - 1,834 (1,835)
-     - 1,565 and 1,566 (1,566 and 1,567)
-     - 8,096 (24.9%)
-     - 5.234
-     - 5.717
-     - 2.219
-     - 1.033
+     - 1,566 and 1,567 (1,567 and 1,568)
+     - 8,099 (24.9%)
+     - 5.449
+     - 5.912
+     - 2.323
+     - 1.074
    * - 2
      - 8 to 11, 18
      - 1,879 (1,880)
-     - 1,565 and 1,566 (1,566 and 1,567)
-     - 8,141 (25.1%)
-     - 7.724
-     - 8.533
-     - 3.299
-     - 1.080
+     - 1,566 and 1,567 (1,567 and 1,568)
+     - 8,144 (25.0%)
+     - 7.929
+     - 8.654
+     - 3.384
+     - 1.061
    * - 3
      - 12 to 15, 19
-     - 1,862 (1,863)
-     - 1,565 and 1,566 (1,566 and 1,567)
-     - 8,124 (25.0%)
-     - 10.188
-     - 11.066
-     - 4.381
-     - 1.082
+     - 1,865 (1,866)
+     - 1,566 and 1,567 (1,567 and 1,568)
+     - 8,130 (25.0%)
+     - 10.309
+     - 11.149
+     - 4.442
+     - 1.058
    * - All
      - 20
      - Longest load 1,880 shift cycles (37.6 us)
      -
-     - 32,499
+     - 32,514
      -
-     - Group 3, 8.339 after the lockup latches
+     - Group 3, 8.364 after the lockup latches
      -
-     - 1.033 smallest
+     - 1.058 smallest
 
 Edges are measured from the ``clk`` port with the constraints' 5% early and
 late derates, on sign-off's wire capacitance of each corner and without
 fill. The latest edge is a late arrival, the mean is taken over the early
 and late arrivals of every flip-flop, and the mean gap is taken to the group
-before. With the fill extracted as grounded metal, group 3 clocks 8.261 ns
+before. With the fill extracted as grounded metal, group 3 clocks 8.361 ns
 after the lockup latches at slow and the smallest mean gap at fast is
-1.024 ns, between groups 0 and 1.
+1.058 ns, between groups 1 and 2.
 
 Every chain shifted at its length in the gate-level runs on the final
 netlists of the release build, also with the stagger cells delayed, and the
@@ -806,11 +812,11 @@ What the chip must still do:
   fill spacing to it (0.42 um on Activ and Metal1 to Metal5, 3 um on the top
   metals) and 0.42 um (3 um on the top metals) to the block's pins.
 - Nothing over the block: TopMetal1 and TopMetal2 are filled inside the
-  outline, to 36.8% and 41.4% of the top (release build of c9b47bd).
+  outline, to 35.4% and 39.8% of the top (release build of 133b239).
 - The chip's own density windows of 800 um that straddle the block's edge
   take the block's densities below as they are.
 
-.. list-table:: Density of each layer before and after fill: whole outline, and in brackets the lowest 800 um window (project density table on the release build of c9b47bd; its whole-outline figures equal the kit's density deck's in the whole sign-off runs)
+.. list-table:: Density of each layer before and after fill: whole outline, and in brackets the lowest 800 um window (project density table on the release build of 133b239; its whole-outline figures equal the kit's density deck's in the whole sign-off runs)
    :header-rows: 1
 
    * - Layer
@@ -821,58 +827,58 @@ What the chip must still do:
      - Top after
    * - Activ
      - 35 to 55%; window 25 to 65%
-     - 33.71% (34.08%)
-     - 36.25% (36.91%)
-     - 32.30% (31.01%)
-     - 36.58% (34.91%)
+     - 33.79% (34.15%)
+     - 36.30% (36.84%)
+     - 32.36% (31.05%)
+     - 36.61% (34.76%)
    * - GatPoly
      - 15% or more
-     - 20.52%
-     - 20.52%
-     - 19.99%
-     - 19.99%
+     - 20.42%
+     - 20.42%
+     - 19.92%
+     - 19.92%
    * - Metal1
      - 35 to 60%; window 25 to 75%
-     - 30.77% (30.35%)
-     - 44.44% (44.89%)
-     - 29.02% (27.47%)
-     - 45.20% (43.49%)
+     - 30.91% (30.58%)
+     - 44.34% (44.88%)
+     - 29.12% (27.26%)
+     - 45.03% (43.34%)
    * - Metal2
      - 35 to 60%; window 25 to 75%
-     - 18.25% (14.44%)
-     - 36.10% (33.79%)
-     - 16.72% (13.77%)
-     - 36.31% (31.93%)
+     - 18.72% (15.47%)
+     - 35.46% (32.67%)
+     - 17.08% (13.85%)
+     - 35.41% (30.10%)
    * - Metal3
      - 35 to 60%; window 25 to 75%
-     - 20.67% (16.79%)
-     - 37.97% (35.75%)
-     - 19.58% (15.76%)
-     - 38.30% (34.39%)
+     - 20.93% (17.09%)
+     - 37.45% (35.23%)
+     - 19.75% (16.11%)
+     - 37.15% (30.74%)
    * - Metal4
      - 35 to 60%; window 25 to 75%
-     - 23.36% (19.57%)
-     - 42.85% (39.44%)
-     - 20.77% (15.56%)
-     - 43.80% (39.61%)
+     - 25.38% (22.61%)
+     - 41.30% (37.65%)
+     - 22.26% (16.03%)
+     - 40.82% (33.24%)
    * - Metal5
      - 35 to 60%; window 25 to 75%
-     - 8.28% (8.85%)
-     - 45.64% (43.88%)
-     - 9.07% (6.27%)
-     - 44.45% (40.73%)
+     - 8.58% (9.05%)
+     - 45.46% (43.34%)
+     - 9.32% (6.34%)
+     - 43.21% (36.12%)
    * - TopMetal1
      - 25 to 70%
      - 12.82%
      - 37.94%
      - 13.91%
-     - 36.83%
+     - 35.41%
    * - TopMetal2
      - 25 to 70%
      - 0.00%
      - 25.89%
      - 16.80%
-     - 41.44%
+     - 39.77%
 
 The timing of record, that of the sign-off command and of the hand-off
 Liberty, SPEF and timing reports, is extracted from the database and holds
@@ -884,7 +890,7 @@ fill is met, and the project's flat timing check holds the hold slack with
 fill to at least +0.020 ns. The largest setup losses and hold changes are
 below.
 
-.. list-table:: Worst slacks without fill and with the fill extracted as grounded metal (ns, hand-off of the release build of c9b47bd)
+.. list-table:: Worst slacks without fill and with the fill extracted as grounded metal (ns, hand-off of the release build of 133b239)
    :header-rows: 1
 
    * - Level, check
@@ -893,47 +899,48 @@ below.
      - With fill
    * - Partition, setup
      - func slow
-     - +1.049
-     - +0.977
+     - +0.764
+     - +0.543
    * - Partition, setup, largest loss
-     - capture slow
-     - +4.394
-     - +4.131
+     - shift slow
+     - +4.661
+     - +4.327
    * - Partition, hold
      - every mode, fast
-     - +0.104
-     - +0.102
+     - +0.108
+     - +0.107
    * - Partition, hold, largest loss
      - every mode, slow
-     - +0.318
-     - +0.287
+     - +0.298
+     - +0.266
    * - Top, flip-flop setup
      - func slow
-     - +0.257
-     - +0.235
+     - +0.172
+     - +0.071
    * - Top, flip-flop setup, largest loss
-     - capture slow
-     - +2.700
-     - +2.301
+     - shift slow
+     - +2.898
+     - +2.623
+   * - Top, hold
+     - func and bist fast
+     - +0.022
+     - +0.029
    * - Top, hold
      - capture fast
-     - +0.055
-     - +0.055
+     - +0.022
+     - +0.024
    * - Top, hold
      - shift fast
-     - +0.065
-     - +0.062
-   * - Top, hold, largest loss
-     - shift slow
-     - +0.237
-     - +0.209
+     - +0.027
+     - +0.036
 
 At the top, setup is met with the lockup latches borrowing in every mode,
-with and without fill. In func at slow the fill slows the top's clock
-trees by 0.22 to 0.26 ns and the partition's by 0.13 ns
-(``make clock-trees``), and the worst hold of either level moves by at
-most 0.031 ns. In these figures the fill is held at ground. Real fill floats,
-and adds less.
+with and without fill. In func at slow the fill adds 0.14 to 0.17 ns to the
+mean insertion delay of the top's four group trees and 0.11 ns to that of the
+partition's ``clk`` tree (``make clock-trees``). It lowers the partition's
+worst hold by at most 0.032 ns and takes no hold slack from the top in any
+mode. In these figures the fill is held at ground. Real fill floats, and
+adds less.
 
 Known limits
 ------------
@@ -948,65 +955,72 @@ Known limits
    * - The timing of record holds no fill. Bounded with the fill as
        grounded metal, the top's worst hold is at fast in capture (Density
        and fill)
-     - +0.055 ns with and without fill, against +0.020 ns
-     - hand-off, release build of c9b47bd
+     - +0.024 ns with fill and +0.022 ns without, against +0.020 ns
+     - hand-off, release build of 133b239
+   * - The top's flip-flop setup at slow with the fill as grounded metal
+       has little margin left (Density and fill)
+     - +0.071 ns in ``func`` and ``bist`` (+0.172 ns without fill)
+     - hand-off, release build of 133b239
    * - TopMetal2 in the partition and Metal2 at both levels are the layers
        closest to their minimum density after fill
-     - TopMetal2 25.89% against 25%, Metal2 36.10% (partition) and
-       36.31% (top) against 35% (Density and fill)
-     - release build of c9b47bd
+     - TopMetal2 25.89% against 25%, Metal2 35.46% (partition) and
+       35.41% (top) against 35% (Density and fill)
+     - release build of 133b239
    * - The supply current is known per rail, not per tap, and no
        chip-level connection to the taps was tried
-     - 224.2 mA a rail in ``bist``, 37.4 mA a tap on average
-     - release build of c9b47bd
+     - 226.5 mA a rail in ``shift``, 37.8 mA a tap on average
+     - release build of 133b239
    * - The test-mode supply loads are estimates, not simulated
-     - ``bist`` 269.0 mW, ``shift`` 266.7 mW
-     - release build of c9b47bd
+     - ``bist`` 270.0 mW, ``shift`` 271.8 mW
+     - release build of 133b239
    * - Group 3's latest edge in shift at slow is close to its 8.5 ns target
-     - 8.339 ns, 161 ps of margin (8.261 ns with fill)
-     - release build of c9b47bd
+     - 8.364 ns, 136 ps of margin (8.361 ns with fill)
+     - release build of 133b239
    * - The smallest stagger gap at fast is close to its 1 ns target
-     - 1.024 ns with fill, 24 ps of margin (1.033 ns without)
-     - release build of c9b47bd
+     - 1.058 ns with and without fill, 58 ps of margin
+     - release build of 133b239
    * - The top's chains are longer than a partition's, so they set the
        length of a scan load
-     - 1,880 shift cycles against 1,567 in a partition
-     - release build of c9b47bd
-   * - The clock-path slew at slow is close to its limit at the top, read
-       at sign-off's 1.12 times the wire capacitance with the fill as
-       grounded metal
-     - 0.1982 ns against 0.200 ns (Clock slew)
-     - release build of c9b47bd
+     - 1,880 shift cycles against 1,568 in a partition
+     - release build of 133b239
+   * - The clock-path slew at slow is close to its limit, in the partition
+       and in the flat top alike, read at sign-off's 1.12 times the wire
+       capacitance with the fill as grounded metal
+     - 0.1855 ns against 0.200 ns (Clock slew)
+     - release build of 133b239
    * - The die is over the requirements' estimate, since the partition's
        cells came out about 40% larger than estimated (design plan,
        section Floorplan)
      - 9.38 mm² against 7 mm²
-     - release build of c9b47bd
+     - release build of 133b239
    * - One mutant at the top (``wait_start`` of the buffer reader left
        without reset) has no test that catches it, and counts only where
        its equivalence proof finishes in time
      - 30 of 30 caught, with that mutant proved equivalent and one other
        set aside by rule
-     - whole sign-off run, release build of c9b47bd
+     - whole sign-off run, release build of 133b239
    * - The testbench uses its own shells of the three SRAMs around the kit's
        core models, to inject read faults and to watch the SRAM ports, and
        its own model of the kit's clock gate cell. The gate-level runs use
        the kit's shells and cell models.
-     - every bench run on RTL and netlists
-     - testbench of c9b47bd
-   * - The testbench's runs on RTL are close to their aim
-     - 38.0 s together (top 32.0 s, partition 6.0 s) against 40 s
-     - whole sign-off runs, release build of c9b47bd
+     - every bench run on RTL and netlists, the clock gate model only in
+       the levels that a run holds as RTL
+     - testbench of 133b239
+   * - The testbench's runs on RTL at the top take longer than their aim,
+       measured while the project's checks ran on the same machine
+     - 46.1 s at the top and 10.1 s in the partition, against 40 s for
+       each level
+     - whole sign-off runs, release build of 133b239
    * - The top's DRC takes most of its whole sign-off run, in the extra rule
        decks that run on one core
-     - 41 of the top's 65 minutes, 40 of them in one extra deck
-     - whole sign-off run, release build of c9b47bd
+     - 29 of the top's 47 minutes, nearly all of them in one extra deck
+     - whole sign-off run, release build of 133b239
    * - Hold cells take a large share of the top's cell area, mostly on the
        configuration word that passes from stagger group 1 to group 3
-     - 1.85% against the 2% target, 527 of the 1,014 hold cells on that
+     - 1.53% against the 2% target, 416 of the 741 hold cells on that
        word
-     - release build of c9b47bd
+     - release build of 133b239
    * - Nothing in the design keeps ``scan_stagger`` low while ``scan_en`` is
        low. The tester must (Scan test)
      - not timed with the stagger on outside shift
-     - RTL of c9b47bd
+     - RTL of 133b239
