@@ -1,6 +1,76 @@
 Genista-DDMP release notes
 ==========================
 
+Release 1.4
+-----------
+
+Release 1.4 of Genista-DDMP is commit 133b239. It mends a defect of
+release 1.3 in the status handshake, in the snapshot module that the top
+and the partition share, so both levels have new RTL and new layouts
+(``runs/status-handshake.rst``, ``runs/release-1.4.rst``). The top's ports
+and the partition's pins are those of 1.3.
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+- Status handshake: the ring copies no status transfer whose request was
+  up during a core reset or in the two ``ring_clk`` cycles after
+  ``rst_n`` rises. A core reset just after the ring's sampling edge had
+  let the core reload its holding register within nanoseconds of the
+  ring's copy edge, so that one capture could take bits of two snapshots.
+  Status may now show values from before a core reset until 16
+  ``ring_clk`` cycles after ``rst_n`` rises (interface specification,
+  Handshakes between ring and core). The testbench checks each snapshot's
+  holding register and copy at their clock gates, and its resets run
+  sweeps 256 minimum core resets across the handshake at both levels; it
+  fails on release 1.3.
+- Interface specification, E1 segment: an E1 update less than 12
+  ``ring_clk`` cycles (20 ``clk`` cycles in test mode) after the previous
+  one may replace it before it is written.
+- Scan: each lockup latch at the top drives its partition chain through a
+  ``sg13g2_buf_4`` placed beside it. Without it one latch drove 0.15 pF
+  with 0.96 ns of slew and missed setup with fill.
+- Clock trees: the partition's tree cells are sized from 0.14 ns (was
+  0.15 ns). At the top, after the routed repair, a clock buffer input over
+  0.17 ns on the extracted wires gets a ``sg13g2_buf_16`` repeater
+  halfway from its driver. On this layout that is one ``ring_clk`` trunk
+  pin, brought from 0.1888 to 0.0815 ns.
+- Hold at the ports: the top's repair gives the registers behind
+  ``rdo_ready`` 0.15 ns of hold uncertainty.
+- Fill: at the top, clock nets with 1 mm of wire or more keep fill 10 um
+  off their wires on their own layer and 8 um on the two layers above and
+  below. Other clock nets keep it 5 um off their pin patches on their own
+  layer and 3 um on the layers beside them. The partition's fill keeps
+  clear only of the bands where the top's supply straps cross it, as in
+  1.3. The releases 1.1 to 1.3 said that
+  their fill kept clear of the clock wires, but the fill script read the
+  wires as centre lines without area, so their clearances applied to the
+  pin patches alone.
+
+Known limits
+~~~~~~~~~~~~
+
+- Hold cells take 1.53% of the top's cell area, under the 2% requirement
+  and just over the 1.5% aim. Over the layouts tried for this release the
+  figure followed each placement's tree, between 1.38% and 2.49%.
+- The thinnest margins on the fill bound: the top's flat hold +0.024 ns at
+  fast against +0.020 ns, its worst flip-flop setup +0.071 ns at slow,
+  the worst clock pin 0.1855 ns at slow against 0.2 ns, the smallest mean
+  stagger gap 1.058 ns at fast against 1 ns. Metal2 density after fill is
+  35.46% in the partition and 35.41% at the top, against 35%.
+- The partition's placed setup estimate misses by 0.024 ns (ideal clocks,
+  ``out_ready`` into a status counter), a row of the project's own in
+  ``signoff/pending``; the routed partition meets setup by +0.857 ns. The
+  release runs (``make release``) pass at both levels with it listed.
+- The top's repair counts its ports from the mean clock arrival of the
+  top's own flip-flops, which lies after the flat one that sign-off takes;
+  margins at the port registers cover the difference.
+- No chip-level connection to the supply taps was tried.
+- The thinnest margin of the sign-off command's own timing is the top's
+  hold, +0.0266 ns at fast in capture and shift (+0.0637 ns at 1.3).
+- The other limits of release 1.3 below stand, except the mixed status
+  capture, now mended.
+
 Release 1.3
 -----------
 
