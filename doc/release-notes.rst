@@ -7,8 +7,12 @@ Release 1.4
 Release 1.4 of Genista-DDMP is commit 133b239. It mends a defect of
 release 1.3 in the status handshake, in the snapshot module that the top
 and the partition share, so both levels have new RTL and new layouts
-(``runs/status-handshake.rst``, ``runs/release-1.4.rst``). The top's ports
-and the partition's pins are those of 1.3.
+(``runs/status-handshake.rst``, ``runs/release-1.4.rst``). The top's ports,
+outline and supply taps are those of 1.3, and so are the partition's ports
+and outline. Some of the top's north pins (``scan_in[16]`` and the ring's
+pins among them) moved by up to 80 um with the new placement, and so did
+the partition's north pins; the pin tables of the integration notes give
+the new places.
 
 Changes since 1.3
 ~~~~~~~~~~~~~~~~~
@@ -42,10 +46,9 @@ Changes since 1.3
   below. Other clock nets keep it 5 um off their pin patches on their own
   layer and 3 um on the layers beside them. The partition's fill keeps
   clear only of the bands where the top's supply straps cross it, as in
-  1.3. The releases 1.1 to 1.3 said that
-  their fill kept clear of the clock wires, but the fill script read the
-  wires as centre lines without area, so their clearances applied to the
-  pin patches alone.
+  1.3. The releases 1.1 to 1.3 said that their fill kept clear of the
+  clock wires, but the fill script read the wires as centre lines without
+  area, so their clearances applied to the pin patches alone.
 
 Known limits
 ~~~~~~~~~~~~
