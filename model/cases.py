@@ -31,7 +31,7 @@ STALL_DELIVERY = (1, 32)  # records one partition gets through a long rdo_ready 
 CORE_RESET_CYCLES = 8     # shortest core reset
 E1_TEST_MODE_WORDS = 20   # words of the ring run loaded with the ring on clk
 
-OP_START, OP_WAIT_SLOT, OP_WAIT_CYCLES, OP_WAIT_RING = 0x01, 0x02, 0x03, 0x04
+OP_START, OP_WAIT_SLOT, OP_WAIT_CYCLES, OP_WAIT_RING, OP_RING_PERIOD = 0x01, 0x02, 0x03, 0x04, 0x05
 OP_CAPTURE, OP_SHIFT, OP_UPDATE, OP_CHECK = 0x10, 0x11, 0x12, 0x13
 OP_READY, OP_DROPS, OP_ORDER = 0x20, 0x21, 0x22
 OP_RESET, OP_RESET_ASYNC, OP_RESET_TIMED = 0x30, 0x31, 0x32
@@ -252,6 +252,7 @@ class Run:
         self.order_on = False
         self.test_mode = False
         self.test_windows = []    # [start, end] of each stretch in test mode, end None while open
+        self.ring_ratio = RING_RATIO  # clk cycles per ring_clk cycle from now on
 
     # samples
 
@@ -275,6 +276,10 @@ class Run:
         self.t_hi += high
 
     def _command(self, opcode, argument=0, data=()):
+        # Only waits and timed core resets are modelled at a ring_clk period other than 50 ns.
+        if self.ring_ratio != RING_RATIO and opcode not in (OP_WAIT_CYCLES, OP_WAIT_RING, OP_RING_PERIOD,
+                                                            OP_RESET_TIMED, OP_DROPS, OP_END):
+            raise BuildError('%s: command %02X at a ring_clk period other than 50 ns' % (self.name, opcode))
         self.entries.append((opcode << 56) | argument)
         self.entries.extend(data)
 
@@ -311,7 +316,15 @@ class Run:
 
     def wait_ring(self, cycles):
         self._command(OP_WAIT_RING, cycles)
-        self._advance(cycles * RING_RATIO, (cycles + 1) * RING_RATIO)
+        self._advance(cycles * self.ring_ratio, (cycles + 1) * self.ring_ratio)
+
+    def ring_period(self, period_ns):
+        """Run ring_clk at `period_ns` from its next falling edge on."""
+        if self.test_mode or not 50 <= period_ns <= 1000 or period_ns != int(period_ns):
+            raise BuildError('%s: a ring_clk period of %s ns' % (self.name, period_ns))
+        self._command(OP_RING_PERIOD, int(period_ns) * 1000)
+        self._advance(0, self.ring_ratio + 1)
+        self.ring_ratio = period_ns / CLK_NS
 
     def ready(self, mode, percent=0):
         self._command(OP_READY, mode | (percent << 8))
@@ -437,7 +450,7 @@ class Run:
     def _core_reset(self, assert_lo, assert_hi, release_lo, release_hi):
         reload = self.ring.configuration()
         reload_lo = release_lo
-        reload_hi = release_hi + 30 * RING_RATIO
+        reload_hi = release_hi + 30 * self.ring_ratio
         self._event(assert_lo, assert_hi, 'hold')
         self._event(release_lo, release_hi, 'release', reload, reload_lo, reload_hi)
         self.core_resets.append((assert_lo, assert_hi, release_lo, release_hi))
@@ -1279,7 +1292,7 @@ def build_resets(lanes):
     # ring_clk edge, in steps of 0.5 ns, and lasts exactly 8 clk periods, so that its release
     # comes at any point of a clk cycle; the gaps of 40 to 55 ring_clk cycles before them move
     # it across the ring_clk cycles of the handshake. The bench checks that no holding register
-    # loads between the ring's sampling of its acknowledge and its copy.
+    # loads between the ring's sampling of its acknowledge and one clk period after its copy.
     run.wait_slot(len(run.slots) - 1)
     run.wait_cycles(DRAIN + 2000)
     run.drops(2)
@@ -1287,6 +1300,21 @@ def build_resets(lanes):
         for step in range(16):
             run.wait_ring(gap)
             run.core_reset_timed(CORE_RESET_CYCLES, 500 * step)
+    run.wait_ring(40)
+
+    # The same with ring_clk at 100 and 200 ns, the slower clocks that the ring may run on, where
+    # a ring_clk cycle outlasts a minimum reset and the core's synchronizers. Each reset falls at
+    # one of 20 points of a ring_clk cycle, after a gap of 16 to 21 ring_clk cycles, which steps
+    # it through the six ring_clk cycles of one status handshake.
+    for period_ns in (100, 200):
+        run.ring_period(period_ns)
+        run.wait_ring(40)
+        for gap in range(16, 22):
+            for point in range(20):
+                run.wait_ring(gap)
+                run.core_reset_timed(CORE_RESET_CYCLES, point * period_ns * 50)
+        run.wait_ring(40)
+    run.ring_period(50)
     run.wait_ring(40)
     run.end()
     return run

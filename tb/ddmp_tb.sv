@@ -522,8 +522,10 @@ module ddmp_tb;
   localparam int ReportLimit = 8;          // missing records printed one by one
 
   // The ring clock starts off the clk grid to keep the two clocks from starting edge on edge.
+  // RING_PERIOD changes its half period.
   localparam real RingHalf = 25.0;
   localparam real RingPhase = 17.3;
+  real ring_half = RingHalf;
 
   // Fill values mark the end of each file, since two-state runs leave no X in unread entries.
   localparam logic [11:0] SampleFill = 12'h800;
@@ -535,6 +537,7 @@ module ddmp_tb;
   localparam logic [7:0] OpWaitSlot = 8'h02;
   localparam logic [7:0] OpWaitCycles = 8'h03;
   localparam logic [7:0] OpWaitRing = 8'h04;
+  localparam logic [7:0] OpRingPeriod = 8'h05;
   localparam logic [7:0] OpRingCapture = 8'h10;
   localparam logic [7:0] OpRingShift = 8'h11;
   localparam logic [7:0] OpRingUpdate = 8'h12;
@@ -831,8 +834,8 @@ module ddmp_tb;
     #(RingPhase);
     forever begin
       ring_clk = 1'b1;
-      #(RingHalf) ring_clk = 1'b0;
-      #(RingHalf);
+      #(ring_half) ring_clk = 1'b0;
+      #(ring_half);
     end
   end
 
@@ -1222,6 +1225,17 @@ module ddmp_tb;
         OpWaitRing: begin
           repeat (argument) @(posedge ring_clk);
           @(negedge clk);
+        end
+
+        // The new period starts with the high phase after the next falling edge.
+        OpRingPeriod: begin
+          if (argument < 50_000 || argument > 1_000_000 || argument[0] || test_mode)
+            report_error($sformatf("RING_PERIOD %0d ps out of range or in test mode", argument));
+          else begin
+            @(negedge ring_clk);
+            ring_half = real'(argument) / 2000.0;
+            @(negedge clk);
+          end
         end
 
         OpRingCapture: ring_operation(1'b1, 1'b0);
