@@ -296,7 +296,9 @@ Clocks and resets
      - 126.852 MHz (7.883 ns) in functional use and memory BIST, 50 MHz in
        scan capture and shift
    * - ``ring_clk``
-     - 20 MHz at most, asynchronous to ``clk``, held low in scan test
+     - 20 MHz at most, asynchronous to ``clk``, held low in scan test. The
+       status handshakes keep their copies clear of the core's loads at
+       any lower rate; the bench runs ``ring_clk`` at 50, 100 and 200 ns
    * - ``rst_n``
      - Core reset, low for at least 8 ``clk`` cycles
    * - ``ring_rst_n``

@@ -802,9 +802,18 @@ when it sees the synchronized request, then acknowledges.
   so no value is lost or mixed. An E1 word is acknowledged only once the code
   store has written it.
 - In the status handshakes the core loads the holding register and the ring
-  copies it. The ring copies no transfer whose request was up during a core
-  reset or in the two ``ring_clk`` cycles after ``rst_n`` rises, so that a
-  copy never meets a reload. The status segments may show values from
+  copies it. The core loads it only for a request that it has seen low
+  since its last reset; a request that was already up when the core came
+  out of reset is acknowledged without a load. So the core loads once per
+  request, and the ring's copy of a transfer follows that transfer's load
+  by at least one whole ``ring_clk`` cycle (the acknowledge's
+  synchronizer): a copy never meets a load, at any ``ring_clk`` rate and
+  across core resets of any length. The ring copies no transfer whose
+  request was up at a ``ring_clk`` edge during a core reset or in the two
+  ``ring_clk`` cycles after ``rst_n`` rises, except a transfer whose
+  acknowledge had passed the ring's synchronizer before ``rst_n`` fell:
+  that one is copied at the next ``ring_clk`` edge and holds a value
+  loaded before the reset. The status segments may show values from
   before a core reset until 16 ``ring_clk`` cycles after ``rst_n`` rises.
 - After its own reset the core requests a reload of the whole configuration
   from the ring's update registers. The reload acts as if every load bit were

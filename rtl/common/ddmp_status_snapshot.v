@@ -41,11 +41,30 @@ module ddmp_status_snapshot #(
     );
 
     // CORE HOLDING REGISTER
+    // A core reset drops the acknowledge. If the ring had already sampled it, the ring copies
+    // hold at one of its next edges, which may come at any time after the reset when ring_clk
+    // is slow; if not, the ring keeps its request up. Either way the core, out of reset, would
+    // see a request that it has already served. It acknowledges such a request without loading
+    // hold: hold loads only for a request that the core has seen low since its reset, that is,
+    // one raised after the ring saw the core idle. A reset thus never makes hold load twice
+    // for one request, and the ring's copy of a request always follows that request's one load
+    // by the acknowledge's synchronizer.
     wire hold_clock;
+    reg  request_seen_low;             // since the core's reset
+
+    // With ready high both synchronizers have run two edges since the reset, so an idle end
+    // that does not take sees the request low.
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            request_seen_low <= 1'b0;
+        end else if (ready & ~acknowledge & ~take) begin
+            request_seen_low <= 1'b1;
+        end
+    end
 
     ddmp_clock_gate u_hold_gate (
         .clk     (clk),
-        .enable  (take),
+        .enable  (take & request_seen_low),
         .scan_en (scan_en),
         .gclk    (hold_clock)
     );
@@ -57,12 +76,12 @@ module ddmp_status_snapshot #(
     end
 
     // CORE RESET SEEN FROM THE RING
-    // A core reset after the ring has sampled the acknowledge drops it, and the core, out of
-    // reset and still seeing the request, takes again and reloads hold while the ring copies.
     // This chain is cleared straight from the core's reset pin and released two ring edges
-    // after it. The ring copies no transfer whose request was up while the chain was low, so
-    // hold is still from before the reset at every copy edge that the ring has not yet
-    // stopped: the reload comes at least the reset's minimum length after it falls.
+    // after it rises. The ring copies no transfer whose request was up at a ring edge while the
+    // chain was low, so the first copy after a core reset holds a value loaded after it. The
+    // chain is sampled at ring edges, so a transfer whose acknowledge the ring sampled before
+    // the reset fell is still copied at the next edge; hold then still holds that transfer's
+    // value, since the core does not load again for the same request.
     reg core_running_1;
     reg core_running_2;
 
