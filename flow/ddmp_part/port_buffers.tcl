@@ -1,30 +1,41 @@
-# SCAN ENABLE PORT BUFFER
-# The functional constraints hold scan_en at 0, so the placer's port
-# buffering leaves it out, and the repair after the clock tree, where it is
-# timed in the test modes, split its net with one scan flop still on the
-# port. A buffer at the port takes over every load before global routing,
-# after the last repair that times scan_en.
+# INPUT PORT BUFFERS
+# The placer buffers every input port but a clock, and the functional
+# constraints hold scan_en at 0, so its buffering leaves that port out. The
+# repairs after it can also undo a port buffer: the repair after the clock
+# tree, where scan_en is timed in the test modes, split its net with one
+# scan flop still on the port, and on another placement it rebuffered the
+# reset ports so that their synchronizer flops hung on the ports again. So
+# before global routing, after the last repair that changes these nets, every
+# input port other than a clock whose net does not lead to exactly one
+# buffer gets one at its pin, which takes over every load.
 set block [ord::get_db_block]
-set net [[$block findBTerm scan_en] getNet]
-set loads [lmap iterm [$net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set iterm
-}]
-set buffered 0
-if {[llength $loads] == 1} {
-  set master [[[lindex $loads 0] getInst] getMaster]
-  set buffered [string match sg13g2_buf_* [$master getName]]
-}
-if {!$buffered} {
-  set pin [[$block findBTerm scan_en] getBBox]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set name [$bterm getName]
+  if {[lsearch -exact {clk ring_clk} $name] >= 0} continue
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] == 0} continue
+  set buffered 0
+  if {[llength $loads] == 1} {
+    set master [[[lindex $loads 0] getInst] getMaster]
+    set buffered [string match sg13g2_buf_* [$master getName]]
+  }
+  if {$buffered} continue
+  set pin [$bterm getBBox]
   set x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports scan_en]] \
-    -location [list $x $y] -buffer_name scan_en_port_buffer -net_name scan_en_buffered
-  detailed_placement
-  global_connect
-  puts "scan_en port buffer inserted before [llength $loads] loads"
+  set base [string map {[ _ ] {}} $name]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports $name]] \
+    -location [list $x $y] -buffer_name ${base}_port_buffer -net_name ${base}_buffered
+  puts "$name port buffer inserted before [llength $loads] loads"
 }
+detailed_placement
+global_connect
 
 # SETUP REPAIR ALONE
 # Hold is repaired on the routed layout. On global-route estimates the
