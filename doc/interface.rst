@@ -806,9 +806,10 @@ when it sees the synchronized request, then acknowledges.
   since its last reset; a request that was already up when the core came
   out of reset is acknowledged without a load. So the core loads once per
   request, and the ring's copy of a transfer follows that transfer's load
-  by at least one whole ``ring_clk`` cycle (the acknowledge's
-  synchronizer): a copy never meets a load, at any ``ring_clk`` rate and
-  across core resets of any length. The ring copies no transfer whose
+  by at least two ``ring_clk`` cycles (the acknowledge's synchronizer),
+  while the next load waits for the ring to drop and raise its request
+  again: a copy never meets a load, at any ``ring_clk`` rate and across
+  core resets of any length. The ring copies no transfer whose
   request was up at a ``ring_clk`` edge during a core reset or in the two
   ``ring_clk`` cycles after ``rst_n`` rises, except a transfer whose
   acknowledge had passed the ring's synchronizer before ``rst_n`` fell:

@@ -45,10 +45,10 @@ module ddmp_status_snapshot #(
     // hold at one of its next edges, which may come at any time after the reset when ring_clk
     // is slow; if not, the ring keeps its request up. Either way the core, out of reset, would
     // see a request that it has already served. It acknowledges such a request without loading
-    // hold: hold loads only for a request that the core has seen low since its reset, that is,
-    // one raised after the ring saw the core idle. A reset thus never makes hold load twice
-    // for one request, and the ring's copy of a request always follows that request's one load
-    // by the acknowledge's synchronizer.
+    // hold: hold loads only for a request that the core has seen low since its reset. A reset
+    // thus never makes hold load twice for one request, the ring's copy of a request always
+    // follows that request's one load by the acknowledge's synchronizer, and the next load waits
+    // for a new request.
     wire hold_clock;
     reg  request_seen_low;             // since the core's reset
 
