@@ -403,6 +403,33 @@ reached or the figure was not measured.
      - 0
      - 0
      - 721,157
+   * - Partition, load flag in the snapshot, whole run (``status-slow-ring``)
+     - 0433b5a
+     - filled GDS; electrical fails at the reset ports
+     - +0.845
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 633,786
+   * - Partition, input port buffers, whole run (``release-1.5``)
+     - 96fa515
+     - filled GDS, sign-off PASS
+     - +0.870
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 633,897
+   * - Top, whole run (``release-1.5``)
+     - 96fa515
+     - filled GDS, sign-off PASS
+     - 0.000 (latch)
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 721,393
 
 The sign-off figures of the whole runs are in ``runs/signoff.csv``, written
 by ``signoff run --record``.
