@@ -8,12 +8,13 @@ logic fills the band between them. The block has one supply (``VDD`` and
 ``VSS``), a core clock, a ring clock and no analog parts. It is built at
 ``LANES`` = 28.
 
-The block handed off is release 1.4 (commit 133b239,
-``runs/release-1.4.rst``). Each table names the build it
-was measured on, which is the release build of 133b239 wherever nothing else
-is said. Both levels have new RTL and new layouts at 1.4, since the status
+The block handed off is release 1.5 (commit 96fa515,
+``runs/release-1.5.rst``). Each table names the build it
+was measured on, which is the release build of 96fa515 wherever nothing else
+is said. Both levels have new RTL and new layouts at 1.5, since the status
 snapshot module that the top's ring and every partition's ring share was
-changed.
+changed, and the partition's flow now buffers every input port that its
+repairs had left unbuffered.
 
 The ports, the ring registers and the protocols are defined in the interface
 specification. The floorplan, clocks and budgets are derived in the design
@@ -103,7 +104,7 @@ The block is a rectangle of 3,875.04 x 2,421.72 um (9.38 mm², 1.6:1). Its
 core runs from x = 20.16 to 3,854.88 um and from y = 18.90 to 2,400.30 um,
 and the supply ring lies in the margin around it.
 
-.. list-table:: Hard instances of ``ddmp_top`` (final DEF, release build of 133b239)
+.. list-table:: Hard instances of ``ddmp_top`` (final DEF, release build of 96fa515)
    :header-rows: 1
    :widths: 34 30 22 14
 
@@ -200,7 +201,7 @@ Inside the outline:
 
 A chip-level connection to the taps has not been tried.
 
-.. list-table:: Load and current per mode, typical corner, before the 1.25 factor (project IR check, release build of 133b239)
+.. list-table:: Load and current per mode, typical corner, before the 1.25 factor (project IR check, release build of 96fa515)
    :header-rows: 1
    :widths: 12 16 30 14 14 14
 
@@ -211,31 +212,31 @@ A chip-level connection to the taps has not been tried.
      - Mean per tap (mA)
      - One partition (mW)
    * - ``func``
-     - 120.0
+     - 119.2
      - Workload run of three reflections, simulated on the final netlist
-     - 100.0
-     - 16.7
-     - 24.9
+     - 99.3
+     - 16.5
+     - 24.7
    * - ``bist``
-     - 270.0
+     - 269.6
      - Estimate, every SRAM read and written in each cycle, processing held
        in reset
-     - 225.0
-     - 37.5
-     - 52.8
+     - 224.6
+     - 37.4
+     - 52.7
    * - ``shift``
-     - 271.8
+     - 269.2
      - Estimate, random fill (every register toggles with probability 0.5 a
        cycle)
-     - 226.5
-     - 37.8
-     - 53.9
+     - 224.3
+     - 37.4
+     - 53.5
    * - ``capture``
-     - 242.3
+     - 240.4
      - Estimate, as shift with ``scan_en`` low
-     - 201.9
-     - 33.7
-     - 48.2
+     - 200.3
+     - 33.4
+     - 47.9
 
 The power includes the four partitions. The per-tap figure is the rail
 current divided evenly among the six taps. The real split between the taps
@@ -252,7 +253,7 @@ gives the top 1.0% and the partition 0.6% at that load, which is 1.25% and
 the project's IR check fails a mode where either level is over its share or
 the two together are over 2%.
 
-.. list-table:: Worst static drop at 1.25 times each mode's load, % of 1.2 V (project IR check, release build of 133b239)
+.. list-table:: Worst static drop at 1.25 times each mode's load, % of 1.2 V (project IR check, release build of 96fa515)
    :header-rows: 1
 
    * - Mode
@@ -260,28 +261,28 @@ the two together are over 2%.
      - Partition, VDD and VSS
      - Both levels, VDD and VSS
    * - ``func``
-     - 0.494, 0.503
-     - 0.234, 0.191
-     - 0.729, 0.694
+     - 0.491, 0.476
+     - 0.273, 0.204
+     - 0.764, 0.680
    * - ``bist``
-     - 1.043, 0.885
-     - 0.234, 0.186
-     - 1.277, 1.071
+     - 1.041, 0.883
+     - 0.272, 0.206
+     - 1.313, 1.089
    * - ``shift``
-     - 1.070, 0.925
-     - 0.295, 0.276
-     - 1.364, 1.201
+     - 1.061, 0.916
+     - 0.318, 0.294
+     - 1.379, 1.210
    * - ``capture``
-     - 0.954, 0.825
-     - 0.290, 0.274
-     - 1.244, 1.099
+     - 0.949, 0.819
+     - 0.312, 0.288
+     - 1.261, 1.107
 
 - The 2% covers the drop from the taps to the cells. The drop from the
   chip's supply to the taps is outside it and belongs to the chip.
 - Timing was signed off at 1.08 V at the cells (slow corner), and the static
   drop was checked separately.
 - The sign-off command's own IR check, on the workload alone, reads 0.15% on
-  ``VDD`` and 0.12% on ``VSS`` at the top (limit 1%) and 0.03% on both rails
+  ``VDD`` and 0.11% on ``VSS`` at the top (limit 1%) and 0.03% on both rails
   in the partition (limit 0.6%).
 
 Clocks and resets
@@ -318,7 +319,7 @@ measured from the port by the sign-off command on extracted wires. The port
 budgets below count from that arrival, so the chip's tree should reach
 ``clk`` early by this delay to clock its registers together with the block's.
 
-.. list-table:: Mean insertion delay from the port (ns, sign-off timing of the release build of 133b239)
+.. list-table:: Mean insertion delay from the port (ns, sign-off timing of the release build of 96fa515)
    :header-rows: 1
 
    * - Clock
@@ -328,46 +329,46 @@ budgets below count from that arrival, so the chip's tree should reach
      - Fast
    * - ``clk``
      - ``func``, ``bist``
-     - 3.023
-     - 1.933
-     - 1.311
+     - 2.769
+     - 1.752
+     - 1.171
    * - ``clk``
      - ``capture``
-     - 3.006
-     - 1.919
-     - 1.298
+     - 2.757
+     - 1.747
+     - 1.170
    * - ``ring_clk``
      - ``func``, ``bist``
-     - 2.945
-     - 1.879
-     - 1.273
+     - 2.293
+     - 1.440
+     - 0.954
    * - ``clk``
      - ``shift``
-     - 3.016
-     - 1.952
-     - 1.341
+     - 2.710
+     - 1.711
+     - 1.147
    * - ``group1_clk`` (ring inputs)
      - ``shift``
-     - 5.495
-     - 3.455
-     - 2.337
+     - 5.114
+     - 3.227
+     - 2.186
    * - ``group3_clk`` (readout port, ``ring_so``)
      - ``shift``
-     - 10.425
-     - 6.604
-     - 4.512
+     - 10.202
+     - 6.446
+     - 4.403
    * - ``clk`` of ``ddmp_part``, from its own pin
      - ``func``
-     - 2.008
-     - 1.268
-     - 0.838
+     - 1.818
+     - 1.153
+     - 0.770
 
 Each top figure is the arrival at the register that the sign-off timing
 takes as the budgets' reference pin, the one nearest the mean. The
 partition's figures are the sign-off command's means. At the partition's
-port registers the spread about the mean is at most 0.182 ns on ``clk``
-(limit 0.5 ns) at slow and 0.040 ns on ``ring_clk`` (limit 1.5 ns) at fast,
-and the worst clock-pin slew at the typical corner is 94 ps (limit 150 ps).
+port registers the spread about the mean is at most 0.237 ns on ``clk``
+(limit 0.5 ns) and 0.020 ns on ``ring_clk`` (limit 1.5 ns), both at slow,
+and the worst clock-pin slew at the typical corner is 91 ps (limit 150 ps).
 The top passes the same clock check of the sign-off command.
 
 The hand-off timing reports give the whole range of clock latency from the
@@ -376,7 +377,7 @@ and late derates. The top is timed flat with the partitions' netlists. The
 earliest ``clk`` pins are SRAM clock pins, which lead the flip-flops (SRAM
 clock lead below).
 
-.. list-table:: Clock latency from the port, earliest to latest (ns, hand-off timing reports of the release build of 133b239)
+.. list-table:: Clock latency from the port, earliest to latest (ns, hand-off timing reports of the release build of 96fa515)
    :header-rows: 1
 
    * - Clock
@@ -384,25 +385,29 @@ clock lead below).
      - Slow
      - Fast
    * - ``clk``
-     - ``func``, ``bist``, ``capture``
-     - 1.060 to 3.448
-     - 0.430 to 1.501
+     - ``func``, ``bist``
+     - 0.767 to 3.216
+     - 0.324 to 1.370
+   * - ``clk``
+     - ``capture``
+     - 0.767 to 3.216
+     - 0.324 to 1.375
    * - ``clk``
      - ``shift``
-     - 1.060 to 3.301
-     - 0.430 to 1.447
+     - 0.767 to 2.977
+     - 0.324 to 1.249
    * - ``ring_clk``
      - ``func``, ``bist``
-     - 1.843 to 3.238
-     - 0.762 to 1.372
+     - 1.487 to 2.602
+     - 0.600 to 1.095
    * - ``clk`` of ``ddmp_part``, from its own pin
      - all
-     - 0.709 to 2.190
-     - 0.313 to 0.911
+     - 0.678 to 2.032
+     - 0.288 to 0.848
    * - ``ring_clk`` of ``ddmp_part``, from its own pin
      - ``func``, ``bist``
-     - 1.324 to 1.536
-     - 0.526 to 0.636
+     - 0.977 to 1.136
+     - 0.378 to 0.453
 
 The stagger groups' clock edges in shift are in the scan figures below.
 
@@ -419,7 +424,7 @@ of the GDS extracted as grounded metal, which bounds the fill's effect, and
 holds both readings to the limit. The worst pins are the same in all four
 modes.
 
-.. list-table:: Worst clock-path slew in all four modes (ns, project clock-slew check, release build of 133b239)
+.. list-table:: Worst clock-path slew in all four modes (ns, project clock-slew check, release build of 96fa515)
    :header-rows: 1
 
    * - Level
@@ -428,25 +433,31 @@ modes.
      - Slow with fill
      - Fast with fill
    * - Partition
-     - 0.1729
-     - 0.0708
-     - 0.1855
-     - 0.0778
+     - 0.1757
+     - 0.0804
+     - 0.1824
+     - 0.0821
    * - Top, flat
-     - 0.1734
-     - 0.1083
+     - 0.1731
+     - 0.0856
      - 0.1855
-     - 0.1084
+     - 0.0986
 
-The partition's worst pin is ``clkbuf_leaf_0__00276_/A`` (``sg13g2_buf_8``)
-at slow, with and without fill, and at fast with fill. Without fill the
-top's worst pins are on its ``ring_clk`` tree, ``clkbuf_5_6__f__00559_/A``
-(``sg13g2_buf_4``) at slow and ``clkbuf_3_0_0__00562_/A``
-(``sg13g2_buf_16``) at fast. With fill the partitions' pin is the top's worst
-at slow, and ``clkbuf_3_0_0__00562_/A`` stays the worst at fast.
-At slow without fill the SRAM clock pins reach at most 0.117 ns
-(``A_BIST_CLK`` of a partition's ``g_sram[1]``) and the flip-flop clock pins
-0.151 ns. The chip should take the block's clock-path slew as up to 0.2 ns at
+The partition's worst pin is ``clkbuf_0_clk/A`` (``sg13g2_buf_16``), the
+root buffer of its ``clk`` tree, at both corners without fill and at fast
+with fill. With fill its worst pin at slow is ``clkbuf_leaf_516__00268_/A``
+(``sg13g2_buf_1``), a leaf buffer of the tree behind the clock gate
+``u_accumulate_gate``. Without fill the top's worst pins are a partition's
+``clkbuf_leaf_514__00268_/A`` (``sg13g2_buf_1``), on that same gated tree,
+at slow and ``clkbuf_6_0_0_clk/A`` (``sg13g2_buf_16``) on the top's ``clk``
+tree at fast. With fill they are ``clkbuf_0__00532_/A`` (``sg13g2_buf_4``),
+the root buffer of the tree behind the clock gate
+``u_stream.g_dist[1].u_dist.u_fields_gate``, at slow and
+``clkbuf_8_0_0__00531_/A`` (``sg13g2_buf_8``), on the tree of group 2's clock
+mux, at fast.
+At slow without fill the SRAM clock pins reach at most 0.0995 ns
+(``B_BIST_CLK`` of the readout FIFO) and the flip-flop clock pins
+0.146 ns. The chip should take the block's clock-path slew as up to 0.2 ns at
 slow where it extracts the block with its fill.
 
 SRAM clock lead
@@ -460,36 +471,36 @@ from a tap of one to three buffers on a higher tree net instead. The lead is
 part of the block's tree and is already in its timing views. It is not seen
 at the ports.
 
-.. list-table:: SRAM clock lead over the flip-flops around it (ns, flow's final report of each level, release build of 133b239)
+.. list-table:: SRAM clock lead over the flip-flops around it (ns, flow's final report of each level, release build of 96fa515)
    :header-rows: 1
 
    * - SRAM
      - Slow
      - Fast
    * - ``u_stream.u_buffers.u_buffer0.u_macro``
-     - 1.572
-     - 0.775
+     - 1.515
+     - 0.683
    * - ``u_stream.u_buffers.u_buffer1.u_macro``
-     - 1.768
-     - 0.897
+     - 1.849
+     - 0.865
    * - ``u_stream.u_replica.u_code_store.u_macro``
-     - 1.749
-     - 0.790
+     - 1.455
+     - 0.632
    * - ``u_readout.u_fifo.u_sram.u_macro``
-     - 1.762
-     - 0.886
+     - 1.371
+     - 0.653
    * - ``g_sram[0]`` in each partition
-     - 1.126
-     - 0.506
+     - 0.976
+     - 0.454
    * - ``g_sram[1]`` in each partition
-     - 1.167
-     - 0.502
+     - 0.999
+     - 0.439
    * - ``g_sram[2]`` in each partition
-     - 1.093
-     - 0.484
+     - 1.017
+     - 0.468
    * - ``g_sram[3]`` in each partition
-     - 1.122
-     - 0.476
+     - 0.982
+     - 0.428
 
 Port timing
 -----------
@@ -644,7 +655,7 @@ segment of the ring.
      - ``[53:45]``, ``[55:54]``
      - Address and SRAM of the first failure
 
-.. list-table:: BIST on the final netlists of the top and partitions (gate-level runs, release build of 133b239)
+.. list-table:: BIST on the final netlists of the top and partitions (gate-level runs, release build of 96fa515)
    :header-rows: 1
 
    * - Item
@@ -662,8 +673,9 @@ segment of the ring.
        (``u_stream.u_buffers.u_buffer1.u_macro``)
      - ``bist_fail`` bit 7 set, all other SRAMs pass
 
-In ``bist`` all 20 SRAMs are active in every cycle, which brings its supply
-load close to that of random-fill ``shift``, the heaviest (Supply).
+In ``bist`` all 20 SRAMs are active in every cycle, which makes it the
+heaviest of the estimated supply loads, just above random-fill ``shift``
+(Supply).
 
 Scan test
 ---------
@@ -687,7 +699,7 @@ Rules:
 - Shift at 50 MHz (20 ns) with ``test_mode``, ``scan_en`` and
   ``scan_stagger`` high, and a 50% duty cycle. The lockup latches open again
   at the falling edge, so the high phase must last at least 9 ns: group 3
-  clocks up to 8.36 ns after the latches' rising edge at slow, and its
+  clocks up to 8.45 ns after the latches' rising edge at slow, and its
   flip-flops must capture before the latches open. With ``scan_stagger``
   high the four groups are clocked in turn within the first half of the
   period. We hold each group to 27% of the flip-flops, against the
@@ -725,7 +737,7 @@ the lockup latches' edge at slow, adjacent groups must stay at least 1 ns
 apart on average at fast, and no group may hold more than 27% of the
 flip-flops.
 
-.. list-table:: Scan figures (hand-off scan report and project stagger check, release build of 133b239)
+.. list-table:: Scan figures (hand-off scan report and project stagger check, release build of 96fa515)
    :header-rows: 1
    :widths: 7 10 15 17 12 9 13 9 8
 
@@ -742,55 +754,55 @@ flip-flops.
      - 0 to 3, 16
      - 1,861 (1,861)
      - 1,566 and 1,567 (1,566 and 1,567)
-     - 8,141 (25.0%)
-     - 2.926
-     - 3.301
-     - 1.249
+     - 8,142 (25.0%)
+     - 2.626
+     - 2.977
+     - 1.124
      - -
    * - 1
      - 4 to 7, 17
      - 1,834 (1,835)
      - 1,566 and 1,567 (1,567 and 1,568)
-     - 8,099 (24.9%)
-     - 5.449
-     - 5.912
-     - 2.323
-     - 1.074
+     - 8,100 (24.9%)
+     - 5.089
+     - 5.530
+     - 2.180
+     - 1.056
    * - 2
      - 8 to 11, 18
      - 1,879 (1,880)
      - 1,566 and 1,567 (1,567 and 1,568)
-     - 8,144 (25.0%)
-     - 7.929
-     - 8.654
-     - 3.384
-     - 1.061
+     - 8,145 (25.0%)
+     - 7.583
+     - 8.191
+     - 3.255
+     - 1.075
    * - 3
      - 12 to 15, 19
-     - 1,865 (1,866)
+     - 1,866 (1,867)
      - 1,566 and 1,567 (1,567 and 1,568)
-     - 8,130 (25.0%)
-     - 10.309
-     - 11.149
-     - 4.442
-     - 1.058
+     - 8,132 (25.0%)
+     - 10.031
+     - 10.922
+     - 4.326
+     - 1.070
    * - All
      - 20
      - Longest load 1,880 shift cycles (37.6 us)
      -
-     - 32,514
+     - 32,519
      -
-     - Group 3, 8.364 after the lockup latches
+     - Group 3, 8.441 after the lockup latches
      -
-     - 1.058 smallest
+     - 1.056 smallest
 
 Edges are measured from the ``clk`` port with the constraints' 5% early and
 late derates, on sign-off's wire capacitance of each corner and without
 fill. The latest edge is a late arrival, the mean is taken over the early
 and late arrivals of every flip-flop, and the mean gap is taken to the group
-before. With the fill extracted as grounded metal, group 3 clocks 8.361 ns
+before. With the fill extracted as grounded metal, group 3 clocks 8.447 ns
 after the lockup latches at slow and the smallest mean gap at fast is
-1.058 ns, between groups 1 and 2.
+1.064 ns, between groups 2 and 3.
 
 Every chain shifted at its length in the gate-level runs on the final
 netlists of the release build, also with the stagger cells delayed, and the
@@ -814,11 +826,11 @@ What the chip must still do:
   fill spacing to it (0.42 um on Activ and Metal1 to Metal5, 3 um on the top
   metals) and 0.42 um (3 um on the top metals) to the block's pins.
 - Nothing over the block: TopMetal1 and TopMetal2 are filled inside the
-  outline, to 35.4% and 39.8% of the top (release build of 133b239).
+  outline, to 35.7% and 40.1% of the top (release build of 96fa515).
 - The chip's own density windows of 800 um that straddle the block's edge
   take the block's densities below as they are.
 
-.. list-table:: Density of each layer before and after fill: whole outline, and in brackets the lowest 800 um window (project density table on the release build of 133b239; its whole-outline figures equal the kit's density deck's in the whole sign-off runs)
+.. list-table:: Density of each layer before and after fill: whole outline, and in brackets the lowest 800 um window (project density table on the release build of 96fa515; its whole-outline figures equal the kit's density deck's in the whole sign-off runs)
    :header-rows: 1
 
    * - Layer
@@ -829,58 +841,58 @@ What the chip must still do:
      - Top after
    * - Activ
      - 35 to 55%; window 25 to 65%
-     - 33.79% (34.15%)
-     - 36.30% (36.84%)
-     - 32.36% (31.05%)
-     - 36.61% (34.76%)
+     - 33.74% (34.12%)
+     - 36.27% (36.84%)
+     - 32.32% (31.02%)
+     - 36.61% (34.91%)
    * - GatPoly
      - 15% or more
-     - 20.42%
-     - 20.42%
-     - 19.92%
-     - 19.92%
+     - 20.45%
+     - 20.45%
+     - 19.94%
+     - 19.94%
    * - Metal1
      - 35 to 60%; window 25 to 75%
-     - 30.91% (30.58%)
-     - 44.34% (44.88%)
-     - 29.12% (27.26%)
-     - 45.03% (43.34%)
+     - 30.84% (30.43%)
+     - 44.38% (44.92%)
+     - 29.07% (27.18%)
+     - 45.10% (43.38%)
    * - Metal2
      - 35 to 60%; window 25 to 75%
-     - 18.72% (15.47%)
-     - 35.46% (32.67%)
-     - 17.08% (13.85%)
-     - 35.41% (30.10%)
+     - 18.79% (15.25%)
+     - 35.30% (32.33%)
+     - 17.13% (13.87%)
+     - 35.39% (30.19%)
    * - Metal3
      - 35 to 60%; window 25 to 75%
-     - 20.93% (17.09%)
-     - 37.45% (35.23%)
-     - 19.75% (16.11%)
-     - 37.15% (30.74%)
+     - 20.65% (16.63%)
+     - 37.60% (35.37%)
+     - 19.52% (15.77%)
+     - 37.38% (31.19%)
    * - Metal4
      - 35 to 60%; window 25 to 75%
-     - 25.38% (22.61%)
-     - 41.30% (37.65%)
-     - 22.26% (16.03%)
-     - 40.82% (33.24%)
+     - 25.16% (22.35%)
+     - 40.95% (37.14%)
+     - 22.11% (15.71%)
+     - 41.03% (34.74%)
    * - Metal5
      - 35 to 60%; window 25 to 75%
-     - 8.58% (9.05%)
-     - 45.46% (43.34%)
-     - 9.32% (6.34%)
-     - 43.21% (36.12%)
+     - 8.44% (8.48%)
+     - 45.49% (43.46%)
+     - 9.15% (6.03%)
+     - 43.66% (36.53%)
    * - TopMetal1
      - 25 to 70%
      - 12.82%
      - 37.94%
      - 13.91%
-     - 35.41%
+     - 35.67%
    * - TopMetal2
      - 25 to 70%
      - 0.00%
      - 25.89%
      - 16.80%
-     - 39.77%
+     - 40.12%
 
 The timing of record, that of the sign-off command and of the hand-off
 Liberty, SPEF and timing reports, is extracted from the database and holds
@@ -892,7 +904,7 @@ fill is met, and the project's flat timing check holds the hold slack with
 fill to at least +0.020 ns. The largest setup losses and hold changes are
 below.
 
-.. list-table:: Worst slacks without fill and with the fill extracted as grounded metal (ns, hand-off of the release build of 133b239)
+.. list-table:: Worst slacks without fill and with the fill extracted as grounded metal (ns, hand-off of the release build of 96fa515)
    :header-rows: 1
 
    * - Level, check
@@ -901,48 +913,48 @@ below.
      - With fill
    * - Partition, setup
      - func slow
-     - +0.764
-     - +0.543
+     - +0.850
+     - +0.723
    * - Partition, setup, largest loss
-     - shift slow
-     - +4.661
-     - +4.327
+     - capture and shift slow
+     - +2.915
+     - +2.587
    * - Partition, hold
      - every mode, fast
-     - +0.108
-     - +0.107
+     - +0.100
+     - +0.104
    * - Partition, hold, largest loss
-     - every mode, slow
-     - +0.298
-     - +0.266
+     - capture and shift slow
+     - +0.300
+     - +0.299
    * - Top, flip-flop setup
      - func slow
-     - +0.172
-     - +0.071
+     - +0.285
+     - +0.185
    * - Top, flip-flop setup, largest loss
-     - shift slow
-     - +2.898
-     - +2.623
+     - capture and shift slow
+     - +0.599
+     - +0.105
    * - Top, hold
      - func and bist fast
-     - +0.022
-     - +0.029
+     - +0.060
+     - +0.057
    * - Top, hold
      - capture fast
-     - +0.022
-     - +0.024
+     - +0.060
+     - +0.057
    * - Top, hold
      - shift fast
-     - +0.027
-     - +0.036
+     - +0.061
+     - +0.068
 
 At the top, setup is met with the lockup latches borrowing in every mode,
-with and without fill. In func at slow the fill adds 0.14 to 0.17 ns to the
-mean insertion delay of the top's four group trees and 0.11 ns to that of the
-partition's ``clk`` tree (``make clock-trees``). It lowers the partition's
-worst hold by at most 0.032 ns and takes no hold slack from the top in any
-mode. In these figures the fill is held at ground. Real fill floats, and
-adds less.
+with and without fill. In func at slow the fill adds 0.14 to 0.16 ns to the
+mean insertion delay of the top's four group trees and 0.12 ns to that of the
+partition's ``clk`` tree (``make clock-trees``). It lowers no hold slack of
+the partition by more than 0.001 ns. At the top it takes at most 0.021 ns of
+hold slack, in capture at slow, and 0.003 ns from the worst hold at fast. In
+these figures the fill is held at ground. Real fill floats, and adds less.
 
 Known limits
 ------------
@@ -955,74 +967,75 @@ Known limits
      - Figure
      - Run
    * - The timing of record holds no fill. Bounded with the fill as
-       grounded metal, the top's worst hold is at fast in capture (Density
-       and fill)
-     - +0.024 ns with fill and +0.022 ns without, against +0.020 ns
-     - hand-off, release build of 133b239
+       grounded metal, the top's worst hold is at fast in func, bist and
+       capture (Density and fill)
+     - +0.057 ns with fill and +0.060 ns without, against +0.020 ns
+     - hand-off, release build of 96fa515
    * - The top's flip-flop setup at slow with the fill as grounded metal
        has little margin left (Density and fill)
-     - +0.071 ns in ``func`` and ``bist`` (+0.172 ns without fill)
-     - hand-off, release build of 133b239
+     - +0.105 ns in ``capture`` and ``shift`` (+0.599 ns without fill)
+     - hand-off, release build of 96fa515
    * - TopMetal2 in the partition and Metal2 at both levels are the layers
        closest to their minimum density after fill
-     - TopMetal2 25.89% against 25%, Metal2 35.46% (partition) and
-       35.41% (top) against 35% (Density and fill)
-     - release build of 133b239
+     - TopMetal2 25.89% against 25%, Metal2 35.30% (partition) and
+       35.39% (top) against 35% (Density and fill)
+     - release build of 96fa515
    * - The supply current is known per rail, not per tap, and no
        chip-level connection to the taps was tried
-     - 226.5 mA a rail in ``shift``, 37.8 mA a tap on average
-     - release build of 133b239
+     - 224.6 mA a rail in ``bist``, 37.4 mA a tap on average
+     - release build of 96fa515
    * - The test-mode supply loads are estimates, not simulated
-     - ``bist`` 270.0 mW, ``shift`` 271.8 mW
-     - release build of 133b239
+     - ``bist`` 269.6 mW, ``shift`` 269.2 mW
+     - release build of 96fa515
    * - Group 3's latest edge in shift at slow is close to its 8.5 ns target
-     - 8.364 ns, 136 ps of margin (8.361 ns with fill)
-     - release build of 133b239
+     - 8.447 ns with fill, 53 ps of margin (8.441 ns without)
+     - release build of 96fa515
    * - The smallest stagger gap at fast is close to its 1 ns target
-     - 1.058 ns with and without fill, 58 ps of margin
-     - release build of 133b239
+     - 1.056 ns without fill, 56 ps of margin (1.064 ns with fill)
+     - release build of 96fa515
    * - The top's chains are longer than a partition's, so they set the
        length of a scan load
      - 1,880 shift cycles against 1,568 in a partition
-     - release build of 133b239
-   * - The clock-path slew at slow is close to its limit, in the partition
-       and in the flat top alike, read at sign-off's 1.12 times the wire
+     - release build of 96fa515
+   * - The clock-path slew at slow is close to its limit, in the flat top
+       and in the partition, read at sign-off's 1.12 times the wire
        capacitance with the fill as grounded metal
-     - 0.1855 ns against 0.200 ns (Clock slew)
-     - release build of 133b239
+     - 0.1855 ns in the top and 0.1824 ns in the partition, against
+       0.200 ns (Clock slew)
+     - release build of 96fa515
    * - The die is over the requirements' estimate, since the partition's
        cells came out about 40% larger than estimated (design plan,
        section Floorplan)
      - 9.38 mm² against 7 mm²
-     - release build of 133b239
+     - release build of 96fa515
    * - One mutant at the top (``wait_start`` of the buffer reader left
        without reset) has no test that catches it, and counts only where
        its equivalence proof finishes in time
      - 30 of 30 caught, with that mutant proved equivalent and one other
        set aside by rule
-     - whole sign-off run, release build of 133b239
+     - whole sign-off run, release build of 96fa515
    * - The testbench uses its own shells of the three SRAMs around the kit's
        core models, to inject read faults and to watch the SRAM ports, and
        its own model of the kit's clock gate cell. The gate-level runs use
        the kit's shells and cell models.
      - every bench run on RTL and netlists, the clock gate model only in
        the levels that a run holds as RTL
-     - testbench of 133b239
-   * - The testbench's runs on RTL at the top take longer than their aim,
+     - testbench of 96fa515
+   * - The testbench's runs on RTL are within their aim at both levels,
        measured while the project's checks ran on the same machine
-     - 46.1 s at the top and 10.1 s in the partition, against 40 s for
+     - 30.1 s at the top and 11.0 s in the partition, against 40 s for
        each level
-     - whole sign-off runs, release build of 133b239
+     - whole sign-off runs, release build of 96fa515
    * - The top's DRC takes most of its whole sign-off run, in the extra rule
        decks that run on one core
-     - 29 of the top's 47 minutes, nearly all of them in one extra deck
-     - whole sign-off run, release build of 133b239
+     - 32 of the top's 47 minutes, nearly all of them in one extra deck
+     - whole sign-off run, release build of 96fa515
    * - Hold cells take a large share of the top's cell area, mostly on the
        configuration word that passes from stagger group 1 to group 3
-     - 1.53% against the 2% target, 416 of the 741 hold cells on that
+     - 1.90% against the 2% target, 514 of the 1,025 hold cells on that
        word
-     - release build of 133b239
+     - release build of 96fa515
    * - Nothing in the design keeps ``scan_stagger`` low while ``scan_en`` is
        low. The tester must (Scan test)
      - not timed with the stagger on outside shift
-     - RTL of 133b239
+     - RTL of 96fa515
