@@ -914,9 +914,9 @@ As built at release 1.3, at ``LANES`` = 28, the synthesized partition had
 24,399 cells and 0.581 mm² once each flip-flop is counted as the scan
 flip-flop that replaces it, about 24 um² a cell. The floorplan script sizes
 the outline from that area with the 10% allowance, the halos and a 5 um
-core margin, and gives 936.0 x 1,872.0 um. With the status handshake
-mended (release 1.4) the partition synthesizes to 24,405 cells in the same
-outline and ends at 61.4% after routing.
+core margin, and gives 936.0 x 1,872.0 um. At release 1.5, with the
+status handshake mended at 1.4 and 1.5, the partition synthesizes to
+24,354 cells in the same outline and ends at 61.1% after routing.
 
 The partition keeps 20 um halos on every side of its SRAMs, twice the 10 um
 planned. A trial with 10 um (run record Partition halo trial) gave a 921.6 um wide

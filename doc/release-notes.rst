@@ -1,6 +1,70 @@
 Genista-DDMP release notes
 ==========================
 
+Release 1.5
+-----------
+
+Release 1.5 of Genista-DDMP is commit 96fa515. It mends a defect of
+release 1.4 in the status handshake, in the snapshot module that the top
+and the partition share, so both levels have new RTL and new layouts
+(``runs/status-slow-ring.rst``, ``runs/release-1.5.rst``). The top's
+ports, outline and supply taps are those of 1.4, and so are the
+partition's ports and outline. With the new placements some pins moved
+along their edges: at the top ``rst_n`` by 121 um, ``scan_out[19]`` by
+93 um, ``ring_si`` by 65 um, ``scan_in[16]`` by 48 um, ``ring_rst_n`` by
+40 um, the other ring pins by up to 18 um and ``test_mode`` by 1 um, all
+on the north edge. In the partition the north pins were reordered, and
+now lie from x = 386.4 to 693.6 um (398.9 to 693.6 um at 1.4). The pin tables of the integration
+notes give the new places.
+
+Changes since 1.4
+~~~~~~~~~~~~~~~~~
+
+- Status handshake: the core end loads the holding register only for a
+  request that it has seen low since its last reset, and acknowledges a
+  request that was up across a core reset without a load. With
+  ``ring_clk`` slower than about 10 MHz, a minimum core reset that fell
+  just after the ring had seen the acknowledge had let the core load
+  again at or near the ring's copy edge, so that one capture could take
+  bits of two snapshots (interface specification, Handshakes between ring
+  and core). The ring still copies, at its next edge, a transfer whose
+  acknowledge had passed its synchronizer before ``rst_n`` fell; that copy
+  holds a value loaded before the reset.
+- Testbench: a ``RING_PERIOD`` command, and the resets run adds 240
+  minimum core resets across the status handshake with ``ring_clk`` at
+  100 and 200 ns to its 256 at 50 ns. It fails on release 1.4 at both
+  levels.
+- Integration notes, Clocks and resets: the status handshakes keep their
+  copies clear of the core's loads at any ``ring_clk`` below 20 MHz.
+- Partition flow: every input port other than ``clk`` and ``ring_clk``
+  whose net no longer leads to exactly one buffer gets a buffer at its pin
+  before global routing. On the new placement the repairs had left the
+  reset ports' synchronizer flip-flops on ``rst_n`` and ``ring_rst_n``,
+  which the sign-off command's electrical check failed.
+- The partition's placed setup estimate now meets (+0.248 ns), so the
+  project's pending row for it was removed after the release commit
+  (189a4fc).
+
+Known limits
+~~~~~~~~~~~~
+
+- Hold cells take 1.90% of the top's cell area, under the 2% requirement
+  and over the 1.5% aim. 591 of its 1,025 hold cells are needed on the
+  final layout, as at 1.4 (592); the other 434 meet hold without them.
+- The thinnest margins on the fill bound: the worst clock pin 0.1855 ns
+  at slow against 0.2 ns, the smallest mean stagger gap 1.064 ns at fast
+  against 1 ns, the top's flat hold +0.057 ns and its worst flip-flop
+  setup +0.105 ns. Metal2 density after fill is 35.30% in the partition
+  and 35.39% at the top, against 35%.
+- The thinnest margin of the sign-off command's own timing is the top's
+  hold, +0.0464 ns at fast (+0.0266 ns at 1.4).
+- The top's repair counts its ports from the mean clock arrival of the
+  top's own flip-flops, which lies after the flat one that sign-off takes;
+  margins at the port registers cover the difference.
+- No chip-level connection to the supply taps was tried.
+- The other limits of release 1.4 below stand, except the partition's
+  placed setup estimate, which now meets.
+
 Release 1.4
 -----------
 
