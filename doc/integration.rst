@@ -1021,11 +1021,14 @@ Known limits
      - every bench run on RTL and netlists, the clock gate model only in
        the levels that a run holds as RTL
      - testbench of 96fa515
-   * - The testbench's runs on RTL are within their aim at both levels,
-       measured while the project's checks ran on the same machine
-     - 30.1 s at the top and 11.0 s in the partition, against 40 s for
-       each level
-     - whole sign-off runs, release build of 96fa515
+   * - The testbench's runs on RTL took from 30.1 to 46.3 s at the top,
+       against an aim of 40 s, and from 10.6 to 17.5 s in the partition;
+       the time varies with what else the machine runs
+     - 30.1 s and 11.0 s in the whole sign-off runs, beside the project's
+       checks; 29.9 s and 10.6 s, then 46.3 s and 17.5 s, in two CI
+       rehearsals on clean clones
+     - whole sign-off runs, release build of 96fa515; CI steps of 96fa515
+       and 0ff3b19
    * - The top's DRC takes most of its whole sign-off run, in the extra rule
        decks that run on one core
      - 32 of the top's 47 minutes, nearly all of them in one extra deck

@@ -72,7 +72,11 @@ partition c0d066615888). There the testbench on RTL simulated for 29.9 s
 at the top and 10.6 s in the partition, the top's mutants were caught 30
 of 30 (control logic 16 of 20) and the partition's 28 of 30 (15 of 20),
 and line and branch coverage read 98.38% and 96.41% at the top, 98.97%
-and 97.46% in the partition.
+and 97.46% in the partition. A second rehearsal on 0ff3b19, the last of
+the documents' commits, also gave "CI: 12 passed, 0 failed" (19 minutes,
+the same final netlists and mutant counts), with the testbench on RTL at
+46.3 s at the top and 17.5 s in the partition, over the 40 s aim at the
+top.
 
 What changed since 1.4
 ----------------------
