@@ -88,7 +88,8 @@ layout of release 1.1.
      - Reflections are admitted only while ``R P (N + 30) + T <= 31 N``.
        Those left out are counted and flagged, and passes cut by a strobe
        are abandoned and flagged.
-     - Testbench run ``admission``.
+     - Testbench run ``admission``, with epochs on the limit of three
+       reflections and one sample short of it.
    * - R6
      - Reading out at each interval moves ``20 L`` words per pass through a
        path of one word per cycle, so short epochs lose records even with

@@ -1155,6 +1155,14 @@ def quiet_slot(lanes, reflections, samples):
     return (last + 20 * lanes + 1500) // SLOT + 1
 
 
+def admission_limit(lanes, reflections):
+    """Smallest epoch at which `reflections` enabled reflections are all admitted."""
+    for samples in range(20 * lanes, 4097):
+        if len(admit(samples, list(range(reflections)), lanes)) >= reflections:
+            return samples
+    raise BuildError('no epoch admits %d reflections at %d lanes' % (reflections, lanes))
+
+
 def build_admission(lanes):
     run = Run('admission', lanes)
     samples = epoch_length(lanes, 2, shortest=640)
@@ -1171,9 +1179,15 @@ def build_admission(lanes):
     # the peak of reflection 0 lies in its last pass, in cell 253 of partition 2
     add_components(scene, config, None, [(0, 61, 11, 800, (9, 10), 0x100000), (1, 20, 5, 700),
                                          (2, 30, 12, 700), (3, 45, 2, 700)])
-    # interval 3 takes a long epoch and is cut short by the next strobe
-    lengths = [samples, samples, long_epoch, samples, samples]
-    starts = scene_samples(run, scene, config, 5, samples, lengths=lengths)
+    # interval 3 takes a long epoch and is cut short by the next strobe. Intervals 6 and 7
+    # sit on the admission limit of three reflections, one sample either side of it: the
+    # first admits three, the second, one sample shorter, two. They are meant to be that
+    # close, so the 16-sample margin of the other epochs is not applied to them.
+    limit = admission_limit(lanes, 3)
+    if len(admit(limit, list(range(4)), lanes)) != 3:
+        raise BuildError('admission: the fourth reflection fits at %d samples' % limit)
+    lengths = [samples, samples, long_epoch, samples, samples, limit, limit - 1]
+    starts = scene_samples(run, scene, config, 7, samples, lengths=lengths)
     run.claim('the peak of interval 4 is not in the last pass of reflection 0',
               lambda core: core.intervals[3].peak and core.intervals[3].peak[5] == 0
               and core.intervals[3].peak[6] >= (run_passes(lanes) - 1) * lanes)
@@ -1205,6 +1219,21 @@ def build_admission(lanes):
     run.wait_slot(starts[5] + 40)
     run.read(require={'status': ['calibration_skips', 'gain', 'phase', 'peak_found',
                                  'peak_reflection', 'peak_bin', 'peak_delay']})
+
+    # every reflection on again from interval 6, at the limit of three and one sample short.
+    # The loops are off there: at the limit the peak compare of a full interval can end after
+    # the next strobe, where the model does not predict the loop update.
+    admitted = lambda core, interval: core.intervals[interval - 1].admitted
+    run.claim('interval 6 does not admit reflections 0 to 2 at the limit of three',
+              lambda core: admitted(core, 6) == [0, 1, 2])
+    run.claim('interval 7 does not admit reflections 0 and 1 alone one sample short of it',
+              lambda core: admitted(core, 7) == [0, 1])
+    run.wait_slot(starts[5] + 200)
+    run.write_config(config.without_loads().set(period_length=3, phase_loop=0, gain_loop=0))
+    for interval in (6, 7):
+        run.wait_slot(starts[interval] + 40)
+        run.read(require={'status': ['epoch_samples', 'admitted', 'left_out_count2',
+                                     'left_out_count3', 'interval_count']})
     run.end()
     return run
 

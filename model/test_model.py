@@ -44,6 +44,18 @@ def test_admission_lanes_32():
     assert model.admit(640, [1, 3], lanes) == [1, 3]
 
 
+def test_admission_lanes_28():
+    # R P (N + 30) + T <= 31 N with P = 10 and T = 688 gives N >= 1,588 for three reflections
+    lanes = 28
+    assert model.passes_per_reflection(lanes) == 10
+    assert model.interval_overhead(lanes) == 688
+    assert 30 * (1588 + 30) + 688 == 31 * 1588
+    assert model.admit(1588, [0, 1, 2, 3], lanes) == [0, 1, 2]
+    assert model.admit(1587, [0, 1, 2, 3], lanes) == [0, 1]
+    assert model.admit(560, [0, 1, 2, 3], lanes) == [0, 1]
+    assert model.admit(559, [0], lanes) == []
+
+
 def _single_cell(gain, phase_b):
     # four samples at zero Doppler: carrier index 0 (4, 1), replica -1 -1 +1 +1
     a = [(1, 3), (-3, 1), (1, -1), (3, 3)]
