@@ -1,6 +1,17 @@
 Genista-DDMP release notes
 ==========================
 
+After release 1.5
+-----------------
+
+- Testbench: the admission run adds two intervals on the admission limit
+  of three reflections, N = 1,588, which admits three, and N = 1,587,
+  which admits two, and reads ``epoch_samples``, ``admitted`` and the
+  left-out counters in each (commit fb9fd59, ``runs/admission-limit.rst``).
+  A scheduler that admitted three reflections from N = 1,586 had passed
+  every run of 1.5. The RTL, the layouts and the hand-off views are
+  those of 1.5.
+
 Release 1.5
 -----------
 

@@ -432,4 +432,5 @@ reached or the figure was not measured.
      - 721,393
 
 The sign-off figures of the whole runs are in ``runs/signoff.csv``, written
-by ``signoff run --record``.
+by ``signoff run --record``. ``admission-limit`` records testbench runs
+alone, with no new layout.
