@@ -1021,16 +1021,16 @@ Known limits
      - every bench run on RTL and netlists, the clock gate model only in
        the levels that a run holds as RTL
      - testbench of 96fa515
-   * - The testbench's runs on RTL took from 30.1 to 46.3 s at the top,
-       against an aim of 40 s, and from 10.6 to 17.5 s in the partition;
+   * - The testbench's runs on RTL took from 29.9 to 54.3 s at the top,
+       against an aim of 40 s, and from 10.6 to 18.3 s in the partition;
        the time varies with what else the machine runs. The admission run
        of fb9fd59 is 117,366 cycles longer
      - 30.1 s and 11.0 s in the whole sign-off runs, beside the project's
        checks; 29.9 s and 10.6 s, then 46.3 s and 17.5 s, in two CI
-       rehearsals on clean clones; 45.6 s and 15.7 s with the longer
-       admission run
+       rehearsals on clean clones; 45.6 s and 15.7 s, then 54.3 s and
+       18.3 s, with the longer admission run
      - whole sign-off runs, release build of 96fa515; CI steps of 96fa515,
-       0ff3b19 and fb9fd59
+       0ff3b19, fb9fd59 and 3661bc4
    * - The top's DRC takes most of its whole sign-off run, in the extra rule
        decks that run on one core
      - 32 of the top's 47 minutes, nearly all of them in one extra deck

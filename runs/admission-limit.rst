@@ -82,10 +82,13 @@ Results
        98.97% and 97.46%
 
 The RTL bench's time at the top was 45.6 s in the CI rehearsal, beside
-that rehearsal's layout and a gate-level run of the sign-off command, and
-52.3 s in a ``make bench`` beside a layout build and a second bench,
-against the aim of 40 s; the partition's was 15.7 s and 16.0 s. At 96fa515
-it was 29.9 s and 46.3 s at the top in two CI rehearsals.
+that rehearsal's layout and a gate-level run of the sign-off command,
+52.3 s in a ``make bench`` beside a layout build and a second bench, and
+54.3 s in a second CI rehearsal (clean clone of 3661bc4, documents only
+after fb9fd59: "CI: 12 passed, 0 failed" in 22 min) beside its own layout
+alone, against the aim of 40 s; the partition's was 15.7, 16.0 and
+18.3 s. At 96fa515 it was 29.9 s and 46.3 s at the top in two CI
+rehearsals.
 
 Not done
 --------
